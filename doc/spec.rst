@@ -1,0 +1,986 @@
+========================
+Lugano-MIG specification
+========================
+
+Lugano-MIG is the page migration engine of a CXL tiered memory expander. It
+sits between the x16 host port and the two memory tiers, and all host accesses
+pass through it. A page lives in the far tier (DDR4) until firmware promotes
+it to the near tier (DDR5). The engine remaps a promoted page at once and copies
+it afterwards. Host reads of lines that have not arrived yet are fetched from
+the far tier on demand, and the mover streams the rest of the page in the
+background.
+
+The block is built flat in ASAP7 at 1.0 GHz, with about 50,000 instances and 11
+SRAMs. Ports, message encodings and the outcome wherever two requests meet are
+given in *Lugano-MIG interface*. Here we describe how the engine works and
+derive its sizes and margins.
+
+.. list-table:: Units, by clock region (instances are first estimates at 64 slots)
+   :header-rows: 1
+   :widths: 14 18 52 10
+
+   * - Region
+     - Unit
+     - Contents
+     - Instances
+   * - always on
+     - clock_control
+     - scan clock muxes, four regional gates, wake and enable registers, reset
+       synchronizers
+     - 600
+   * - host path
+     - host_ingress
+     - M2S register, opcode decode
+     - 1,500
+   * - host path
+     - write_buffer
+     - 16 entries of 512 data and 64 enable bits, shared read port
+     - 14,500
+   * - host path
+     - host_egress
+     - S2M arbiter over four channels, 512-bit response mux, skid register
+     - 4,500
+   * - host path
+     - command_unit
+     - CfgRd and CfgWr, PROMOTE and UNMAP sequencing, status and counters
+     - 2,000
+   * - directory
+     - remap_directory
+     - four directory banks, lookup pipeline D0 to D4, way compare, reset sweep
+     - 4,000
+   * - directory
+     - near_port
+     - near request arbiter (lookup, mover writes), near response capture
+     - 3,000
+   * - slots and parking
+     - slot_table
+     - slot CAM in flops, arrival bitmap SRAM with its write bypass, landed marks
+     - 8,000
+   * - slots and parking
+     - park_queue
+     - 256 parked entries in two SRAMs, free list, 32 line trackers
+     - 5,000
+   * - mover and landing
+     - mover
+     - page stream and page vector, demand fetch, landing read, merge, near
+       write, far write path
+     - 7,500
+   * - far_clk
+     - far_port
+     - far request issue, landing into the buffer, event queue to the core
+     - 2,600
+
+The estimates add up to about 53,000 against the 50,000 planned. The number of
+migration slots (SLOTS) is therefore set between 32 and 64 after the first
+synthesis, at the value that lands nearest 50,000. The SRAMs keep their sizes
+whatever SLOTS is.
+
+
+Function
+========
+
+Addresses and the directory
+---------------------------
+
+A host line address has 34 bits (m2s_addr). The upper 28 bits, addr[33:6], are
+the 4 KB page, and addr[5:0] picks one of the page's 64 lines of 64 B. A
+near-tier line address has 30 bits, {frame, line}, with a 24-bit near frame.
+
+The remap directory has 256 sets of four ways, and bank n holds way n. The set is
+page[7:0] and the stored tag is page[27:8]. An entry is 64 bits wide,
+{valid[63], tag[62:43], frame[42:19]}, with the low 19 bits zero. The directory
+only says where a page lives. Whether a page is migrating is decided by the slot
+CAM, which holds for each active slot the page (28 bits), the near frame (24
+bits), a state and the count of arrived lines. Each slot also owns one 64-bit
+word of the arrival bitmap, one bit per line.
+
+Lookup
+------
+
+Each MemRd and MemWr is looked up by its page in the directory and the slot
+CAM, and for a migrating page also in the arrival bitmap. Host messages pass
+through the M2S register, the lookup stages D0 to D4 and, for the near tier, the
+near request register. The stages are listed cycle by cycle under
+`Lookup budget`_.
+
+.. list-table:: Lookup outcomes
+   :header-rows: 1
+   :widths: 18 22 30 30
+
+   * - Result
+     - Found by
+     - MemRd
+     - MemWr
+   * - miss
+     - no way holds the page
+     - far read through a tracker and its landing line, MemData when the line
+       has landed. A read to a line whose tracker is open attaches to it.
+     - far write, Cmp when the far port has accepted beat 1. The write waits in
+       D4 while the line has an open tracker.
+   * - resident
+     - a way holds the page, no CAM hit
+     - near read with the host tag, near data to S2M by tag
+     - near write with the host byte enables, Cmp when the near request is
+       issued
+   * - migrating, arrived
+     - CAM hit, arrival bit set
+     - as resident
+     - as resident
+   * - migrating, landed
+     - CAM hit, bit clear, landed mark set
+     - waits in D4 until the bit is set, then as arrived
+     - as for the read
+   * - migrating, missing
+     - CAM hit, bit clear, no mark
+     - parks on the line's tracker, opening one with a demand fetch if none is
+       open
+     - parks like a read, merged into the line when it lands
+
+A far read in flight always owns a line tracker. There are 32 trackers, and
+tracker t owns landing line t, whose number is also the far read tag. A tracker
+holds the line address and the head and tail of the requests parked on it. The
+mover stream takes only landing lines 0 to 23, and demand fetches and plain
+misses may take any free line, so lines 24 to 31 are always left for them. A
+tracker opened for an unmapped page is a plain tracker and belongs to no slot.
+
+The lookup is in order, so a request that waits in D4 also holds the requests
+behind it. A request waits in D4 in these cases:
+
+- its line is marked landed (see `The mover`_)
+- it is a far write and its line has an open tracker
+- it needs a new tracker and all 32 are open
+- it must park and all 256 park entries are in use
+- it is a parked or far write and 8 write buffer entries are already held by
+  such writes
+- it goes to the near tier and the near request register is still full
+
+Migration commands
+------------------
+
+Commands arrive as CfgWr messages. Ingress passes M2S messages on in arrival
+order, and a MemRd or MemWr that follows a CfgRd or CfgWr is not passed to the
+lookup until that message's response has been queued for S2M. Commands are
+therefore carried out one at a time, in M2S order. PROMOTE (page, frame) runs
+as follows.
+
+1. New lookups are held. MemRd and MemWr messages accepted after the CfgWr do
+   not enter D0 until the command has finished.
+2. The command waits until D0 to D4 are empty and no plain tracker is open.
+3. It checks the page and answers the first error that applies: the page is
+   migrating (code 5, CAM hit), the page is mapped (code 6, a way holds it),
+   the set has no free way (code 4), no slot is free (code 3). An error
+   changes nothing.
+4. It clears the slot's arrival bitmap word, writes the CAM entry and writes
+   the directory entry {valid, tag, frame} into a free way.
+5. It releases the lookup, queues the slot for the mover and answers Cmp.
+
+The drain keeps a request from reading the tables while they change. Waiting
+for plain trackers keeps the rule that a line is fetched at most once per
+migration, since a plain fetch would otherwise land in a page that the mover
+also fetches. The mapped check stops a repeated PROMOTE of a resident page from
+writing a second way with the same tag and copying stale far data over the near
+copy. PROMOTE takes the lowest-numbered free slot and the lowest-numbered free
+way of the set.
+
+UNMAP (page) holds and drains the lookup in the same way. A migrating page is
+refused with code 5. Otherwise the way that holds the page is cleared, and an
+UNMAP of a page with no translation completes with nothing changed. UNMAP only
+drops the translation. No data is copied back to the far tier, so firmware must
+copy a page back before unmapping it if the near copy holds newer data.
+
+CLEAR_STATUS clears the completed count, the error flags and the four event
+counters, and answers Cmp.
+
+The mover
+---------
+
+Promoted pages wait in the mover queue in PROMOTE order, and the mover streams
+one page at a time. When it starts a page it loads a 64-bit page vector from the
+slot's arrival bitmap word and from the slot's open trackers, and it ORs in any
+tracker that opens for the slot during or after the load. It then fetches the
+lines whose bit is clear, with up to 24 lines in flight. Demand fetches go ahead
+of the stream. Loading the vector matters for a page that waits in the queue,
+because one of its lines can be demand-fetched, land and take a host write while
+another page streams. Without the load the mover would fetch that line again
+and overwrite the write.
+
+The far port writes the two beats of a line into the landing buffer (beat b of
+line l at word 2l+b of all four SRAMs) and then pushes a landing event with the
+landing line number. On the core side the mover pops the event, reads the
+tracker, reads the line from the landing buffer and serves the parked requests
+in arrival order. A read gets the line as merged so far. A write is merged
+under its byte enables, gets its Cmp and frees its write buffer entry. For a
+migrating page the merged line is then written to the near tier as a full line
+(byte enables all ones, tag 0), and only when that near request has been issued
+is the arrival bit set and the tracker closed. A plain tracker has no near write
+and closes once its reads have been answered.
+
+From the tracker read until the tracker closes, the line is marked landed in
+flops. D3 and D4 see the mark, and a request that finds it waits in D4 until the
+tracker has closed. It then goes on as an arrived line (migrating page) or
+opens a new fetch (unmapped page). A request that read the arrival bit clear
+also checks bit, mark and tracker again in the cycle it parks, so it cannot join
+a tracker that has already been served.
+
+Completion counts arrival-bit sets. At the 64th the CAM entry is cleared, the
+slot is free and the completed count goes up by one. The directory entry stays,
+so the page is resident from then on.
+
+A MemWr to an unmapped page goes to the far tier as two 256-bit beats through
+the request FIFO. That FIFO carries far reads and far writes in the order they
+are handed to the mover. The write keeps its buffer entry until its
+write-accepted event comes back from the far side. The event also sends the
+Cmp, and after a far reset the kept entry is what lets the write be sent again.
+
+Write buffer
+------------
+
+The data and byte enables of a MemWr are written into one of 16 write buffer
+entries when the message is accepted, and only the 4-bit index travels through
+the lookup. An entry is freed once the near port, the mover merge or a
+write-accepted event is done with it. Parked writes and far writes together may
+hold at most 8 entries (WBUF_CAP), and a write that would exceed the cap waits
+in D4. A MemWr that finds no free entry is not accepted. The sizing is derived
+under `Write buffer sizing`_.
+
+
+Ordering
+========
+
+The rules below fix what the host can observe. *Lugano-MIG interface*, section
+Where requests meet, lists their outcomes case by case.
+
+1. Requests to one line take effect in the order in which they were accepted on
+   M2S. A read returns the line with the earlier writes to it applied and none
+   of the later ones. An UNMAP between them is the exception, because UNMAP
+   copies nothing back.
+2. A line is fetched from the far tier at most once per migration. Every fetch
+   in flight owns a tracker, a miss attaches to the line's open tracker, the
+   tracker stays open until the arrival bit is set, and the stream skips lines
+   that are set in its page vector.
+3. The arrival bit of a line is set only after the merged line has been issued
+   to the near tier. The near tier keeps order for one address, so a hit that
+   follows the bit reads the merged line.
+4. A far write waits in D4 while its line has an open tracker. Far reads and
+   far writes leave the engine through one request FIFO, and the mover pushes
+   them in the order it receives them. Neither a demand fetch nor a stream
+   fetch overtakes a far write handed to the mover before it. The far tier
+   keeps order for one address.
+5. A PROMOTE or UNMAP takes effect between two M2S messages. A MemRd or MemWr
+   accepted before the command is looked up with the old tables, and one
+   accepted after it with the new tables.
+6. Responses on S2M may leave in any order, except that the responses to
+   requests parked on one line leave in the order the requests were accepted.
+
+Example: requests parked on a missing line
+------------------------------------------
+
+Page P is migrating and its line L has not arrived. The host sends five requests
+to L, and the far tier holds data D for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - Request
+     - Lookup
+     - Response when L lands
+   * - R1
+     - parks, opens a tracker, starts a demand fetch
+     - MemData D
+   * - W1 (bytes 0 to 7 = X)
+     - parks behind R1
+     - Cmp
+   * - R2
+     - parks behind W1
+     - MemData D with bytes 0 to 7 from X
+   * - W2 (bytes 4 to 11 = Y)
+     - parks behind R2
+     - Cmp
+   * - R3
+     - parks behind W2
+     - MemData D with bytes 0 to 3 from X and 4 to 11 from Y
+
+The responses leave in this order. R3's line is then written to the near tier,
+the arrival bit is set and the tracker closes. A read accepted after that goes
+to the near tier and gets R3's line.
+
+Example: a request during the landing window
+--------------------------------------------
+
+Line L of a migrating page has R1 parked on it. The mover reads L's tracker in
+cycle t, which sets the landed mark. A read R2 to L reaches D3 in cycle t+1,
+finds the bit clear and the mark set, and waits in D4. The mover answers R1,
+issues the near write of L and sets the bit. R2 then leaves D4 as a read of an
+arrived line and gets the line from the near tier. Without the mark R2 would
+park on a tracker that has already been served and would never be answered.
+
+Example: a far write behind an open read
+----------------------------------------
+
+Page P is unmapped and its line L holds A in the far tier. R1 misses, opens a
+plain tracker T and fetches L. While A is on its way back, the host writes B to
+L. The write waits in D4, and the requests behind it wait too. R1 returns A, T
+closes, and the write leaves for the far tier and gets its Cmp when beat 1 is
+accepted. A read R2 sent after the write finds no tracker, fetches L behind the
+write and returns B. If firmware sends PROMOTE P while T is open, the PROMOTE
+waits for T to close, so the migration's fetch of L also comes after the
+write and carries B.
+
+Example: PROMOTE against traffic
+--------------------------------
+
+Page P is unmapped. The host sends PROMOTE (P, F) and in the next cycle a MemWr
+W to line 5 of P. W is held until the tables are written. It then finds P
+migrating with line 5 missing, parks and starts a demand fetch, and the stream
+skips line 5. Had W been accepted one message before the PROMOTE, it would have
+missed and gone to the far tier, ahead of any fetch of P in the request FIFO,
+and the fetch would have carried its data. Either way line 5 of frame F ends up
+with W's bytes.
+
+Example: a page waiting in the mover queue
+------------------------------------------
+
+Pages A and B are promoted in that order, and the mover is streaming A. A host
+read of line 5 of B parks and demand-fetches it. The line lands, is written to
+the near tier and its bit is set. The host then writes X to line 5, which goes
+to the near tier as a hit. When the mover starts B it loads bit 5 from the
+bitmap word and skips line 5. X stays, and line 5 counts once towards
+completion.
+
+
+Sizes and margins
+=================
+
+Lookup budget
+-------------
+
+The specification's limit is 8 core cycles from the M2S handshake to the near
+request handshake, for a read of an arrived line with the regions awake and no
+contention. The pipeline takes 7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 84
+
+   * - Cycle
+     - Stage
+     - Work
+   * - 1
+     - I
+     - M2S register. MemWr data and byte enables go into the write buffer.
+   * - 2
+     - D0
+     - decode, set index to the four banks, page to the slot CAM
+   * - 3
+     - D1
+     - bank data out, CAM match vector registered
+   * - 4
+     - D2
+     - four-way tag compare and state, slot number encoded into the bitmap read
+       address
+   * - 5
+     - D3
+     - bitmap word out, line bit selected, bypass from bitmap writes still in
+       flight, tracker match and landed mark
+   * - 6
+     - D4
+     - route to near read, near write, park (with the recheck) or far
+   * - 7
+     - N
+     - near request register, handshake with near_req_ready high
+
+That leaves one cycle of margin. Each stage holds about one 34-bit compare with
+a 32-way priority encode or one 512-bit 4:1 mux, which is what ASAP7 fits into
+a 1 ns cycle at the slow corner. The bank and bitmap reads in D1 and D3 rest on
+typical-only SRAM views, so their slack is an estimate.
+
+Wakeup budget
+-------------
+
+The limit is 12 core cycles from the last landing beat of a line to the first
+S2M beat of a read parked on it, synchronizer included and without contention.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Time
+   * - landing write of beat 1 and event push (two far cycles)
+     - 2.5 ns
+   * - Gray pointer synchronizer into core_clk
+     - 3 cycles
+   * - tracker read
+     - 1 cycle
+   * - landing read of both halves, parked entry read in parallel
+     - 2 cycles
+   * - S2M register
+     - 1 cycle
+   * - total
+     - about 9.5 cycles
+
+The crossing adds up to one more core cycle of phase, so the worst case is
+about 10.5 cycles against 12. The landing read rests on the typical-only view
+of fakeregfile_64x64 and is an estimate.
+
+Throughput
+----------
+
+Hits to arrived lines sustain one lookup per core cycle, reads and writes
+mixed. Each stage takes a new request per cycle, the banks and the bitmap are
+read once per request, and a MemWr uses one write and one read of the write
+buffer.
+
+A page is 64 lines of two 256-bit beats, so it moves in 128 far cycles (160 ns
+at 800 MHz) with the far response bus busy every cycle. The stream keeps up to
+24 lines in flight, and a landing line is reused only when its tracker closes.
+The bus therefore stays busy as long as a landing line comes back within 24 x 2
+= 48 far cycles (60 ns) of its request. The engine's part of that round
+trip (both FIFO crossings, the landing write, the tracker and landing reads,
+the near write and the bit set) is roughly 15 to 20 far cycles. That leaves the
+far tier about 30 far cycles (37 ns) from a read request to its first beat.
+This figure is an estimate until the mover has been simulated.
+
+Write buffer sizing
+-------------------
+
+A write hit holds its entry for seven cycles, from the M2S handshake until the
+near port has taken the data. At one MemWr per cycle seven entries are in use.
+Parked and far writes are capped at 8, so 16 entries leave at least 8 for hits,
+one more than needed. Without the cap, eight writes parked ahead of the stream
+would take all 16 entries and stop M2S, hits included, until a line landed. The
+hit burst figure alternates reads and writes so that it exercises the buffer.
+
+Crossing FIFOs
+--------------
+
+The request FIFO (core to far) has 8 entries of 329 bits, and a far write takes
+two of them. The event FIFO (far to core) has 16 entries of 6 bits and no
+back-pressure. A landing needs two response beats and a write-accepted event
+two request beats, so events arrive at most once per far cycle, 0.8 per core
+cycle, while the core pops one per core cycle. The 16 entries cover the
+pointer synchronizer delay with room to spare.
+
+
+Clock regions and gating
+========================
+
+The core_clk logic is split into four regions, each behind one gate at the root,
+plus a small always-on cluster.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Clock
+     - Units
+   * - clk_host
+     - host_ingress, write_buffer, host_egress, command_unit
+   * - clk_dir
+     - remap_directory (D0 to D4 control and the directory banks), near_port
+   * - clk_slot
+     - slot_table (CAM, bitmap SRAM, landed marks), park_queue (park SRAMs,
+       trackers)
+   * - clk_mover
+     - mover, landing SRAM read ports, core halves of the async FIFOs
+   * - clk_aon
+     - wake, enable and reset registers of clock_control (ungated)
+   * - clk_far
+     - far_port, landing SRAM write ports, far halves of the async FIFOs
+       (far_clk after its scan mux, ungated)
+
+At least 90% of the core_clk flops must sit behind a gate, regional or
+fine-grained. The always-on cluster holds only the wake, enable and reset
+registers. The idle standard-cell power may be at most 15% of full load.
+
+Each unit reports its pending work as level signals driven from registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Signal
+     - High while
+   * - host_busy
+     - ingress holds a message, egress holds a beat, or the command unit is busy
+   * - dir_busy
+     - any of D0 to D4 is valid, a near request waits for near_req_ready
+       (reads and writes, mover writes too), near reads are outstanding, a
+       command sequence runs, or the directory is being swept
+   * - dir_to_host
+     - near reads are outstanding, a near response is captured, or a hit-write
+       Cmp is pending
+   * - slot_busy
+     - a slot is active, a tracker is open, or an entry is parked
+   * - mover_busy
+     - the mover queue is not empty, a page is streaming, far requests or
+       events are outstanding, responses or far writes are pending, or a
+       reissue is pending
+
+clock_control combines them into one wake term per region.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Region
+     - Woken by
+   * - host
+     - m2s_wake, host_busy, dir_to_host, slot_busy, mover_busy
+   * - dir
+     - m2s_wake, host_busy, dir_busy, mover_busy
+   * - slot
+     - m2s_wake, host_busy, dir_busy, slot_busy, mover_busy
+   * - mover
+     - dir_busy, slot_busy, mover_busy, a far reset
+
+m2s_wake is an always-on register that samples m2s_valid. Each region's enable
+is an always-on register next to its gate. It is set by the wake term and held
+for 16 cycles after the term falls. A far reset also wakes the mover region.
+The core halves of the async FIFOs sit there and must clear on a far reset,
+even a short one that comes while the region sleeps and no far request is
+outstanding. Otherwise a core half keeps its old pointer, and the far half sees
+phantom entries once the region wakes. While core_rst_n is asserted all four
+gates are forced open, so that the synchronous resets see edges. In shift mode
+the gates are open through their test enables.
+
+The pending terms keep a region clocked while work behind it is outstanding. A
+lone read to a resident page keeps the directory region open while its near
+read is out and the host region open until its MemData has left, and a near
+write held by near_req_ready keeps the directory region open however long the
+stall. A region then closes 16 cycles after its last term falls.
+
+en_host_q and en_dir_q also qualify m2s_ready and near_rsp_ready, so neither
+port accepts while its region sleeps. Waking from idle works like this. If
+m2s_valid rises before edge 0, m2s_wake is set at edge 0 and the host, dir and
+slot enables at edge 1. m2s_ready rises after edge 1, and the message is
+accepted at edge 2, the first edge the host gate lets through. Each region
+downstream wakes at least a cycle before the request reaches it, because its
+wake term includes the busy signal of the region before it.
+
+
+Floorplan
+=========
+
+Area and outline
+----------------
+
+The SRAM area comes from the macro sizes in the PDK's LEF views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 14 10 16 16
+
+   * - Macro
+     - Size (um)
+     - Area (um2)
+     - Count
+     - Total (um2)
+     - Use
+   * - fakeram_256x64
+     - 16.72 x 42.0
+     - 702.24
+     - 4
+     - 2,808.96
+     - directory banks
+   * - fakeregfile_64x64
+     - 8.36 x 28.0
+     - 234.08
+     - 5
+     - 1,170.40
+     - arrival bitmap, landing buffer
+   * - fakeregfile_128x64
+     - 8.36 x 33.6
+     - 280.90
+     - 2
+     - 561.79
+     - park entries
+   * - total
+     -
+     -
+     - 11
+     - 4,541.15
+     -
+
+We estimate about 15,000 um2 of cells and macros, that is about 10,460 um2 of
+standard cells on top of the SRAM. The cell figure counts all flops as scan
+flops. SDFHx1 is 1.35 x 0.27 um (0.3645 um2) against 1.08 x 0.27 um (0.2916
+um2) for DFFHQNx1, so the swap adds 0.0729 um2 per flop, 25%. An outline sized
+from the area before the swap would read several points high once the scan
+flops are in (56.6% at an early count). The 53% starting utilization is
+therefore measured at the floorplan with the scan flops already swapped in.
+
+At 53% the core needs 15,000 / 0.53 = 28,302 um2. In a 1.4:1 rectangle that is
+a width of sqrt(1.4 x 28,302) = 199.1 um and a height of 199.1 / 1.4 = 142.2
+um, which we round to 200 x 143 um (52.4% at the estimate). The die is the core
+plus the floorplan's boundary margin.
+
+The outline follows the first synthesis. Its cell area replaces the estimate
+below, and each region's rectangle is then sized from its own synthesized area
+at about 60% local density before the tree and repair, with room in the macro
+channels for about five hold buffers per SRAM input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Plan estimate
+     - First synthesis
+   * - SRAM area
+     - 4,541 um2
+     - 4,541 um2
+   * - standard cells with scan flops
+     - about 10,460 um2
+     - not run yet
+   * - instances
+     - about 53,000 at 64 slots
+     - not run yet
+   * - SLOTS
+     - 64
+     - not run yet
+   * - core outline at 53%
+     - 200 x 143 um
+     - not run yet
+
+Regions and macros
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Region
+     - Place
+     - Contents
+   * - host path
+     - south, about 45 um tall west of centre and 30 um east of it
+     - ingress and the write buffer in the south-west, with the buffer at the
+       top of that area next to the lookup channel. Egress and the response mux
+       under the east half. The centre is kept clear for the clock root.
+   * - directory
+     - west, above the host area
+     - banks in two columns of two, the left column flipped (MY) so that all
+       pins face a central channel holding the lookup pipeline. Near request
+       registers at the north edge above.
+   * - slots and parking
+     - centre
+     - slot CAM flops beside the lookup channel, bitmap and park SRAMs in one
+       column with their pins facing the CAM
+   * - mover and landing
+     - east
+     - landing SRAMs in two columns of two, the west column flipped (MY) so
+       that both columns face the channel between them, which holds the landing
+       write and read logic. far_clk logic between the macros and the east
+       pins, mover core logic west of them.
+
+The macro columns fit the 143 um height. The directory column is 2 x 42 = 84 um
+tall and sits on the 45 um host band, which leaves 14 um at the north edge for
+the near request registers. The bitmap and park column is 28 + 2 x 33.6 = 95.2
+um tall and fits above either part of the host band (140.2 or 125.2 um). The
+landing buffer is 2 x 28 = 56 um tall. A single column of four landing macros
+would be 112 um tall and would leave no room for its halos above the 30 um
+band.
+
+The 512-bit response mux and the directory compares would crowd the clock root,
+so the compares sit in the directory channel and the response mux under the
+s2m pins. A placement keep-out of about 15 x 10 um surrounds the root cluster,
+and soft blockages keep logic out of the channels between macros.
+
+Pins
+----
+
+Signal pins use M4 to M7. Pins on the south and north edges go on the vertical
+layers (M5 at 0.048 um pitch, M7 at 0.064 um) and pins on the east and west
+edges on the horizontal ones (M4 at 0.048 um, M6 at 0.064 um).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 10 20
+
+   * - Edge
+     - Pins
+     - Count
+     - Room on one layer, every second track
+   * - south
+     - m2s_* (631) west of centre, except m2s_valid and m2s_ready, which sit
+       in the middle with core_clk, scan_clk and core_rst_n. s2m_* (532) east
+       of centre.
+     - 1,166
+     - 2,083 on M5
+   * - north
+     - near_req_* west and centre (625), near_rsp_* centre and east (530)
+     - 1,155
+     - 2,083 on M5
+   * - east
+     - far_req_* (331), far_rsp_* (263), far_clk and far_rst_n at the middle
+     - 596
+     - 1,489 on M4
+   * - west
+     - scan_mode, scan_en, scan_in[31:0], scan_out[31:0]
+     - 66
+     - 1,489 on M4
+
+Power grid
+----------
+
+The grid has M1 rails, M2 and M5 to M7 straps, and M8 and M9 straps that carry
+only power. The M8 and M9 pins are the block's supply pins. Macro power pins on
+M4 are reached by M5 straps over each macro. The limit is a static drop of 3%
+per rail. The SRAMs draw 4 x 4 + 2 x 3 + 5 x 2 = 32 mW (4 mW per 256x64, 3 mW
+per 128x64, 2 mW per 64x64). The cell flavour is LVT, with SLVT only where
+timing needs it and at most 32% of cells.
+
+
+Clocking
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 12 22 26
+
+   * - Clock
+     - Enters
+     - Period
+     - Setup / hold uncertainty
+     - Reaches
+   * - core_clk
+     - south edge, centre
+     - 1.0 ns
+     - 30 / 8 ps
+     - four regions and the always-on cluster
+   * - far_clk
+     - east edge, centre
+     - 1.25 ns
+     - 35 / 8 ps
+     - far_port, landing write ports, far FIFO halves
+   * - scan_clk
+     - south edge, beside core_clk
+     - 10 ns
+     - 30 / 8 ps
+     - all registers in shift
+
+core_clk and far_clk are asynchronous. They meet only in the two async FIFOs
+(Gray pointers), the landing buffer, which the core reads only after the line's
+event, and synchronized status bits. Each crossing is bounded by
+set_max_delay -ignore_clock_latency of 1.0 ns with set_false_path -hold.
+
+Core clock trunk
+----------------
+
+We plan the core_clk tree rather than leave it to the tree builder. The port
+feeds the scan mux and a root buffer, and then a cluster of five branches a few
+microns from the pin: one ICG per region and an ungated branch for the
+always-on cluster. Each gated branch runs as a balanced, buffered trunk on M6
+and M7, with double width and double spacing, to a tap at its region's centre.
+The tree builder makes only the leaf trees below the taps. The always-on branch
+is short in distance but gets a separate delay trunk, matched to the other
+taps, so that its registers clock at full insertion like the rest of core_clk.
+This matters for the m2s_valid register, which must clock within 30 ps of the
+mean arrival like any port register. far_clk gets a small separate tree from
+the east pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 22 16 16
+
+   * - Point on the tree
+     - Budget
+     - Limit
+     - Margin
+   * - regional gate clock pin, from the core_clk port
+     - 60 to 100 ps
+     - 120 ps
+     - 20 ps or more
+   * - region taps, matched within 20 ps
+     - about 190 ps
+     -
+     -
+   * - leaf tree below a tap
+     - about 110 ps
+     -
+     -
+   * - insertion delay
+     - about 300 ps
+     - 350 ps
+     - 50 ps
+   * - skew (20 ps between taps, about 30 ps in the leaf trees)
+     - about 50 ps
+     - 80 ps
+     - 30 ps
+
+Gate enable timing
+------------------
+
+A gate enable is launched by a register at full insertion (about 300 ps) and
+captured by a gate early in the trunk (about 80 ps), so the path loses about
+220 ps of the 1,000 ps period. The setup uncertainty takes 30 ps and derating of
+the two clock paths another 20 to 30 ps. About 720 ps are left for
+clock-to-output, wire and the gate's setup. Each enable therefore comes from an
+always-on register placed beside its gate, and the logic that combines the wake
+terms sits in front of that register, on an ordinary full-cycle path.
+
+Port timing
+-----------
+
+Port delays count from the mean clock arrival at the registers, so the tree
+insertion does not come out of the port budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Ports
+     - Clock
+     - Outside delay
+     - Left inside, less uncertainty
+   * - m2s_*, s2m_*
+     - core_clk
+     - 450 ps
+     - 520 ps
+   * - near_*
+     - core_clk
+     - 500 ps
+     - 470 ps
+   * - far_*
+     - far_clk
+     - 600 ps
+     - 615 ps
+
+The scan ports in shift mode have 25% of the scan_clk period outside.
+
+
+Scan
+====
+
+Synthesis maps to DFFHQN flops, and a project script swaps them for SDFH scan
+flops after synthesis. The chains are stitched by location after global
+placement. There are 32 chains, on scan_in[31:0] and scan_out[31:0] at the west
+edge. Thirty of them carry core_clk flops and two carry far_clk flops. No chain
+crosses a clock root and no chain ends on the first stage of a synchronizer.
+One chain may pass through several regions, since all gates are open in shift.
+The reset synchronizers use asynchronous-reset flops, which have no scan
+version, and stay off the chains. Everywhere else control registers reset
+synchronously and datapath registers have no reset, so all other flops can
+be scan flops. In the RTL scan_out is tied low and scan_in is unread.
+
+In shift mode scan_mode and scan_en are both 1. scan_clk then drives all
+registers through the clock mux at the root of each domain, and the clock gates
+are open through their test enables. A shift simulation passes a pattern
+through each chain of the netlist.
+
+
+Resets
+======
+
+Each domain has a separate reset, core_rst_n at the south centre and far_rst_n
+at the east. Assertion is asynchronous, and release goes through a two-flop
+synchronizer in clock_control. These synchronizers hold the only
+asynchronous-reset flops. The synchronizer output (core_rst_async_n,
+far_rst_async_n) gates the valid and ready signals of the domain's ports, so a
+port stops accepting in the cycle the reset asserts. Control registers reset
+synchronously from a registered copy of the synchronizer output, and datapath
+registers have no reset.
+
+Either reset clears both halves of both async FIFOs. Each half is cleared by its
+own reset and by a synchronized copy of the other side's reset, and neither side
+pushes until both halves are out of reset. Each memory tier's controller shares
+the reset of the domain it is attached to. A controller in reset loses its
+outstanding requests and returns nothing for them.
+
+Core reset alone
+----------------
+
+1. m2s_ready, s2m_valid, near_req_valid and near_rsp_ready go low at once, and
+   the regional gates are forced open. The near-tier controller is reset too.
+2. The engine is cleared: slots, trackers, the park queue, write buffer
+   allocation, the mover and the status counters. Messages accepted before the
+   reset get no response, and migrations in flight are lost.
+3. After release the directory is swept for 256 cycles, writing 0 to one set of
+   all four banks each cycle, with m2s_ready low. M2S opens when the sweep
+   ends, about 260 cycles after core_rst_n rises. All pages are then unmapped,
+   and status shows no busy slot.
+4. The far tier was not reset and still answers the reads issued before. The
+   far port keeps a count of outstanding reads that only far_rst_n clears.
+   After a core reset it finishes the far request it had begun to offer, if any.
+   A write is offered only when both its beats are in far-side registers that a
+   core reset leaves alone, so a started write always gets its beat 1. A write
+   with only beat 0 taken from the FIFO is dropped. The far port then discards
+   all response beats and takes no new request until the count is zero.
+   far_draining (status bit 104) is high meanwhile.
+
+The host port does not wait for the drain. Far requests made after the sweep
+wait in the request FIFO until the drain ends, so a late response can never
+land in a landing line that a new request owns.
+
+Far reset alone
+---------------
+
+1. far_req_valid goes low at once, and far response beats are ignored until the
+   reset ends. The far-tier controller is reset too.
+2. The far side is cleared, its outstanding count included, along with both
+   halves of both FIFOs. The mover region is woken so that the core halves
+   clear too (see `Clock regions and gating`_).
+3. The core side holds new far requests and marks each far request it has
+   issued whose landing or write-accepted event has not come back. A far
+   write's data is still in its buffer entry.
+4. When both FIFO halves are out of reset, each marked request is sent again
+   once, with its old tag, in the order of first issue and ahead of any request
+   held during the reset.
+5. Parked requests and host hits go on throughout, and no host message is lost.
+   far_in_reset (status bit 105) is high during the reset.
+
+A write whose beat 1 was accepted just before the reset, but whose event was
+lost, is written a second time with the same data. This is harmless because any
+later far request to the same line is sent again after it.
+
+Both resets
+-----------
+
+Both sides are cleared, with no drain and no reissue. The core side sweeps the
+directory after core_rst_n rises, and far requests wait until both FIFO halves
+are out of reset, whichever reset ends last.
+
+
+Verification
+============
+
+The ordering rules are model-checked in Murphi before the parked-request queue
+and the mover are written, with make model. The message model has one page of
+two lines with reads, writes, PROMOTE, background copy, demand fetch, landing,
+completion and slot reuse, plus a second page waiting in the mover queue. The
+pipeline model follows the lookup cycle by cycle with the directory, slot CAM,
+bitmap, landed marks and tracker tables, the D4 stall and recheck, the PROMOTE
+drain and the bitmap bypass.
+
+The self-checking testbench is written from this specification and
+*Lugano-MIG interface*. Its workload run prints these figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 60 16
+
+   * - Figure
+     - Meaning
+     - Limit
+   * - hit_burst_cycles
+     - core cycles from the first to the last M2S accept of 1,024 back-to-back
+       requests to arrived lines, reads and writes alternating, inclusive
+     - 1,024
+   * - page_move_far_cycles
+     - far_clk cycles from the first to the last response beat of one promoted
+       page with no host traffic, inclusive
+     - 128
+   * - lookup_cycles
+     - core cycles from an M2S read handshake to its near request handshake,
+       arrived line, regions awake
+     - 8
+   * - wakeup_cycles
+     - core cycles from the last landing beat of a line to the first S2M beat
+       of a read parked on it
+     - 12
+
+The workload also has an idle window with all regions gated, from which the
+idle-to-full power ratio is taken. Each figure above that rests on the
+typical-only SRAM views (bank, bitmap, park and landing reads) is an estimate.
