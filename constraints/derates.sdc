@@ -1,0 +1,14 @@
+# On-chip variation
+
+# cells and nets
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAMs have a typical view only, which every corner reads, so their own
+# delays get twice the margin of the cells.
+foreach macro {fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64} {
+    set_timing_derate -early -cell_delay 0.90 [get_lib_cells */$macro]
+    set_timing_derate -late -cell_delay 1.10 [get_lib_cells */$macro]
+}
