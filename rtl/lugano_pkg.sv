@@ -1,7 +1,7 @@
 package lugano_pkg;
 
   // sizes
-  localparam int SLOTS        = 64;
+  localparam int SLOTS        = 32;
   localparam int SLOT_BITS    = $clog2(SLOTS);
   localparam int LINE_BITS    = 34;
   localparam int PAGE_BITS    = 28;
