@@ -34,11 +34,14 @@
   "more_resets": [{"port": "far_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "lugano_mig_tb",
-    "files": ["tb/lugano_mig_tb.sv"],
+    "files": ["tb/reference_model.sv", "tb/near_tier_model.sv", "tb/far_tier_model.sv", "tb/lugano_mig_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload", "+test=ordering", "+test=landing", "+test=core_reset", "+test=far_reset",
+                 "+test=stalls", "+test=tables", "+test=errors", "+test=random +seed=1", "+test=random +seed=2 +resets=1",
+                 "+test=random +seed=3 +hot=2 +commands=25 +resets=1"]
   },
   "spec": "doc/spec.rst",
   "model": "tb/reference_model.sv",
