@@ -63,11 +63,14 @@ Host M2S (south edge, core_clk)
      - 512
      - MemWr data. CfgWr command word in [63:0]. Ignored otherwise.
 
-m2s_ready is low during a core reset and the directory sweep after it, while the
-host region is asleep, and when a MemWr finds no free write buffer entry. It may
-also be low whenever the engine is not ready for the next message, for example
-while a PROMOTE or UNMAP holds the lookup. It never rises while core_rst_n is
-low.
+m2s_ready is low during a core reset and after it until the lookup first shows
+ready, which is when the directory sweep ends. It is low while the host region
+is asleep. It is also low while fewer than two write buffer entries are free,
+whatever the next message is, where a MemWr just accepted counts as having
+taken its entry. It may be low whenever the engine is not ready for the next
+message, for example while the ingress register and its skid are both full
+behind a PROMOTE or UNMAP that holds the lookup. It never rises while
+core_rst_n is low.
 
 Host S2M (south edge, core_clk)
 -------------------------------
@@ -431,7 +434,7 @@ A CfgRd returns the status line in s2m_data. Bits not listed are 0.
      - Field
    * - [63:0]
      - busy slot mask, bit s set while slot s is active. Bits at and above
-       SLOTS are 0.
+       SLOTS (32) are 0.
    * - [95:64]
      - completed migrations
    * - [103:96]
@@ -460,9 +463,15 @@ A MemRd or MemWr that follows a CfgRd or CfgWr on M2S is not looked up until
 that message's response has been queued, and the MemRd and MemWr counts go up
 at the lookup. A status line therefore counts exactly the MemRd and MemWr
 messages before its CfgRd on M2S, and a CLEAR_STATUS clears exactly those
-before it. The other fields are sampled when the CfgRd is served. A park,
-demand fetch or completion caused by a message before the CfgRd (or the
-CLEAR_STATUS) may fall on either side of it.
+before it. The other fields are sampled in the cycle after the command unit
+takes the CfgRd. A park, demand fetch or completion caused by a message before
+the CfgRd (or the CLEAR_STATUS) may fall on either side of it. An event in the
+cycle in which a CLEAR_STATUS clears the counters is not lost, and counts after
+the clear.
+
+A slot is shown free, and its migration counted, once the engine's near port
+has accepted the line write of the page's last line. The write may leave on
+near_req a few cycles later, or later still while near_req_ready is low.
 
 
 Memory requests
@@ -498,8 +507,9 @@ happens at the memory ports and when the response leaves.
 
 When a line of a migrating page lands, the requests parked on it are answered
 first. Then the merged line is written to the near tier with byte_en all ones
-and tag 0, and only after that write's handshake does the line count as
-arrived. Each line of a migrating page is written to the near tier once by the
+and tag 0. The line counts as arrived once the engine's near port has accepted
+that write, and every later near request of the engine leaves on near_req after
+it. Each line of a migrating page is written to the near tier once by the
 mover, and the page's slot frees after its 64th line.
 
 Near tier protocol
@@ -610,8 +620,10 @@ One line
        merged with the writes parked before it. See *Lugano-MIG
        specification*, section Ordering, for a worked example.
    * - request to a line of a migrating page while that line is being served
-     - waits until the line has been written to the near tier, then goes to the
-       near tier as an arrived line and sees the parked writes
+     - parks and is served with the line if it parks before the mover reads
+       the line's list. Otherwise it waits until the line's write has been
+       handed to the near port, then goes to the near tier behind it as an
+       arrived line and sees the parked writes.
    * - MemRd to an unmapped line while the data of its far read is being
        returned
      - waits until the reads attached to that far read have been answered, then
@@ -668,18 +680,24 @@ None of these cases drops or reorders a request. Each one only delays.
 
    * - Resource full
      - Outcome
-   * - slots (SLOTS, 64 or as set after synthesis)
+   * - slots (SLOTS, 32)
      - PROMOTE gets Err 3
    * - ways of a directory set (4)
      - PROMOTE gets Err 4
    * - trackers and landing lines (32)
      - a request that needs a new one waits in the lookup. The stream uses only
-       lines 0 to 23, so at least 8 come free for demand fetches and unmapped
-       reads.
-   * - park entries (256)
-     - a request that must park waits in the lookup
+       lines 0 to 23 and never the one the lookup holds in reserve, so at least
+       8 come free for demand fetches and unmapped reads.
+   * - park entries (256, in two SRAMs of 128)
+     - a request that must park waits in the lookup, also while free entries
+       are only in the SRAM that holds the tail of its line's list
+   * - lookup far requests (16)
+     - a request that needs a far read or a far write waits in the lookup
    * - write buffer (16 entries)
-     - m2s_ready stays low for a MemWr until an entry frees
+     - m2s_ready goes low for every message (see `Host M2S (south edge,
+       core_clk)`_)
+   * - hit-write Cmp queue (4)
+     - a write hit waits in the lookup
    * - parked and far writes (8 entries)
      - a write that would hold a ninth waits in the lookup
    * - near_req_ready low
@@ -722,13 +740,17 @@ Resets at the ports
      - low from assertion. The near tier is reset too.
      - unaffected
    * - far_req_valid
-     - a request already offered is finished, a write with both beats. Then no
-       new request until all reads issued before the reset have been answered.
-     - low from assertion. After release, the requests that had not landed or
-       been accepted are sent again with their old tags, in their first order,
-       then new requests.
+     - for up to about five far cycles after assertion, requests already in the
+       request FIFO can still be taken and issued. A write whose beat 0 has
+       been taken is finished with beat 1, and a write whose beat 1 was still
+       in the FIFO is dropped. Then no new request until every read issued
+       before the reset, or in those cycles, has been answered.
+     - low from assertion. After release, the far writes not yet accepted are
+       sent again in their order, then the reads that had not landed, in
+       landing line order with their old tags, then new requests.
    * - far_rsp beats
-     - discarded until all reads issued before the reset have been answered
+     - discarded until all reads issued before the reset, or in the cycles
+       after it, have been answered
      - ignored from assertion until release
    * - status
      - all fields cleared. Bit 104 is high while the far side drains.
@@ -747,9 +769,10 @@ lines cannot receive stale data.
 Clock gating at the ports
 =========================
 
-When the host region is asleep, m2s_ready is low. A message whose m2s_valid is
-first seen at edge 0 is accepted at edge 2 at the earliest. The host region
-sleeps only after 16 cycles with no work left, including no response waiting
-for s2m_ready, so gating does not stall a response. The directory region sleeps
+When the host region is asleep, m2s_ready is low. The host region gets its
+first clock edge on the third edge after m2s_valid rises, and a message that
+wakes it is accepted on that edge at the earliest. The host region sleeps only
+after 16 cycles with no work left, including no response waiting for
+s2m_ready, so gating does not stall a response. The directory region sleeps
 only with no lookup in flight, no near request waiting for near_req_ready and
 no near read outstanding.

@@ -42,28 +42,31 @@ derive its sizes and margins.
      - 4,500
    * - host path
      - command_unit
-     - CfgRd and CfgWr, PROMOTE and UNMAP sequencing, status and counters
+     - CfgRd and CfgWr, status line and counters
      - 2,000
    * - directory
      - remap_directory
-     - four directory banks, lookup pipeline D0 to D4, way compare, reset sweep
+     - four directory banks, lookup pipeline D0 to D4 with the bit bypass and
+       recheck, PROMOTE and UNMAP sequencing, reset sweep
      - 4,000
    * - directory
      - near_port
-     - near request arbiter (lookup, mover writes), near response capture
+     - near request register and skid (lookup, mover writes), hit-write Cmp
+       queue, near response capture
      - 3,000
    * - slots and parking
      - slot_table
-     - slot CAM in flops, arrival bitmap SRAM with its write bypass, landed marks
+     - slot CAM in flops, arrival bitmap SRAM, line counts and completion
      - 8,000
    * - slots and parking
      - park_queue
-     - 256 parked entries in two SRAMs, free list, 32 line trackers
+     - 256 parked entries in two SRAMs, free list, 32 line trackers with
+       their landed marks
      - 5,000
    * - mover and landing
      - mover
-     - page stream and page vector, demand fetch, landing read, merge, near
-       write, far write path
+     - page stream and page vector, queue of lookup far requests, landing
+       read, merge, near write, far writes and reissue
      - 7,500
    * - far_clk
      - far_port
@@ -72,8 +75,9 @@ derive its sizes and margins.
 
 The estimates add up to about 53,000 against the 50,000 planned. The number of
 migration slots (SLOTS) is therefore set between 32 and 64 after the first
-synthesis, at the value that lands nearest 50,000. The SRAMs keep their sizes
-whatever SLOTS is.
+synthesis, at the value that lands nearest 50,000. The first synthesis gave
+86,141 cells at 64 slots and 77,137 at 32, so SLOTS is 32. The SRAMs keep their
+sizes whatever SLOTS is.
 
 
 Function
@@ -99,9 +103,9 @@ Lookup
 
 Each MemRd and MemWr is looked up by its page in the directory and the slot
 CAM, and for a migrating page also in the arrival bitmap. Host messages pass
-through the M2S register, the lookup stages D0 to D4 and, for the near tier, the
-near request register. The stages are listed cycle by cycle under
-`Lookup budget`_.
+through the M2S register (stage I), the lookup stages D0 to D4 and, for the
+near tier, the near request register. The stages are listed cycle by cycle
+under `Lookup budget`_.
 
 .. list-table:: Lookup outcomes
    :header-rows: 1
@@ -138,55 +142,111 @@ near request register. The stages are listed cycle by cycle under
 
 A far read in flight always owns a line tracker. There are 32 trackers, and
 tracker t owns landing line t, whose number is also the far read tag. A tracker
-holds the line address and the head and tail of the requests parked on it. The
-mover stream takes only landing lines 0 to 23, and demand fetches and plain
-misses may take any free line, so lines 24 to 31 are always left for them. A
-tracker opened for an unmapped page is a plain tracker and belongs to no slot.
+holds the line address, its slot, and the head and tail of the requests parked
+on it. A tracker opened for an unmapped page is a plain tracker and belongs to
+no slot. At most one tracker opens per cycle.
 
-The lookup is in order, so a request that waits in D4 also holds the requests
-behind it. A request waits in D4 in these cases:
+The mover stream takes only trackers 0 to 23, so trackers 24 to 31 are always
+left for demand fetches and plain misses. The lookup may take any free tracker.
+It always holds one free tracker in reserve for its next open, and the stream
+never takes that one. The reserve is the highest-numbered free tracker, and when
+it lies among 0 to 23 it moves up as soon as one of 24 to 31 frees. When a
+lookup open and a stream open fall in the same cycle, the lookup wins and the
+stream tries again in the next cycle. The reserve can stay on one of trackers 0
+to 23, and a page then streams with at most 23 lines in flight. This affects
+throughput only.
 
-- its line is marked landed (see `The mover`_)
-- it is a far write and its line has an open tracker
-- it needs a new tracker and all 32 are open
-- it must park and all 256 park entries are in use
-- it is a parked or far write and 8 write buffer entries are already held by
-  such writes
-- it goes to the near tier and the near request register is still full
+The lookup is in order, so a request that waits in D4 holds the whole pipeline
+behind it. A stage that waits keeps its SRAM result in a register (the way
+compare in D1, the arrival bit in D3), and D2 repeats its bitmap read in every
+cycle it waits. D4 routes a request as follows.
+
+.. list-table:: Routing in D4
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Request
+     - Goes to
+     - Waits in D4 while
+   * - read of a resident or arrived line
+     - near port
+     - the near port's skid is full, or a mover line write wants the port in
+       that cycle
+   * - write to a resident or arrived line
+     - near port
+     - as for a read, or its data has not yet come out of the write buffer, or
+       the four-entry queue of hit-write Cmp is full
+   * - missing line of a migrating page, or miss read, with a tracker open on
+       the line
+     - parked on that tracker
+     - the tracker is marked landed, or the park queue has no free entry in the
+       SRAM opposite the tail of the tracker's list
+   * - the same with no tracker open on the line
+     - parked on a new tracker, with a far read (demand fetch or plain miss)
+     - the lookup has no tracker in reserve, no park entry is free, or the
+       mover's queue of lookup far requests (16 entries) is full
+   * - miss write
+     - far write
+     - a tracker is open on its line, or the mover's queue is full
+
+A write that would park or go to the far tier also waits while 8 write buffer
+entries are held by parked and far writes (see `Write buffer`_). The 256 park
+entries are split over two SRAMs of 128 words. A new entry always comes from
+the SRAM that does not hold the tail of its tracker's list, so that the entry
+and the tail's link are written in the same cycle. A park can therefore wait
+while entries are free in the other SRAM only.
+
+A request can wait in D3 and D4 for many cycles while the mover serves lines,
+so D4 must never route on an old copy of the tables. D3 takes the arrival bit
+from the bitmap word, together with a bit set on the same edge as its bitmap
+read, which the word does not show yet. D4 keeps the bit and a 32-bit vector of
+the trackers that match its line, and updates both on every edge while it
+waits. A tracker close clears that tracker from the vector, a stream open of the
+request's slot and line adds the new tracker, and an arrival bit set for the
+line sets the bit. When D4 opens a tracker and the request moving up behind it
+is to the same line, the new tracker is added to that request's vector. D3 ORs
+in bit sets in the same way while it waits, and D4 reads the landed marks
+directly. A request therefore never parks on a tracker whose list the mover has
+read, and never opens a second tracker for a line.
 
 Migration commands
 ------------------
 
 Commands arrive as CfgWr messages. Ingress passes M2S messages on in arrival
 order, and a MemRd or MemWr that follows a CfgRd or CfgWr is not passed to the
-lookup until that message's response has been queued for S2M. Commands are
-therefore carried out one at a time, in M2S order. PROMOTE (page, frame) runs
-as follows.
+lookup until that message's response has been queued for S2M. The command unit
+takes one message at a time, so commands are carried out one at a time, in M2S
+order. PROMOTE (page, frame) runs as follows.
 
-1. New lookups are held. MemRd and MemWr messages accepted after the CfgWr do
-   not enter D0 until the command has finished.
-2. The command waits until D0 to D4 are empty and no plain tracker is open.
-3. It checks the page and answers the first error that applies: the page is
-   migrating (code 5, CAM hit), the page is mapped (code 6, a way holds it),
-   the set has no free way (code 4), no slot is free (code 3). An error
-   changes nothing.
-4. It clears the slot's arrival bitmap word, writes the CAM entry and writes
-   the directory entry {valid, tag, frame} into a free way.
-5. It releases the lookup, queues the slot for the mover and answers Cmp.
+1. New lookups are held. No MemRd or MemWr accepted after the CfgWr enters D0
+   from the cycle the command leaves ingress until the command has finished.
+2. The command waits until the skid in front of D0 and D0 to D4 are empty at
+   the start of a cycle and no plain tracker is open. A plain open in D4
+   therefore cannot fall in the same cycle.
+3. The command looks up its page in D0 and D1 (bank read and CAM compare) and
+   answers the first error that applies: the page is migrating (code 5, CAM
+   hit), the page is mapped (code 6, a way holds it), the set has no free way
+   (code 4), no slot is free (code 3). An error changes nothing.
+4. It writes the directory entry {valid, tag, frame} into the lowest-numbered
+   free way of the set. In the next cycle it clears the arrival bitmap word of
+   the lowest-numbered free slot and writes that slot's CAM entry, both in one
+   cycle.
+5. It queues the slot for the mover as it completes. The lookup reopens in the
+   next cycle, and the command unit queues the Cmp.
 
 The drain keeps a request from reading the tables while they change. Waiting
 for plain trackers keeps the rule that a line is fetched at most once per
 migration, since a plain fetch would otherwise land in a page that the mover
 also fetches. The mapped check stops a repeated PROMOTE of a resident page from
 writing a second way with the same tag and copying stale far data over the near
-copy. PROMOTE takes the lowest-numbered free slot and the lowest-numbered free
-way of the set.
+copy.
 
-UNMAP (page) holds and drains the lookup in the same way. A migrating page is
-refused with code 5. Otherwise the way that holds the page is cleared, and an
-UNMAP of a page with no translation completes with nothing changed. UNMAP only
-drops the translation. No data is copied back to the far tier, so firmware must
-copy a page back before unmapping it if the near copy holds newer data.
+UNMAP (page) holds and drains the lookup in the same way, except that it does
+not wait for plain trackers. A migrating page is refused with code 5. Otherwise
+the way that holds the page is cleared, and an UNMAP of a page with no
+translation completes with nothing changed. UNMAP only drops the translation.
+No data is copied back to the far tier, so firmware must copy a page back before
+unmapping it if the near copy holds newer data.
 
 CLEAR_STATUS clears the completed count, the error flags and the four event
 counters, and answers Cmp.
@@ -195,53 +255,83 @@ The mover
 ---------
 
 Promoted pages wait in the mover queue in PROMOTE order, and the mover streams
-one page at a time. When it starts a page it loads a 64-bit page vector from the
-slot's arrival bitmap word and from the slot's open trackers, and it ORs in any
-tracker that opens for the slot during or after the load. It then fetches the
-lines whose bit is clear, with up to 24 lines in flight. Demand fetches go ahead
-of the stream. Loading the vector matters for a page that waits in the queue,
-because one of its lines can be demand-fetched, land and take a host write while
-another page streams. Without the load the mover would fetch that line again
-and overwrite the write.
+one page at a time. The queue holds a slot at most once. A slot promoted again
+while it is still queued keeps its one place, and a slot that has completed by
+the time the mover reaches it is skipped.
+
+When the mover starts a page it reads the slot's arrival bitmap word into a
+64-bit page vector, in a cycle when D2 does not use the bitmap read port. From
+then on it ORs in every arrival bit set and every lookup open for the slot.
+Before each stream open it asks the park queue whether an open tracker already
+covers that slot and line. It skips a line that is set in the vector or has such
+a tracker, and opens at most one line every two cycles, with up to 24 lines in
+flight. Demand fetches go ahead of the stream. The vector and the tracker check
+matter for a page that waits in the queue, because one of its lines can be
+demand-fetched, land and take a host write while another page streams. Without
+them the mover would fetch that line again and overwrite the write.
 
 The far port writes the two beats of a line into the landing buffer (beat b of
 line l at word 2l+b of all four SRAMs) and then pushes a landing event with the
-landing line number. On the core side the mover pops the event, reads the
-tracker, reads the line from the landing buffer and serves the parked requests
-in arrival order. A read gets the line as merged so far. A write is merged
-under its byte enables, gets its Cmp and frees its write buffer entry. For a
-migrating page the merged line is then written to the near tier as a full line
-(byte enables all ones, tag 0), and only when that near request has been issued
-is the arrival bit set and the tracker closed. A plain tracker has no near write
-and closes once its reads have been answered.
+landing line number. On the core side the mover pops the event and starts to
+serve the tracker, which marks it landed and reads beat 0. In the next cycle it
+reads beat 1 and the head of the tracker's list, and then walks the list in
+arrival order. A read gets the line as merged so far. A write is merged under
+its byte enables, gets its Cmp and frees its write buffer entry. For a migrating
+page the merged line then goes to the near port as a full-line write (byte
+enables all ones, tag 0). The arrival bit is set and the tracker closes on the
+edge after the near port has accepted that write, not at the near-tier
+handshake. The near port passes all its requests to the near tier in order, so
+a hit that follows the bit still reaches the near tier behind the line write. A
+plain tracker has no near write and closes once its reads have been answered.
 
-From the tracker read until the tracker closes, the line is marked landed in
-flops. D3 and D4 see the mark, and a request that finds it waits in D4 until the
-tracker has closed. It then goes on as an arrived line (migrating page) or
-opens a new fetch (unmapped page). A request that read the arrival bit clear
-also checks bit, mark and tracker again in the cycle it parks, so it cannot join
-a tracker that has already been served.
+A request that parks in the cycle the mark is set is still on the list when the
+list is read, and is served. From the next cycle D4 sees the mark, and a request
+that finds it waits in D4 until the tracker has closed. It then goes on as an
+arrived line (migrating page) or opens a new tracker and far read (unmapped
+page). A far write waits for a marked plain tracker to close as for any open
+tracker.
 
-Completion counts arrival-bit sets. At the 64th the CAM entry is cleared, the
-slot is free and the completed count goes up by one. The directory entry stays,
-so the page is resident from then on.
+Completion counts arrival-bit sets. On the edge of the 64th the CAM entry is
+cleared, the slot is free and the completed count goes up by one. The directory
+entry stays, so the page is resident from then on. Because the bit is set once
+the near port holds the line, the status line can show a slot free a few cycles
+before the near write of the page's last line has left on near_req.
 
-A MemWr to an unmapped page goes to the far tier as two 256-bit beats through
-the request FIFO. That FIFO carries far reads and far writes in the order they
-are handed to the mover. The write keeps its buffer entry until its
-write-accepted event comes back from the far side. The event also sends the
+The mover keeps the far requests of the lookup (plain miss reads, demand
+fetches and far writes) in one queue in arrival order and issues them through
+the request FIFO ahead of the stream's fetches. A MemWr to an unmapped page goes
+to the far tier as two 256-bit beats. The write keeps its buffer entry until
+its write-accepted event comes back from the far side. The event also sends the
 Cmp, and after a far reset the kept entry is what lets the write be sent again.
 
 Write buffer
 ------------
 
 The data and byte enables of a MemWr are written into one of 16 write buffer
-entries when the message is accepted, and only the 4-bit index travels through
+entries in its first cycle in stage I, and only the 4-bit index travels through
 the lookup. An entry is freed once the near port, the mover merge or a
 write-accepted event is done with it. Parked writes and far writes together may
 hold at most 8 entries (WBUF_CAP), and a write that would exceed the cap waits
-in D4. A MemWr that finds no free entry is not accepted. The sizing is derived
-under `Write buffer sizing`_.
+in D4. m2s_ready is decided a cycle ahead, so it stays high only while at least
+two entries are free, where a MemWr in stage I counts as having taken its
+entry.
+
+The entries are read through one port shared by two users. Port 0 serves hit
+writes and has priority. It reads the entry in the cycle before D4, so that the
+data is in the output register when D4 hands the write to the near port. Port 1
+serves the mover's merges and far writes. When the mover has waited three cycles
+for port 1 under a run of write hits, it asks the lookup for a one-cycle gap. It
+asks for a gap in the same way when it needs the bitmap read port, which D2
+uses first. The sizing is derived under `Write buffer sizing`_.
+
+Responses
+---------
+
+Four channels feed S2M: near read data (channel 0), hit-write Cmp (1), the
+mover's responses to parked requests and far writes (2), and command responses
+(3). Egress takes one beat per cycle from them round-robin, starting with
+channel 0 after reset, into the S2M output register, with a skid register
+behind it for the beat granted in the cycle s2m_ready falls.
 
 
 Ordering
@@ -257,15 +347,18 @@ Where requests meet, lists their outcomes case by case.
 2. A line is fetched from the far tier at most once per migration. Every fetch
    in flight owns a tracker, a miss attaches to the line's open tracker, the
    tracker stays open until the arrival bit is set, and the stream skips lines
-   that are set in its page vector.
-3. The arrival bit of a line is set only after the merged line has been issued
-   to the near tier. The near tier keeps order for one address, so a hit that
-   follows the bit reads the merged line.
-4. A far write waits in D4 while its line has an open tracker. Far reads and
-   far writes leave the engine through one request FIFO, and the mover pushes
-   them in the order it receives them. Neither a demand fetch nor a stream
-   fetch overtakes a far write handed to the mover before it. The far tier
-   keeps order for one address.
+   that are set in its page vector or already have a tracker.
+3. The arrival bit of a line is set only after the near port has accepted the
+   merged line write. The near port passes its requests on in order and the
+   near tier keeps order for one address, so a hit that follows the bit reads
+   the merged line.
+4. A far write waits in D4 while its line has an open tracker, so a write
+   never leaves while a read of its line is in flight. The mover issues the
+   far requests of the lookup in arrival order and ahead of the stream, so
+   neither a demand fetch nor a stream fetch overtakes a far write handed to
+   the mover before it. The far tier keeps order for one address. A far reset
+   changes the order between lines (see `Far reset alone`_) but not the order
+   on one line.
 5. A PROMOTE or UNMAP takes effect between two M2S messages. A MemRd or MemWr
    accepted before the command is looked up with the old tables, and one
    accepted after it with the new tables.
@@ -301,19 +394,22 @@ to L, and the far tier holds data D for it.
      - parks behind W2
      - MemData D with bytes 0 to 3 from X and 4 to 11 from Y
 
-The responses leave in this order. R3's line is then written to the near tier,
-the arrival bit is set and the tracker closes. A read accepted after that goes
+The responses leave in this order. R3's line then goes to the near port, the
+arrival bit is set and the tracker closes. A read accepted after that goes
 to the near tier and gets R3's line.
 
 Example: a request during the landing window
 --------------------------------------------
 
-Line L of a migrating page has R1 parked on it. The mover reads L's tracker in
-cycle t, which sets the landed mark. A read R2 to L reaches D3 in cycle t+1,
-finds the bit clear and the mark set, and waits in D4. The mover answers R1,
-issues the near write of L and sets the bit. R2 then leaves D4 as a read of an
-arrived line and gets the line from the near tier. Without the mark R2 would
-park on a tracker that has already been served and would never be answered.
+Line L of a migrating page has R1 parked on it. The mover starts to serve L in
+cycle t, which sets the landed mark on the edge at the end of t, and reads L's
+list in cycle t+1. A read R2 to L that is in D4 in cycle t parks and is served
+with R1, because it is on the list by the time the list is read. A read R3 to L
+that reaches D4 in cycle t+1 finds the bit clear and the mark set, and waits.
+The mover answers R1 and R2, hands the line write of L to the near port and sets
+the bit on the next edge. R3 then leaves D4 as a read of an arrived line and
+gets the line from the near tier. Without the mark R3 would park on a tracker
+that has already been served and would never be answered.
 
 Example: a far write behind an open read
 ----------------------------------------
@@ -357,7 +453,8 @@ Lookup budget
 
 The specification's limit is 8 core cycles from the M2S handshake to the near
 request handshake, for a read of an arrived line with the regions awake and no
-contention. The pipeline takes 7.
+contention. The pipeline takes 7, of which 6 run from the lookup handshake
+between ingress and D0 to the near handshake.
 
 .. list-table::
    :header-rows: 1
@@ -368,32 +465,34 @@ contention. The pipeline takes 7.
      - Work
    * - 1
      - I
-     - M2S register. MemWr data and byte enables go into the write buffer.
+     - M2S register and opcode decode. A MemWr writes its data and byte
+       enables into the write buffer. Lookup handshake at the end of the cycle.
    * - 2
      - D0
-     - decode, set index to the four banks, page to the slot CAM
+     - set index to the four banks, page to the slot CAM
    * - 3
      - D1
-     - bank data out, CAM match vector registered
+     - bank data out and four-way tag compare, CAM match vector registered and
+       encoded into the slot number
    * - 4
      - D2
-     - four-way tag compare and state, slot number encoded into the bitmap read
-       address
+     - compare result and slot held, bitmap read address
    * - 5
      - D3
-     - bitmap word out, line bit selected, bypass from bitmap writes still in
-       flight, tracker match and landed mark
+     - bitmap word out, line bit selected with the bypass, tracker match and
+       landed marks. A hit write reads its write buffer entry.
    * - 6
      - D4
-     - route to near read, near write, park (with the recheck) or far
+     - route to near read, near write, park or far
    * - 7
      - N
      - near request register, handshake with near_req_ready high
 
-That leaves one cycle of margin. Each stage holds about one 34-bit compare with
-a 32-way priority encode or one 512-bit 4:1 mux, which is what ASAP7 fits into
-a 1 ns cycle at the slow corner. The bank and bitmap reads in D1 and D3 rest on
-typical-only SRAM views, so their slack is an estimate.
+That leaves one cycle of margin. The workload run measures 7. Each stage holds
+about one 34-bit compare with a 32-way priority encode or one 512-bit 4:1 mux,
+which is what ASAP7 fits into a 1 ns cycle at the slow corner. D1 puts the tag
+compare behind the bank read, and D3 the bit select behind the bitmap read.
+Both reads rest on typical-only SRAM views, so their slack is an estimate.
 
 Wakeup budget
 -------------
@@ -407,22 +506,24 @@ S2M beat of a read parked on it, synchronizer included and without contention.
 
    * - Step
      - Time
-   * - landing write of beat 1 and event push (two far cycles)
-     - 2.5 ns
+   * - beat 1 into the far port's response register, then its landing write
+       and the event push
+     - 1 far cycle (1.25 ns)
    * - Gray pointer synchronizer into core_clk
-     - 3 cycles
-   * - tracker read
+     - 2 cycles, and up to 1 of phase
+   * - event pop, landed mark, landing read of beat 0
      - 1 cycle
-   * - landing read of both halves, parked entry read in parallel
-     - 2 cycles
-   * - S2M register
+   * - landing read of beat 1, head of the parked list
+     - 1 cycle
+   * - parked read answered into the mover's response register
+     - 1 cycle
+   * - egress arbitration into the S2M register
      - 1 cycle
    * - total
-     - about 9.5 cycles
+     - about 7.3 to 8.3 cycles
 
-The crossing adds up to one more core cycle of phase, so the worst case is
-about 10.5 cycles against 12. The landing read rests on the typical-only view
-of fakeregfile_64x64 and is an estimate.
+The workload run measures 8. The landing read rests on the typical-only view of
+fakeregfile_64x64 and is an estimate.
 
 Throughput
 ----------
@@ -430,27 +531,34 @@ Throughput
 Hits to arrived lines sustain one lookup per core cycle, reads and writes
 mixed. Each stage takes a new request per cycle, the banks and the bitmap are
 read once per request, and a MemWr uses one write and one read of the write
-buffer.
+buffer. A gap that the mover asks for (see `Write buffer`_) takes one lookup
+cycle, so hits run at one per cycle only while the mover needs neither the
+write buffer's second reader nor the bitmap port.
 
 A page is 64 lines of two 256-bit beats, so it moves in 128 far cycles (160 ns
-at 800 MHz) with the far response bus busy every cycle. The stream keeps up to
-24 lines in flight, and a landing line is reused only when its tracker closes.
-The bus therefore stays busy as long as a landing line comes back within 24 x 2
-= 48 far cycles (60 ns) of its request. The engine's part of that round
-trip (both FIFO crossings, the landing write, the tracker and landing reads,
-the near write and the bit set) is roughly 15 to 20 far cycles. That leaves the
-far tier about 30 far cycles (37 ns) from a read request to its first beat.
-This figure is an estimate until the mover has been simulated.
+at 800 MHz) with the far response bus busy every cycle. The stream opens a line
+every two core cycles, 64 lines in 128 ns, which keeps ahead of the bus. It
+keeps up to 24 lines in flight, and a landing line is reused only when its
+tracker closes. The bus therefore stays busy as long as a landing line comes
+back within 24 x 2 = 48 far cycles (60 ns) of its request. The engine's part of
+that round trip (both FIFO crossings, the landing write, the tracker and landing
+reads, the near write and the bit set) is roughly 15 to 20 far cycles. That
+leaves the far tier about 30 far cycles (37 ns) from a read request to its
+first beat. The workload run measures 128 far cycles with a far tier that
+answers in 6 far cycles, so the 30-cycle allowance is still an estimate.
 
 Write buffer sizing
 -------------------
 
-A write hit holds its entry for seven cycles, from the M2S handshake until the
-near port has taken the data. At one MemWr per cycle seven entries are in use.
-Parked and far writes are capped at 8, so 16 entries leave at least 8 for hits,
-one more than needed. Without the cap, eight writes parked ahead of the stream
-would take all 16 entries and stop M2S, hits included, until a line landed. The
-hit burst figure alternates reads and writes so that it exercises the buffer.
+A write hit holds its entry for five cycles, from the edge that ends its first
+cycle in stage I, when ingress writes the entry, to the edge where D4 hands the
+write to the near port. At one MemWr per cycle five entries are in use, and
+ingress keeps two more free because m2s_ready is decided a cycle ahead. Parked
+and far writes are capped at 8, so 16 entries leave at least 8 for hits, one
+more than the seven needed. Without the cap, eight writes parked ahead of the
+stream would take all 16 entries and stop M2S, hits included, until a line
+landed. The hit burst figure alternates reads and writes so that it exercises
+the buffer.
 
 Crossing FIFOs
 --------------
@@ -480,8 +588,8 @@ plus a small always-on cluster.
    * - clk_dir
      - remap_directory (D0 to D4 control and the directory banks), near_port
    * - clk_slot
-     - slot_table (CAM, bitmap SRAM, landed marks), park_queue (park SRAMs,
-       trackers)
+     - slot_table (CAM, bitmap SRAM), park_queue (park SRAMs, trackers and
+       their landed marks)
    * - clk_mover
      - mover, landing SRAM read ports, core halves of the async FIFOs
    * - clk_aon
@@ -505,9 +613,10 @@ Each unit reports its pending work as level signals driven from registers.
    * - host_busy
      - ingress holds a message, egress holds a beat, or the command unit is busy
    * - dir_busy
-     - any of D0 to D4 is valid, a near request waits for near_req_ready
-       (reads and writes, mover writes too), near reads are outstanding, a
-       command sequence runs, or the directory is being swept
+     - the skid in front of D0 or any of D0 to D4 is valid, a near request is
+       held in the near port's register or skid (mover writes too), near reads
+       are outstanding, a hit-write Cmp is pending, a command sequence runs, or
+       the directory is being swept
    * - dir_to_host
      - near reads are outstanding, a near response is captured, or a hit-write
        Cmp is pending
@@ -555,9 +664,10 @@ en_host_q and en_dir_q also qualify m2s_ready and near_rsp_ready, so neither
 port accepts while its region sleeps. Waking from idle works like this. If
 m2s_valid rises before edge 0, m2s_wake is set at edge 0 and the host, dir and
 slot enables at edge 1. m2s_ready rises after edge 1, and the message is
-accepted at edge 2, the first edge the host gate lets through. Each region
-downstream wakes at least a cycle before the request reaches it, because its
-wake term includes the busy signal of the region before it.
+accepted at edge 2, the first edge the host gate lets through. The host region
+thus gets its first clock edge on the third edge after m2s_valid rises. Each
+region downstream wakes at least a cycle before the request reaches it, because
+its wake term includes the busy signal of the region before it.
 
 
 Floorplan
@@ -636,10 +746,10 @@ channels for about five hold buffers per SRAM input.
      - not run yet
    * - instances
      - about 53,000 at 64 slots
-     - not run yet
+     - 86,141 cells at 64 slots, 77,137 at 32
    * - SLOTS
      - 64
-     - not run yet
+     - 32
    * - core outline at 53%
      - 200 x 143 um
      - not run yet
@@ -876,18 +986,21 @@ Resets
 
 Each domain has a separate reset, core_rst_n at the south centre and far_rst_n
 at the east. Assertion is asynchronous, and release goes through a two-flop
-synchronizer in clock_control. These synchronizers hold the only
-asynchronous-reset flops. The synchronizer output (core_rst_async_n,
-far_rst_async_n) gates the valid and ready signals of the domain's ports, so a
-port stops accepting in the cycle the reset asserts. Control registers reset
-synchronously from a registered copy of the synchronizer output, and datapath
-registers have no reset.
+synchronizer in clock_control. These synchronizers, and the ones that carry each
+reset into the other domain's FIFO halves, hold the only asynchronous-reset
+flops. The synchronizer output (core_rst_async_n, far_rst_async_n) gates the
+valid and ready signals of the domain's ports, so a port stops accepting in the
+cycle the reset asserts. Control registers reset synchronously from a registered
+copy of the synchronizer output, and datapath registers have no reset.
 
 Either reset clears both halves of both async FIFOs. Each half is cleared by its
-own reset and by a synchronized copy of the other side's reset, and neither side
-pushes until both halves are out of reset. Each memory tier's controller shares
-the reset of the domain it is attached to. A controller in reset loses its
-outstanding requests and returns nothing for them.
+own reset and by a synchronized copy of the other side's reset, which it takes
+with an asynchronous assertion so that the clear holds even while its clock is
+gated. After either reset each half waits 15 cycles of its own clock once both
+halves are out of reset, and only then pushes or pops. By then the other half
+has cleared its pointer and the cleared pointer has crossed back. Each memory
+tier's controller shares the reset of the domain it is attached to. A controller
+in reset loses its outstanding requests and returns nothing for them.
 
 Core reset alone
 ----------------
@@ -902,17 +1015,21 @@ Core reset alone
    ends, about 260 cycles after core_rst_n rises. All pages are then unmapped,
    and status shows no busy slot.
 4. The far tier was not reset and still answers the reads issued before. The
-   far port keeps a count of outstanding reads that only far_rst_n clears.
-   After a core reset it finishes the far request it had begun to offer, if any.
-   A write is offered only when both its beats are in far-side registers that a
-   core reset leaves alone, so a started write always gets its beat 1. A write
-   with only beat 0 taken from the FIFO is dropped. The far port then discards
-   all response beats and takes no new request until the count is zero.
-   far_draining (status bit 104) is high meanwhile.
+   far port keeps a count of outstanding reads that only far_rst_n clears. It
+   learns of the core reset through a synchronizer, so for up to about five far
+   cycles after core_rst_n falls it can still take requests from the request
+   FIFO and issue them. The reads among them are counted as usual.
+5. A write is offered only when both its beats are in far-side registers that
+   a core reset leaves alone. A write whose beat 0 the far tier has taken is
+   therefore finished with beat 1 from those registers. A write whose beat 1
+   had not yet left the request FIFO is dropped and never offered.
+6. The far port then discards all response beats and takes no new request
+   until the count is zero and nothing is offered on far_req. far_draining
+   (status bit 104) is high meanwhile.
 
-The host port does not wait for the drain. Far requests made after the sweep
-wait in the request FIFO until the drain ends, so a late response can never
-land in a landing line that a new request owns.
+The host port does not wait for the drain. The mover issues no far request
+while the far side drains, so requests made after the sweep wait in the mover,
+and a late response can never land in a landing line that a new request owns.
 
 Far reset alone
 ---------------
@@ -922,12 +1039,16 @@ Far reset alone
 2. The far side is cleared, its outstanding count included, along with both
    halves of both FIFOs. The mover region is woken so that the core halves
    clear too (see `Clock regions and gating`_).
-3. The core side holds new far requests and marks each far request it has
-   issued whose landing or write-accepted event has not come back. A far
-   write's data is still in its buffer entry.
-4. When both FIFO halves are out of reset, each marked request is sent again
-   once, with its old tag, in the order of first issue and ahead of any request
-   held during the reset.
+3. The core side holds new far requests. Its far writes that have no
+   write-accepted event yet are rewound to the oldest of them, and their data
+   is still in their buffer entries. Every read pushed to the request FIFO
+   whose landing has not come back, or picked for the FIFO and not yet pushed,
+   is marked for reissue.
+4. When both FIFO halves are ready again, the mover sends the rewound writes
+   first, in their order, then the marked reads in tracker order with their
+   old tags, then the queued far requests of the lookup, then the stream. A
+   write never leaves while a read of its line is in flight, so the order on
+   each line holds although reads are no longer in their first order.
 5. Parked requests and host hits go on throughout, and no host message is lost.
    far_in_reset (status bit 105) is high during the reset.
 
@@ -946,41 +1067,62 @@ are out of reset, whichever reset ends last.
 Verification
 ============
 
-The ordering rules are model-checked in Murphi before the parked-request queue
-and the mover are written, with make model. The message model has one page of
-two lines with reads, writes, PROMOTE, background copy, demand fetch, landing,
-completion and slot reuse, plus a second page waiting in the mover queue. The
-pipeline model follows the lookup cycle by cycle with the directory, slot CAM,
-bitmap, landed marks and tracker tables, the D4 stall and recheck, the PROMOTE
-drain and the bitmap bypass.
+The ordering rules were model-checked in Murphi with make model before the
+parked-request queue and the mover were written. The message model has two
+pages of two lines each, with reads, writes, PROMOTE, UNMAP, background copy,
+demand fetch, landing, completion and slot reuse, and lets one promoted page
+wait in the mover queue while the other streams. The pipeline model follows the
+lookup cycle by cycle with the directory, slot CAM, bitmap, landed marks and
+tracker tables, the D4 stall and recheck, the PROMOTE drain and the bitmap
+bypass. Both pass, and each of their fourteen broken variants fails.
+*Protocol models* gives their sizes and run times and what each leaves out.
+
+The pipeline model found one fault in the rules as first written. A bit set on
+the edge of a request's bitmap read was lost while the request waited in D3,
+and the request later fetched a line that had arrived. D3 now takes that bit
+and keeps the result in its stage register (see `Lookup`_). The other rules
+that the models fixed are stated under `Function`_. The RTL differs from the
+pipeline model in one point. The model loads the slot's open trackers into the
+page vector when the page starts, whereas the mover asks the park queue for an
+open tracker just before each stream open. The testbench cases S2 and R2 of
+*Design review* cover the RTL form, which the model does not check.
 
 The self-checking testbench is written from this specification and
-*Lugano-MIG interface*. Its workload run prints these figures.
+*Lugano-MIG interface*. Its eleven runs are listed in *Design review* with the
+faults they cover, and all of them pass on the current RTL. The workload run
+prints these figures.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 60 16
+   :widths: 22 50 12 16
 
    * - Figure
      - Meaning
      - Limit
+     - Measured
    * - hit_burst_cycles
      - core cycles from the first to the last M2S accept of 1,024 back-to-back
        requests to arrived lines, reads and writes alternating, inclusive
+     - 1,024
      - 1,024
    * - page_move_far_cycles
      - far_clk cycles from the first to the last response beat of one promoted
        page with no host traffic, inclusive
      - 128
+     - 128
    * - lookup_cycles
      - core cycles from an M2S read handshake to its near request handshake,
        arrived line, regions awake
      - 8
+     - 7
    * - wakeup_cycles
      - core cycles from the last landing beat of a line to the first S2M beat
        of a read parked on it
      - 12
+     - 8
 
 The workload also has an idle window with all regions gated, from which the
-idle-to-full power ratio is taken. Each figure above that rests on the
-typical-only SRAM views (bank, bitmap, park and landing reads) is an estimate.
+idle-to-full power ratio is taken. The figures are counted in RTL simulation
+with behavioural SRAM models. Where a figure depends on an SRAM read fitting in
+its cycle (bank, bitmap, park and landing reads), it rests on the typical-only
+SRAM views and is an estimate until timing is signed off.
