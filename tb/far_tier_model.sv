@@ -156,6 +156,15 @@ module far_tier_model (
       end
   endfunction
 
+  function automatic void release_page(logic [27:0] page, int spread);
+    hold_page.delete(page);
+    foreach (pending[index])
+      if (pending[index].held && pending[index].addr[33:6] == page) begin
+        pending[index].held = 0;
+        pending[index].due = cycle + urand(spread + 1);
+      end
+  endfunction
+
   function automatic void release_one(int delay);
     int chosen = -1;
     int count = 0;

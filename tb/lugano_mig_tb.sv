@@ -298,6 +298,13 @@ module lugano_mig_tb;
     if (far_rst_n && far_req_valid && far_req_ready && !(far_req_write && far_req_last))
       reference.far_request(far_req_write, far_req_addr);
 
+  // last mover line write of each near address
+  longint mover_write_cycle [logic [29:0]];
+
+  always @(posedge core_clk)
+    if (core_rst_n && near_req_valid && near_req_ready && near_req_write && near_req_tag == 0)
+      mover_write_cycle[near_req_addr] = core_cycle;
+
   // page move figure
   bit move_measure = 0;
   logic [27:0] move_page = '0;
@@ -541,6 +548,34 @@ module lugano_mig_tb;
       return send(message);
     endfunction
 
+    // a hit read whose accept lets one held far read go after a delay in far cycles
+    function automatic logic [15:0] release_on_accept(logic [33:0] hit, logic [33:0] address, int delay, int gap = 0);
+      message_t trigger = blank_message();
+      trigger.opcode = MEM_RD;
+      trigger.addr = hit;
+      trigger.gap = gap;
+      trigger.release_far = 1;
+      trigger.release_addr = address;
+      trigger.release_delay = delay;
+      return send(trigger);
+    endfunction
+
+    function automatic int far_reads(logic [33:0] address);
+      if (far_tier.read_count.exists(address))
+        return far_tier.read_count[address];
+      return 0;
+    endfunction
+
+    // every line of a page read once from the far tier, one line possibly more often
+    function automatic void check_far_reads(logic [27:0] page, int line_more, int count_more, string what);
+      for (int line = 0; line < 64; line++) begin
+        int expected = line == line_more ? count_more : 1;
+        if (far_reads({page, 6'(line)}) != expected)
+          fail($sformatf("page %h line %0d read %0d times from the far tier %s, expected %0d", page, line,
+                         far_reads({page, 6'(line)}), what, expected));
+      end
+    endfunction
+
     task automatic wait_cycles(int count);
       repeat (count) @(posedge core_clk);
     endtask
@@ -554,6 +589,15 @@ module lugano_mig_tb;
           return;
         end
       end
+    endtask
+
+    // the far tier holds a read of the line; later reads of it are not held
+    task automatic wait_far_pending(logic [33:0] address, int limit = 1000);
+      for (int waited = 0; waited < limit && !far_tier.is_pending(address); waited++)
+        @(posedge core_clk);
+      if (!far_tier.is_pending(address))
+        fail($sformatf("no far read of %h arrived", address));
+      far_tier.hold_line.delete(address);
     endtask
 
     task automatic wait_quiet(int limit = 30000);
@@ -753,6 +797,8 @@ module lugano_mig_tb;
 
       if (far_tier.write_open)
         fail("a far write was left without its second beat");
+      $display("INFO busy masks checked against unfinished migrations: %0d, migrations placed in a slot: %0d, left unplaced: %0d",
+               reference.masks_checked, reference.slots_placed, reference.slots_unknown);
       $display("SUMMARY %0d messages, %0d near reads, %0d near writes, %0d far reads, %0d far writes, %0d ns",
                accepted_count, near_tier.reads_accepted, near_tier.writes_done, far_tier.reads_accepted, far_tier.writes_done,
                longint'($realtime));
@@ -1088,6 +1134,141 @@ module lugano_mig_tb;
           read_page(pages[index], 4);
         end
       end
+
+      // a far write behind an open plain read and a read after its Cmp, then the same with PROMOTE after the write
+      far_setup(4, 8, 100, 0);
+      for (int round = 0; round < 2; round++) begin
+        logic [27:0] page = page_at(8'h36 + round, 20);
+        logic [33:0] address = {page, 6'd7};
+        logic [15:0] first, write, promotion, second;
+        far_tier.hold_line[address] = 1;
+        first = read_line(address);
+        wait_far_pending(address);
+        write = write_line(address, rand_line(), '1);
+        if (round == 1)
+          promotion = promote(page, new_frame());
+        wait_cycles(80);
+        if (response_cycle.exists(write) || (round == 1 && response_cycle.exists(promotion)))
+          fail("write or PROMOTE behind an open plain read completed before the read landed");
+        void'(far_tier.release_line(address, 0));
+        wait_response(write);
+        if (round == 1)
+          expect_code(promotion, 0, "PROMOTE behind a far write");
+        if (!response_cycle.exists(first) || response_cycle[first] >= response_cycle[write])
+          fail("far write completed before the plain read ahead of it was answered");
+        second = read_line(address);
+        wait_response(second);
+        if (round == 0 && far_reads(address) != 2)
+          fail($sformatf("line %h read %0d times from the far tier, expected 2", address, far_reads(address)));
+        if (round == 1) begin
+          wait_idle();
+          void'(read_line(address));
+          wait_quiet();
+          check_far_reads(page, 7, 2, "after a PROMOTE behind a far write");
+        end
+      end
+
+      // a plain read, PROMOTE of its page 1 to 10 cycles later, then a read of the line
+      begin
+        string offsets = "";
+        far_setup(12, 12, 100, 1);
+        for (int delay = 1; delay <= 10; delay++) begin
+          logic [27:0] page = page_at(8'hE0 + delay, 20);
+          logic [33:0] address = {page, 6'd0};
+          logic [15:0] first, promotion, second;
+          first = read_line(address);
+          promotion = promote(page, new_frame(), delay - 1);
+          second = read_line(address);
+          expect_code(promotion, 0, "PROMOTE behind a plain read of its page");
+          if (far_reads(address) != 1)
+            fail($sformatf("line %h read %0d times from the far tier by the PROMOTE's Cmp, expected the plain read alone",
+                           address, far_reads(address)));
+          if (!response_cycle.exists(first) || response_cycle[first] >= response_cycle[promotion])
+            fail("PROMOTE completed before the plain read of its page was answered");
+          wait_quiet();
+          wait_idle();
+          check_far_reads(page, 0, 2, "after a PROMOTE behind a plain read");
+          offsets = {offsets, $sformatf(" %0d", accept_of[promotion] - accept_of[first])};
+        end
+        $display("INFO PROMOTE accepted this many cycles after a plain read of its page:%s", offsets);
+      end
+
+      // a demand fetch still held at the far tier when the mover reaches its page
+      begin
+        logic [27:0] ahead = page_at(8'hEC, 21);
+        logic [27:0] page = page_at(8'hED, 21);
+        logic [33:0] address = {page, 6'd0};
+        logic [15:0] tag;
+        far_setup(4, 8, 100, 0);
+        far_tier.hold_page[ahead] = 1;
+        promote_wait(ahead, new_frame());
+        promote_wait(page, new_frame());
+        wait_cycles(40);
+        far_tier.hold_line[address] = 1;
+        tag = read_line(address);
+        wait_far_pending(address);
+        far_tier.release_page(ahead, 4);
+        for (int waited = 0; waited < 3000 && !(far_reads({page, 6'd63}) > 0 && far_tier.outstanding() == 1); waited++)
+          @(posedge core_clk);
+        wait_cycles(40);
+        if (response_cycle.exists(tag))
+          fail("read answered while its demand fetch was held");
+        if (far_tier.outstanding() != 1 || far_reads(address) != 1)
+          fail($sformatf("%0d far reads outstanding and line 0 read %0d times once the stream passed the page, expected 1 and 1",
+                         far_tier.outstanding(), far_reads(address)));
+        void'(far_tier.release_line(address, 0));
+        wait_idle();
+        void'(read_line(address));
+        wait_quiet();
+        check_far_reads(page, -1, 1, "with a demand fetch open when the mover started the page");
+      end
+
+      // reads and writes of line 0 right behind PROMOTE, racing the mover's start of the page
+      far_setup(6, 6, 100, 1);
+      for (int point = 0; point < 26; point++) begin
+        logic [27:0] page = page_at(8'hC0 + point, 21);
+        logic [33:0] address = {page, 6'd0};
+        void'(promote(page, new_frame()));
+        if (point % 2)
+          void'(write_random(address, 4 + point / 2));
+        else
+          void'(read_line(address, 4 + point / 2));
+        void'(read_line(address));
+        wait_idle();
+        check_far_reads(page, -1, 1, "with a request racing the mover's start");
+      end
+
+      // any read, PROMOTE in the next cycle and a write to the page in the cycle after
+      begin
+        string offsets = "";
+        far_setup(4, 8, 100, 0);
+        for (int round = 0; round < 3; round++) begin
+          logic [27:0] page = page_at(8'hE8 + round, 22);
+          logic [33:0] address = {page, 6'd0};
+          logic [33:0] ahead;
+          logic [15:0] first, promotion, write;
+          longint far_writes = far_tier.writes_done;
+          case (round)
+            0: ahead = {resident, 6'd9};
+            1: ahead = {unmapped, 6'd30};
+            default: ahead = {page, 6'd1};
+          endcase
+          first = read_line(ahead);
+          promotion = promote(page, new_frame());
+          write = write_line(address, rand_line(), rand_byte_en());
+          void'(read_line(address));
+          wait_quiet();
+          if (code_of(promotion) != 0)
+            fail($sformatf("PROMOTE right behind a read answered %0d", code_of(promotion)));
+          if (far_tier.writes_done != far_writes || far_tier.mem.exists(address))
+            fail("write right behind PROMOTE of its page went to the far tier");
+          offsets = {offsets, $sformatf(" %0d/%0d", accept_of[promotion] - accept_of[first], accept_of[write] - accept_of[promotion])};
+          wait_idle();
+          void'(read_line(address));
+          wait_quiet();
+        end
+        $display("INFO PROMOTE accepted this many cycles after a read, and a write this many cycles after it:%s", offsets);
+      end
       wait_idle();
       finish_run();
     endtask
@@ -1165,6 +1346,138 @@ module lugano_mig_tb;
         far_tier.release_all(4);
         wait_idle();
         read_page(page);
+      end
+
+      // two requests to one line two cycles apart around its landing, the second a read or a write
+      for (int round = 0; round < 4; round++) begin
+        logic [27:0] page = page_at(8'h56 + round, 6);
+        bit migrating = round < 2;
+        bit write_second = round % 2;
+        bit used [int];
+        string offsets = "";
+        if (migrating) begin
+          far_tier.hold_page[page] = 1;
+          promote_wait(page, new_frame());
+          wait_cycles(80);
+        end
+        for (int point = 0; point < 20; point++) begin
+          logic [33:0] address = '1;
+          logic [15:0] second;
+          if (!migrating || point % 2) begin
+            for (int line = 63; line >= 24; line--)
+              if (!used.exists(line) && !far_tier.read_count.exists({page, 6'(line)})) begin
+                address = {page, 6'(line)};
+                break;
+              end
+            far_tier.hold_line[address] = 1;
+            void'(read_line(address));
+            wait_far_pending(address);
+            wait_cycles(12);
+          end else
+            address = far_tier.held_in_page(page);
+          if (address == '1 || used.exists(int'(address[5:0]))) begin
+            fail("no held line left for a landing point");
+            break;
+          end
+          used[int'(address[5:0])] = 1;
+          // a release takes effect at the next far edge, so delays 11 and 13 differ by one far cycle
+          void'(release_on_accept({resident, 6'(point)}, address, point % 2 ? 13 : 11));
+          void'(read_line(address, 5 + point / 2));
+          if (write_second)
+            second = write_random(address, 1);
+          else
+            second = read_line(address, 1);
+          void'(read_line(address));
+          wait_quiet();
+          if (accept_of.exists(second) && far_tier.first_land_core_cycle.exists(address))
+            offsets = {offsets, $sformatf(" %0d", accept_of[second] - far_tier.first_land_core_cycle[address])};
+        end
+        $display("INFO landing on page %h: second %s accepted at these cycles after the last landing beat:%s",
+                 page, write_second ? "write" : "read", offsets);
+        far_tier.release_all(4);
+        wait_idle();
+        read_page(page);
+        if (migrating)
+          check_far_reads(page, -1, 1, "with requests around each landing");
+      end
+
+      // a read of a streamed line held in D3 behind two miss reads of one line while its arrival bit is set
+      begin
+        logic [27:0] unmapped = page_at(8'h5F, 6);
+        string offsets = "";
+        int delays [4] = '{0, 2, 3, 4};
+        for (int point = 0; point < 28; point++) begin
+          logic [27:0] page = page_at(8'h60 + point, 6);
+          logic [33:0] streamed = {page, 6'd0};
+          logic [33:0] miss = {unmapped, 6'(point)};
+          int delay = delays[point % 4];
+          int gap = point / 4;
+          int frame = new_frame();
+          logic [15:0] target;
+          far_tier.hold_page[page] = 1;
+          promote_wait(page, frame);
+          wait_far_pending(streamed);
+          far_tier.hold_line[miss] = 1;
+          void'(read_line(miss));
+          wait_far_pending(miss);
+          wait_cycles(12);
+          void'(release_on_accept({resident, 6'(point)}, streamed, delay));
+          void'(release_on_accept({resident, 6'(point + 1)}, miss, delay));
+          void'(read_line(miss, gap));
+          target = read_line(streamed);
+          wait_quiet();
+          if (accept_of.exists(target) && mover_write_cycle.exists({24'(frame), 6'd0})) begin
+            longint after_write = accept_of[target] - mover_write_cycle[{24'(frame), 6'd0}];
+            offsets = {offsets, $sformatf(" %0d%s", after_write, lookup_of.exists(target) ? "n" : "p")};
+            if (after_write >= 0 && !lookup_of.exists(target))
+              fail("read accepted after its line's mover write did not go to the near tier");
+          end
+          far_tier.release_page(page, 4);
+          wait_idle();
+          check_far_reads(page, -1, 1, "with a read behind two miss reads around the bit write");
+        end
+        $display("INFO read of a streamed line accepted at these cycles after its mover write (n near, p parked):%s", offsets);
+      end
+
+      // the same read held in D3 behind a far write that waits for an open miss
+      begin
+        logic [27:0] unmapped = page_at(8'h5F, 6);
+        string offsets = "";
+        int delays [7] = '{0, 2, 3, 4, 8, 16, 32};
+        for (int point = 0; point < 27; point++) begin
+          logic [27:0] page = page_at(8'h80 + point, 6);
+          int delay = point < 24 ? delays[point % 4] : delays[point - 20];
+          int gap = point < 24 ? point / 4 : 0;
+          logic [33:0] streamed = {page, 6'd0};
+          logic [33:0] miss = {unmapped, 6'(point + 30)};
+          int frame = new_frame();
+          logic [15:0] target, write;
+          far_tier.hold_page[page] = 1;
+          promote_wait(page, frame);
+          wait_far_pending(streamed);
+          far_tier.hold_line[miss] = 1;
+          void'(read_line(miss));
+          wait_far_pending(miss);
+          wait_cycles(12);
+          void'(release_on_accept({resident, 6'(point)}, streamed, delay));
+          write = write_random(miss, gap);
+          target = read_line(streamed);
+          wait_cycles(90);
+          if (response_cycle.exists(write) || response_cycle.exists(target))
+            fail("far write waiting for an open miss, or the read behind it, completed");
+          if (!mover_write_cycle.exists({24'(frame), 6'd0}))
+            fail("streamed line was not written to the near tier while the read waited");
+          void'(far_tier.release_line(miss, 0));
+          wait_quiet();
+          if (accept_of.exists(target) && mover_write_cycle.exists({24'(frame), 6'd0}))
+            offsets = {offsets, $sformatf(" %0d", accept_of[target] - mover_write_cycle[{24'(frame), 6'd0}])};
+          if (!lookup_of.exists(target))
+            fail("read held behind a far write while its line arrived did not go to the near tier");
+          far_tier.release_page(page, 4);
+          wait_idle();
+          check_far_reads(page, -1, 1, "with a read held in D3 across the bit write");
+        end
+        $display("INFO read held behind a far write accepted at these cycles after its line's mover write:%s", offsets);
       end
       finish_run();
     endtask
@@ -1715,6 +2028,38 @@ module lugano_mig_tb;
               fail($sformatf("requests parked on line %0d answered out of order", line));
         wait_idle();
         read_page(deep, 24);
+      end
+
+      // one slot and one frame taken by page after page, each read right after its PROMOTE
+      begin
+        int frame = new_frame();
+        logic [27:0] previous = '0;
+        string offsets = "";
+        far_setup(4, 8, 100, 0);
+        wait_idle();
+        for (int round = 0; round < 18; round++) begin
+          logic [27:0] page = page_at(8'hB8, 14 + round);
+          logic [15:0] promotion, first, status_tag;
+          if (round > 0) begin
+            void'(write_line({previous, 6'd0}, rand_line(), '1));
+            expect_code(unmap(previous), 0, "UNMAP of a finished page");
+          end
+          promotion = promote(page, frame);
+          first = read_line({page, 6'd0}, round);
+          void'(read_line({page, 6'd1}));
+          status_tag = cfg_read();
+          wait_quiet();
+          if (status_line.exists(status_tag) && status_line[status_tag][63:0] != 64'd1)
+            fail($sformatf("busy mask %h while one page migrates in the slot just freed, expected slot 0 alone",
+                           status_line[status_tag][63:0]));
+          if (accept_of.exists(first) && response_cycle.exists(promotion))
+            offsets = {offsets, $sformatf(" %0d", accept_of[first] - response_cycle[promotion])};
+          wait_idle();
+          check_far_reads(page, -1, 1, "in a reused slot and frame");
+          previous = page;
+        end
+        $display("INFO read of line 0 accepted this many cycles after the Cmp of PROMOTE into a reused slot:%s", offsets);
+        read_page(previous, 4);
       end
 
       // many slots active at once, with requests to every page while they wait for the mover

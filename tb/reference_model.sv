@@ -172,6 +172,35 @@ package reference_model;
     bit far_frozen = 0;
     int slots = 0;
 
+    // Each migration gets a number. Its slot follows the lowest-free rule once the
+    // slots it competed with are known to be busy or free, else it stays unknown
+    // until every slot is free again.
+    localparam int FREE_MARGIN = 8;
+    localparam int MASK_SLACK = 16;
+    int next_migration = 0;
+    int migration_of [logic [27:0]];
+    logic [27:0] migration_page [int];
+    int migration_fills [int];
+    longint migration_filled [int];
+    longint migration_accept [int];
+    longint migration_answer [int];
+    int migration_slot [int];
+    bit migration_unfilled [int];
+    int slot_holder [int];
+    int unknown_holders [$];
+    int slot_queue [$];
+    bit slot_map_known = 1;
+    int slots_placed = 0;
+    int slots_unknown = 0;
+    int masks_checked = 0;
+
+    typedef struct {
+      longint      deadline;
+      logic [63:0] busy;
+      int          migrations [$];
+    } mask_check_t;
+    mask_check_t mask_checks [$];
+
     // outstanding requests
     expect_t expected [logic [15:0]];
     bit fence = 0;
@@ -227,6 +256,10 @@ package reference_model;
       if (finish_deadline.exists(page))
         check_fills(page);
       fill_page[int'(frame)] = page;
+      migration_of[page] = next_migration;
+      migration_page[next_migration] = page;
+      migration_fills[next_migration] = 0;
+      next_migration++;
       for (int line = 0; line < 64; line++) begin
         logic [33:0] address = {page, 6'(line)};
         near_view[address] = far_line(address);
@@ -277,6 +310,94 @@ package reference_model;
           due.push_back(page);
       foreach (due[index])
         check_fills(due[index]);
+      place_slots(cycle);
+      check_masks(cycle);
+    endfunction
+
+    function automatic void count_fill(logic [27:0] page, longint cycle);
+      int id;
+      if (!migration_of.exists(page))
+        return;
+      id = migration_of[page];
+      if (++migration_fills[id] == 64) begin
+        migration_filled[id] = cycle;
+        migration_unfilled.delete(id);
+      end
+    endfunction
+
+    // slot freed, with margin, before the other migration's PROMOTE was accepted
+    function automatic bit gone_before(int other, int id);
+      return migration_filled.exists(other) && migration_filled[other] + FREE_MARGIN < migration_accept[id];
+    endfunction
+
+    // A slot whose last line write leaves later than MASK_SLACK cycles after the
+    // PROMOTE's Cmp must have been busy when the PROMOTE ran.
+    function automatic void place_slots(longint cycle);
+      while (slot_queue.size() > 0 && cycle > migration_answer[slot_queue[0]] + MASK_SLACK) begin
+        int id = slot_queue.pop_front();
+        bit taken [int];
+        int freed [$];
+        bit unsure = 0;
+        if (!slot_map_known) begin
+          bit all_free = 1;
+          foreach (slot_holder[slot])
+            all_free &= gone_before(slot_holder[slot], id);
+          foreach (unknown_holders[index])
+            all_free &= gone_before(unknown_holders[index], id);
+          if (all_free) begin
+            slot_holder.delete();
+            unknown_holders.delete();
+            slot_map_known = 1;
+          end
+        end
+        if (slot_map_known) begin
+          foreach (slot_holder[slot]) begin
+            int other = slot_holder[slot];
+            if (gone_before(other, id))
+              freed.push_back(slot);
+            else if (!migration_filled.exists(other) || migration_filled[other] > migration_answer[id] + MASK_SLACK)
+              taken[slot] = 1;
+            else
+              unsure = 1;
+          end
+          foreach (freed[index])
+            slot_holder.delete(freed[index]);
+        end
+        if (!slot_map_known || unsure) begin
+          slot_map_known = 0;
+          migration_slot[id] = -1;
+          unknown_holders.push_back(id);
+          slots_unknown++;
+        end else begin
+          int slot = 0;
+          while (taken.exists(slot))
+            slot++;
+          migration_slot[id] = slot;
+          slot_holder[slot] = id;
+          slots_placed++;
+        end
+      end
+    endfunction
+
+    // every migration still writing lines when a CfgRd was answered holds a busy bit
+    function automatic void check_masks(longint cycle);
+      while (mask_checks.size() > 0 && cycle > mask_checks[0].deadline) begin
+        mask_check_t check = mask_checks.pop_front();
+        int late = 0;
+        masks_checked++;
+        foreach (check.migrations[index]) begin
+          int id = check.migrations[index];
+          if (migration_filled.exists(id) && migration_filled[id] <= check.deadline)
+            continue;
+          late++;
+          if (migration_slot.exists(id) && migration_slot[id] >= 0 && !check.busy[migration_slot[id]])
+            fail($sformatf("busy mask %h shows slot %0d free, but the last line write of page %h left the near port more than %0d cycles after the CfgData",
+                           check.busy, migration_slot[id], migration_page[id], MASK_SLACK));
+        end
+        if (late > $countones(check.busy))
+          fail($sformatf("busy mask %h shows %0d busy slots, but %0d migrations wrote their last line more than %0d cycles after the CfgData",
+                         check.busy, $countones(check.busy), late, MASK_SLACK));
+      end
     endfunction
 
     function automatic void core_reset();
@@ -304,6 +425,12 @@ package reference_model;
       errors_seen = 0;
       errors_possible = 0;
       far_frozen = 0;
+      migration_unfilled.delete();
+      slot_holder.delete();
+      unknown_holders.delete();
+      slot_queue.delete();
+      mask_checks.delete();
+      slot_map_known = 1;
     endfunction
 
     // reissued far reads may fetch a line twice
@@ -465,7 +592,7 @@ package reference_model;
           if (opcode != RSP_CFG)
             fail($sformatf("CfgRd tag %h answered with opcode %0d", tag, opcode));
           else
-            check_status(entry, data);
+            check_status(entry, data, cycle);
         end
         default: begin
           if (opcode == RSP_CMP && data === '0)
@@ -480,13 +607,13 @@ package reference_model;
           if (code > 0 && entry.after_clear)
             errors_seen |= 1 << (code - 1);
           if (entry.opcode == CFG_WR)
-            answer_command(entry, code);
+            answer_command(entry, code, cycle);
         end
       endcase
       return code;
     endfunction
 
-    function automatic void answer_command(expect_t entry, int code);
+    function automatic void answer_command(expect_t entry, int code, longint cycle);
       if (entry.deferred) begin
         fence = 0;
         if (code == 0 && entry.command == PROMOTE)
@@ -496,8 +623,15 @@ package reference_model;
           apply_unmap(entry.command_page);
         end
       end
-      if (code == 0 && entry.command == PROMOTE)
+      if (code == 0 && entry.command == PROMOTE) begin
+        int id = migration_of[entry.command_page];
         promote_answered[entry.command_page] = 1;
+        migration_accept[id] = entry.accept_cycle;
+        migration_answer[id] = cycle;
+        if (!migration_filled.exists(id))
+          migration_unfilled[id] = 1;
+        slot_queue.push_back(id);
+      end
       if (entry.command == CLEAR_STATUS) begin
         clear_pending = 0;
         reads_sure_base = reads_ever;
@@ -506,7 +640,7 @@ package reference_model;
     endfunction
 
     // status line against what is known
-    function automatic void check_status(expect_t entry, line_t status);
+    function automatic void check_status(expect_t entry, line_t status, longint cycle);
       logic [63:0] busy = status[63:0];
       longint reads = status[159:128];
       longint writes = status[191:160];
@@ -535,6 +669,15 @@ package reference_model;
       if (busy == 0)
         foreach (entry.done_pages[index])
           finish(28'(entry.done_pages[index]));
+      begin
+        mask_check_t check;
+        check.deadline = cycle + MASK_SLACK;
+        check.busy = busy;
+        foreach (migration_unfilled[id])
+          check.migrations.push_back(id);
+        if (check.migrations.size() > 0)
+          mask_checks.push_back(check);
+      end
     endfunction
 
     // near tier requests seen at the port
@@ -558,6 +701,8 @@ package reference_model;
         end
         if (++fill_count[address] > 1)
           fail($sformatf("line %h of page %h written twice to the near tier in one migration", address, page));
+        else
+          count_fill(page, cycle);
         return;
       end
       if (!expected.exists(tag)) begin
