@@ -65,9 +65,9 @@ Host M2S (south edge, core_clk)
 
 m2s_ready is low during a core reset and after it until the lookup first shows
 ready, which is when the directory sweep ends. It is low while the host region
-is asleep. It is also low while fewer than two write buffer entries are free,
-whatever the next message is, where a MemWr just accepted counts as having
-taken its entry. It may be low whenever the engine is not ready for the next
+is asleep. It is high only if at least two write buffer entries were free in the cycle
+before, whatever the next message is, counting a MemWr then in the ingress
+register as having taken its entry. It may be low whenever the engine is not ready for the next
 message, for example while the ingress register and its skid are both full
 behind a PROMOTE or UNMAP that holds the lookup. It never rises while
 core_rst_n is low.

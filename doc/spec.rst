@@ -1067,8 +1067,7 @@ are out of reset, whichever reset ends last.
 Verification
 ============
 
-The ordering rules were model-checked in Murphi with make model before the
-parked-request queue and the mover were written. The message model has two
+The ordering rules are model-checked in Murphi with make model. The message model has two
 pages of two lines each, with reads, writes, PROMOTE, UNMAP, background copy,
 demand fetch, landing, completion and slot reuse, and lets one promoted page
 wait in the mover queue while the other streams. The pipeline model follows the
@@ -1120,6 +1119,31 @@ prints these figures.
        of a read parked on it
      - 12
      - 8
+
+Mutants
+-------
+
+The mutant check of the sign-off command catches 28 of 30 mutants over all
+modules and 18 of 20 in control logic (its run with the tables test that holds
+the write buffer at its m2s_ready margin). Four survivors of the earlier draws
+change nothing that the ports can show, and no test is written for them:
+
+* The mover gate held open. The mover region's enable only saves power. The
+  region stays clocked through its wake terms while it has work, and no port
+  is qualified by its enable.
+* A different first choice in the stream's search for a missing line. The
+  specification fixes that the stream skips arrived lines and lines with an
+  open fetch and that each line is fetched once, but not the order in which
+  the missing lines are fetched.
+* The far port's hold on reads between a write's beats shortened to one
+  cycle. The mover pushes beat 1 directly behind beat 0, and any reset that
+  parts them clears both the FIFO and the far port, so no read reaches the
+  head of the request FIFO while the hold is set.
+* Another starting channel for egress round robin. Before the first response
+  after a reset only channels 2 and 3 can hold one, because a near read or a
+  hit write needs a mapping that a PROMOTE must first create and answer.
+  Either start takes channel 2 before channel 3, and the interface leaves the
+  order across channels free.
 
 The workload also has an idle window with all regions gated, from which the
 idle-to-full power ratio is taken. The figures are counted in RTL simulation

@@ -352,6 +352,31 @@ module lugano_mig_tb;
     end
   end
 
+  // write buffer margin
+  // While wbuf_watch is set the test sends only far writes against a stalled far port, so no entry
+  // frees and every MemWr accepted in the window holds one. m2s_ready is decided a cycle ahead, so
+  // ready in a cycle needs two free entries in the cycle before, counting the MemWr then in stage I.
+  localparam int WBUF_ENTRIES = 16;
+  bit wbuf_watch = 0;
+  int wbuf_held = 0;
+  int wbuf_held_before = 0;
+  int wbuf_most = 0;
+
+  always @(posedge core_clk) begin
+    if (!wbuf_watch || !core_rst_n) begin
+      wbuf_held = 0;
+      wbuf_held_before = 0;
+    end else begin
+      if (m2s_ready && WBUF_ENTRIES - wbuf_held_before < 2)
+        fail($sformatf("m2s_ready high with %0d write buffer entries taken in the cycle before", wbuf_held_before));
+      wbuf_held_before = wbuf_held;
+      if (m2s_valid && m2s_ready && m2s_opcode == MEM_WR)
+        wbuf_held++;
+      if (wbuf_held > wbuf_most)
+        wbuf_most = wbuf_held;
+    end
+  end
+
   // valids known and held until taken
   bit s2m_waiting = 0;
   logic [1:0] s2m_opcode_held;
@@ -1978,6 +2003,26 @@ module lugano_mig_tb;
       wait_quiet();
       read_page(unmapped, 40);
       wait_idle();
+
+      // write buffer filled by far writes alone, a burst and then one every four cycles
+      begin
+        string counts = "";
+        for (int burst = 10; burst <= 20; burst++) begin
+          logic [27:0] filled = page_at(8'hB6, burst);
+          far_tier.stall = 1;
+          wbuf_most = 0;
+          wbuf_watch = 1;
+          for (int line = 0; line < 20; line++)
+            void'(write_random({filled, 6'(line)}, line < burst ? 0 : 3));
+          wait_cycles(200);
+          wbuf_watch = 0;
+          counts = {counts, $sformatf(" %0d", wbuf_most)};
+          far_tier.stall = 0;
+          wait_quiet();
+          read_page(filled, 20);
+        end
+        $display("INFO write buffer entries taken by far writes behind a stalled far port, bursts of 10 to 20:%s", counts);
+      end
 
       // park queue filled: 250 reads on the 24 lines the stream has in flight, then more behind them
       begin
