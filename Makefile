@@ -13,7 +13,7 @@ RTL       := $(wildcard rtl/*.sv)
 SETUP     := flow/setup.tcl
 SDC       := $(wildcard constraints/*.sdc)
 
-.PHONY: all synth synth_timing scan floorplan place model clean
+.PHONY: all synth synth_timing scan floorplan place cts model clean
 
 all: place
 
@@ -26,6 +26,8 @@ scan: $(BUILD)/2_scan.odb
 floorplan: $(BUILD)/2_pdn.odb
 
 place: $(BUILD)/3_place.odb
+
+cts: $(BUILD)/4_cts.odb
 
 model:
 	$(MAKE) -C model
@@ -54,6 +56,10 @@ $(BUILD)/2_pdn.odb: $(BUILD)/2_floorplan.odb $(SETUP) flow/pdn.tcl
 # placement
 $(BUILD)/3_place.odb: $(BUILD)/2_pdn.odb $(SETUP) $(SDC) flow/place.tcl
 	$(OPENROAD) -log $(BUILD)/3_place.log flow/place.tcl
+
+# clock trees and timing repair
+$(BUILD)/4_cts.odb: $(BUILD)/3_place.odb $(SETUP) $(SDC) flow/cts.tcl flow/clock_trunk.tcl
+	$(OPENROAD) -log $(BUILD)/4_cts.log flow/cts.tcl
 
 clean:
 	rm -rf $(BUILD)

@@ -116,9 +116,9 @@ covering test or run.
      - high
      - Landing buffer in two columns of two, 56 um tall, both facing a central
        channel.
-     - placement run record and the floorplan check (macro placement and
+     - placement run R02 and the floorplan check (macro placement and
        orientation)
-     - not run yet
+     - passes: two facing columns in the east
    * - R10
      - Ingress and the write buffer need 93% of half the host band before tree
        and repair growth.
@@ -126,8 +126,10 @@ covering test or run.
      - Ingress and the write buffer get about 45 um of height in the
        south-west. Each region is sized from its own synthesized area near 60%
        local density.
-     - placement run record (density per region) and the floorplan check
-     - not run yet
+     - placement run R02 (density per region) and the floorplan check
+     - passes: host 63% local density, limit 70%. The write buffer at 16
+       entries takes about 75 um of height, so the directory moved to the north
+       edge
    * - R11
      - The ungated always-on branch has no trunk and clocks 170 to 200 ps
        early, so skew reaches about 180 ps against 80 and the m2s_valid register
@@ -142,8 +144,8 @@ covering test or run.
      - medium
      - The outline is sized for 53% with scan flops in, measured at the
        floorplan.
-     - floorplan check (utilization)
-     - not run yet
+     - floorplan check (utilization) in placement run R02
+     - passes: 53.4% at the floorplan with scan flops in
    * - S1
      - A far write gets its Cmp while an earlier miss read of the same line is
        still open. A later read attaches to that read and returns the old

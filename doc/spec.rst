@@ -743,16 +743,16 @@ channels for about five hold buffers per SRAM input.
      - 4,541 um2
    * - standard cells with scan flops
      - about 10,460 um2
-     - not run yet
+     - 14,016 um2
    * - instances
      - about 53,000 at 64 slots
-     - 86,141 cells at 64 slots, 77,137 at 32
+     - 86,141 cells at 64 slots, 77,329 at 32
    * - SLOTS
      - 64
      - 32
    * - core outline at 53%
      - 200 x 143 um
-     - not run yet
+     - 221.51 x 158.22 um (53.4%)
 
 Regions and macros
 ------------------
@@ -765,15 +765,15 @@ Regions and macros
      - Place
      - Contents
    * - host path
-     - south, about 45 um tall west of centre and 30 um east of it
-     - ingress and the write buffer in the south-west, with the buffer at the
-       top of that area next to the lookup channel. Egress and the response mux
-       under the east half. The centre is kept clear for the clock root.
+     - south, about 75 um tall west of centre and 30 um east of it
+     - ingress and the write buffer in the south-west. Egress and the response
+       mux under the east half. The centre is kept clear for the clock root.
    * - directory
-     - west, above the host area
-     - banks in two columns of two, the left column flipped (MY) so that all
-       pins face a central channel holding the lookup pipeline. Near request
-       registers at the north edge above.
+     - north-west corner, above the host area
+     - banks in two columns of two flush with the north edge, the west column
+       flipped (MY) so that all pins face a central channel holding the lookup
+       pipeline. Near request registers east of the banks, under the north
+       pins.
    * - slots and parking
      - centre
      - slot CAM flops beside the lookup channel, bitmap and park SRAMs in one
@@ -785,9 +785,12 @@ Regions and macros
        write and read logic. far_clk logic between the macros and the east
        pins, mover core logic west of them.
 
-The macro columns fit the 143 um height. The directory column is 2 x 42 = 84 um
-tall and sits on the 45 um host band, which leaves 14 um at the north edge for
-the near request registers. The bitmap and park column is 28 + 2 x 33.6 = 95.2
+The first synthesis moved the outline to 221.51 x 158.22 um. The write buffer
+has 16 entries of 576 bits, about 4,900 um2 with its scan flops and ingress,
+which needs about 75 um of height at 60% local density instead of the plan's
+45 um. The directory column (2 x 42 = 84 um) therefore sits flush with the
+north edge on top of that band, and the near request registers move east of
+it. The bitmap and park column is 28 + 2 x 33.6 = 95.2
 um tall and fits above either part of the host band (140.2 or 125.2 um). The
 landing buffer is 2 x 28 = 56 um tall. A single column of four landing macros
 would be 112 um tall and would leave no room for its halos above the 30 um

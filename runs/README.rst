@@ -1,0 +1,40 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack is at the slow
+corner (SS, 5% derates) with the func constraints, from the stage's own report.
+Records of the runs are in the files named in the first column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Cells
+   * - R01 first synthesis (r01_first_synthesis.rst)
+     - 68c481c
+     - synthesis
+     - -12.5 (no wires)
+     - -401
+     - not timed
+     - not routed
+     - not routed
+     - 16,650 with SRAM
+     - 77,329
+   * - R02 first placement (r02_first_placement.rst)
+     - 68c481c
+     - detailed placement
+     - -20.9
+     - -519
+     - not timed
+     - 0 (trial global route)
+     - not routed
+     - 20,203 with SRAM
+     - 111,364
