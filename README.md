@@ -1,0 +1,78 @@
+# Lugano-MIG
+
+Lugano-MIG is the post-copy page migration engine of a CXL tiered memory
+expander. It sits between the x16 host port and the two memory tiers. When
+firmware promotes a hot page from the far tier (DDR4) to the near tier (DDR5),
+the engine remaps the page at once, fetches lines that the host reads before
+they are copied on demand, and streams the rest of the page in the background.
+It is one flat block in ASAP7 at 1.0 GHz with 11 SRAMs, a planned core_clk
+trunk with four regional clock gates, a far_clk domain at 800 MHz and a scan
+shift mode.
+
+![Placed design, cells coloured by unit (run R02)](runs/r02_first_placement.png)
+
+**Status: not signed off.** The design is placed on its floorplan. Clock tree,
+routing, GDS and the full sign-off run have not been done yet. The open items
+are listed in signoff/pending.
+
+## Targets and results
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Hits on arrived lines (1,024 requests, reads and writes alternating) | 1,024 core cycles | 1,024 | bench workload, commit eec2678 |
+| Page move | 128 far cycles | 128 | bench workload, commit eec2678 |
+| Lookup, M2S to near request | 8 core cycles | 7 | bench workload, commit eec2678 |
+| Wakeup, landing to first S2M beat | 12 core cycles | 8 | bench workload, commit eec2678 |
+| Starting utilization | 53% in a 1.4:1 rectangle | 53.4%, 221.51 x 158.22 um core | R02 |
+| Setup at SS after placement, core_clk | -50 ps for this stage | -20.9 ps (TNS -519 ps) | R02 |
+| Cells (specification's ceiling) | 100,000 | 77,329 synthesized, 111,364 placed (25,339 of them tie cells) | R01, R02 |
+| Setup and hold at SS and FF with parasitics, both modes | 0 ps | not run | |
+| Insertion delay and skew per clock | 350 ps, 80 ps | not run | |
+| Regional gate arrival from the core_clk port | 120 ps | not run | |
+| Idle to full standard-cell power | 15% | not run | |
+| core_clk flops behind a gate | at least 90% | not run | |
+| SLVT share of cells | at most 32% | 0% after placement | R02 |
+| Static IR drop per rail | 3% | not run | |
+| Testbench, coverage, mutants | pass, 90% lines and branches, 26 of 30 and 14 of 20 | pass, 98.9% and 98.8%, 28 of 30 and 18 of 20 | sign-off function checks, commit eec2678 |
+
+The SRAM views are typical only, so every timing figure that passes through
+an SRAM is an estimate.
+
+## Tools
+
+The project needs these installed tools: the `signoff` command (the project's
+sign-off), OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, KLayout
+with its Python module, the ASAP7 platform of OpenROAD-flow-scripts
+(`$FLOW_HOME/platforms/asap7`), GNU make and Python 3. `make model` also needs
+rumur (Debian package `rumur`) and a C compiler.
+
+## Building
+
+| Command | What it does |
+|---|---|
+| `make synth` | Yosys synthesis to build/lugano_mig/1_synth.v |
+| `make scan` | scan flop swap, 2_scan.odb |
+| `make floorplan` | outline, macros, pins, taps and power grid, 2_pdn.odb |
+| `make place` | timing-driven placement at the slow corner, 3_place.odb |
+| `make model` | the Murphi models of the ordering rules (outside CI) |
+| `make ci` | the continuous-integration checks (below) |
+
+The test command is `make ci`. It runs the sign-off command's function
+checks (lock, design, bench, mutants), the flow through global placement, the
+early sign-off run on the placed database and the project's floorplan check.
+`.ci/run` checks that the tools are present and calls it.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| rtl/ | SystemVerilog, one module per file, top module lugano_mig |
+| models/ | behavioural models of the three SRAM macros with their Liberty pin names |
+| tb/ | the self-checking testbench, its reference model and the tier models |
+| model/ | Murphi models of the message protocol and the lookup pipeline |
+| constraints/ | SDC by mode (func, shift), split by clock and interface |
+| flow/ | the Tcl flow: setup, synthesis, scan, floorplan, power grid, placement |
+| scripts/ | the project's own checks and the layout picture |
+| signoff/ | sign-off configuration, the specification's limits and the open items |
+| doc/ | specification, interface, design review |
+| runs/ | run table and records |
