@@ -8,12 +8,15 @@ export TERM      ?= xterm
 
 YOSYS     := yosys
 OPENROAD  := openroad -no_init -no_splash -exit -threads $(THREADS)
+SIGNOFF   := signoff run signoff/$(DESIGN).toml
+PYTHON    ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
-RTL       := $(wildcard rtl/*.sv)
+RTL       := $(sort $(wildcard rtl/*.sv))
 SETUP     := flow/setup.tcl
-SDC       := $(wildcard constraints/*.sdc)
+SDC       := $(sort $(wildcard constraints/*.sdc))
 
-.PHONY: all synth synth_timing scan floorplan place cts model clean
+.PHONY: all synth synth_timing scan floorplan global_place place cts model \
+        picture check_floorplan ci ci_function ci_flow ci_early clean FORCE
 
 all: place
 
@@ -25,6 +28,8 @@ scan: $(BUILD)/2_scan.odb
 
 floorplan: $(BUILD)/2_pdn.odb
 
+global_place: $(BUILD)/3_gpl.odb
+
 place: $(BUILD)/3_place.odb
 
 cts: $(BUILD)/4_cts.odb
@@ -35,31 +40,81 @@ model:
 $(BUILD):
 	mkdir -p $@
 
+# stage inputs by content
+# A stage is redone when the content of one of its inputs changes, not its
+# date. Each stage depends on a file of its inputs' checksums, which is
+# rewritten only when a checksum differs.
+define stage_inputs
+$(BUILD)/$(1).inputs: $(2) FORCE | $(BUILD)
+	@md5sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call stage_inputs,synth,$(RTL) $(SETUP) flow/synth.tcl))
+$(eval $(call stage_inputs,synth_timing,$(BUILD)/1_synth.v $(SETUP) $(SDC) flow/synth_timing.tcl))
+$(eval $(call stage_inputs,scan,$(BUILD)/1_synth.v $(SETUP) flow/scan_swap.tcl))
+$(eval $(call stage_inputs,floorplan,$(BUILD)/2_scan.odb $(SETUP) flow/floorplan.tcl))
+$(eval $(call stage_inputs,pdn,$(BUILD)/2_floorplan.odb $(SETUP) flow/pdn.tcl))
+$(eval $(call stage_inputs,global_place,$(BUILD)/2_pdn.odb $(SETUP) $(SDC) flow/global_place.tcl flow/scan_stitch.tcl))
+$(eval $(call stage_inputs,place,$(BUILD)/3_gpl.odb $(SETUP) $(SDC) flow/place.tcl))
+$(eval $(call stage_inputs,cts,$(BUILD)/3_place.odb $(SETUP) $(SDC) flow/cts.tcl flow/clock_trunk.tcl))
+
 # synthesis
-$(BUILD)/1_synth.v: $(RTL) $(SETUP) flow/synth.tcl | $(BUILD)
+$(BUILD)/1_synth.v: $(BUILD)/synth.inputs
 	$(YOSYS) -q -l $(BUILD)/synth.log -c flow/synth.tcl
 
-$(BUILD)/synth_timing.rpt: $(BUILD)/1_synth.v $(SETUP) $(SDC) flow/synth_timing.tcl
+$(BUILD)/synth_timing.rpt: $(BUILD)/synth_timing.inputs
 	$(OPENROAD) -log $(BUILD)/synth_timing.log flow/synth_timing.tcl
 
 # scan flop swap
-$(BUILD)/2_scan.odb: $(BUILD)/1_synth.v $(SETUP) flow/scan_swap.tcl
+$(BUILD)/2_scan.odb: $(BUILD)/scan.inputs
 	$(OPENROAD) -log $(BUILD)/scan.log flow/scan_swap.tcl
 
 # floorplan and power grid
-$(BUILD)/2_floorplan.odb: $(BUILD)/2_scan.odb $(SETUP) flow/floorplan.tcl
+$(BUILD)/2_floorplan.odb: $(BUILD)/floorplan.inputs
 	$(OPENROAD) -log $(BUILD)/2_floorplan.log flow/floorplan.tcl
 
-$(BUILD)/2_pdn.odb: $(BUILD)/2_floorplan.odb $(SETUP) flow/pdn.tcl
+$(BUILD)/2_pdn.odb: $(BUILD)/pdn.inputs
 	$(OPENROAD) -log $(BUILD)/2_pdn.log flow/pdn.tcl
 
 # placement
-$(BUILD)/3_place.odb: $(BUILD)/2_pdn.odb $(SETUP) $(SDC) flow/place.tcl
+$(BUILD)/3_gpl.odb: $(BUILD)/global_place.inputs
+	$(OPENROAD) -log $(BUILD)/3_gpl.log flow/global_place.tcl
+
+$(BUILD)/3_place.odb: $(BUILD)/place.inputs
 	$(OPENROAD) -log $(BUILD)/3_place.log flow/place.tcl
 
 # clock trees and timing repair
-$(BUILD)/4_cts.odb: $(BUILD)/3_place.odb $(SETUP) $(SDC) flow/cts.tcl flow/clock_trunk.tcl
+$(BUILD)/4_cts.odb: $(BUILD)/cts.inputs
 	$(OPENROAD) -log $(BUILD)/4_cts.log flow/cts.tcl
+
+# project checks and pictures
+check_floorplan: $(BUILD)/3_place.odb
+	$(OPENROAD) -log $(BUILD)/check_floorplan.log scripts/check_floorplan.tcl
+
+picture: $(BUILD)/3_place.odb
+	LAYOUT_DB=$(BUILD)/3_place.odb LAYOUT_GEOMETRY=$(BUILD)/place.geometry \
+	    $(OPENROAD) scripts/layout_dump.tcl
+	$(PYTHON) scripts/layout_picture.py $(BUILD)/place.geometry $(BUILD)/place.png 700 500
+
+# continuous integration
+# The function checks and the flow run side by side (make -j2). The flow runs
+# through global placement, where its own checks stop it, and on to the
+# legalized placement that the early sign-off run and the floorplan check
+# read.
+ci:
+	$(MAKE) -j2 ci_function ci_early
+	$(OPENROAD) -log $(BUILD)/check_floorplan.log scripts/check_floorplan.tcl
+
+ci_function:
+	$(SIGNOFF) --only lock,design,bench,mutants -j 8 --out build/signoff/ci_function
+
+ci_flow: $(BUILD)/3_place.odb
+
+ci_early: ci_flow
+	$(SIGNOFF) --early $(BUILD)/3_place.odb -j 4 --out build/signoff/ci_early
 
 clean:
 	rm -rf $(BUILD)
+
+FORCE:

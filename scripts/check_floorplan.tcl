@@ -176,6 +176,10 @@ foreach {region units} $regions {
     set total 0.0
     foreach name [array names bin_region $region,*] {
         set key [lindex [split $name ,] 1],[lindex [split $name ,] 2]
+        # Before legalization a cell can sit just outside the core.
+        if {![info exists bin_free($key)]} {
+            continue
+        }
         set room [expr {$bin_free($key) - ([info exists bin_blocked($key)] ? $bin_blocked($key) : 0.0)}]
         if {$room < 0.2 * $bin * $bin} {
             continue
