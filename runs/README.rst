@@ -38,3 +38,13 @@ Records of the runs are in the files named in the first column.
      - not routed
      - 20,203 with SRAM
      - 111,364
+   * - R03 stitched placement (r03_stitched_placement.rst)
+     - 99e193f
+     - detailed placement
+     - -20.9
+     - -768
+     - not timed
+     - not routed
+     - not routed
+     - 19,116 with SRAM
+     - 81,307 and taps

@@ -9,7 +9,7 @@ It is one flat block in ASAP7 at 1.0 GHz with 11 SRAMs, a planned core_clk
 trunk with four regional clock gates, a far_clk domain at 800 MHz and a scan
 shift mode.
 
-![Placed design, cells coloured by unit (run R02)](runs/r02_first_placement.png)
+![Placed design, cells coloured by unit (run R03)](runs/r03_stitched_placement.png)
 
 **Status: not signed off.** The design is placed on its floorplan. Clock tree,
 routing, GDS and the full sign-off run have not been done yet. The open items
@@ -23,15 +23,15 @@ are listed in signoff/pending.
 | Page move | 128 far cycles | 128 | bench workload, commit eec2678 |
 | Lookup, M2S to near request | 8 core cycles | 7 | bench workload, commit eec2678 |
 | Wakeup, landing to first S2M beat | 12 core cycles | 8 | bench workload, commit eec2678 |
-| Starting utilization | 53% in a 1.4:1 rectangle | 53.4%, 221.51 x 158.22 um core | R02 |
-| Setup at SS after placement, core_clk | -50 ps for this stage | -20.9 ps (TNS -519 ps) | R02 |
-| Cells (specification's ceiling) | 100,000 | 77,329 synthesized, 111,364 placed (25,339 of them tie cells) | R01, R02 |
+| Starting utilization | 53% in a 1.4:1 rectangle | 53.4%, 221.51 x 158.22 um core; 55% after placement | R03 |
+| Setup at SS after placement, core_clk | -50 ps for this stage | -20.9 ps (TNS -768 ps) | R03 |
+| Cells (specification's ceiling) | 100,000 | 77,329 synthesized, 81,307 placed without taps | R01, R03 |
 | Setup and hold at SS and FF with parasitics, both modes | 0 ps | not run | |
 | Insertion delay and skew per clock | 350 ps, 80 ps | not run | |
 | Regional gate arrival from the core_clk port | 120 ps | not run | |
 | Idle to full standard-cell power | 15% | not run | |
 | core_clk flops behind a gate | at least 90% | not run | |
-| SLVT share of cells | at most 32% | 0% after placement | R02 |
+| SLVT share of cells | at most 32% | 0% after placement | R03 |
 | Static IR drop per rail | 3% | not run | |
 | Testbench, coverage, mutants | pass, 90% lines and branches, 26 of 30 and 14 of 20 | pass, 98.9% and 98.8%, 28 of 30 and 18 of 20 | sign-off function checks, commit eec2678 |
 
@@ -53,7 +53,9 @@ rumur (Debian package `rumur`) and a C compiler.
 | `make synth` | Yosys synthesis to build/lugano_mig/1_synth.v |
 | `make scan` | scan flop swap, 2_scan.odb |
 | `make floorplan` | outline, macros, pins, taps and power grid, 2_pdn.odb |
-| `make place` | timing-driven placement at the slow corner, 3_place.odb |
+| `make global_place` | timing-driven global placement and scan stitching, 3_gpl.odb |
+| `make place` | repair and legalization, 3_place.odb |
+| `make picture` | layout picture of the placed design |
 | `make model` | the Murphi models of the ordering rules (outside CI) |
 | `make ci` | the continuous-integration checks (below) |
 
