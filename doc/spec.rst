@@ -1148,6 +1148,24 @@ change nothing that the ports can show, and no test is written for them:
   Either start takes channel 2 before channel 3, and the interface leaves the
   order across channels free.
 
+Known weaknesses
+----------------
+
+These were found by probes outside the listed runs and are not fixed yet.
+
+* With +test=random +seed=7 +resets=1, which is not one of the bench's runs,
+  the bench fails: a far write is accepted 7 far cycles after core_rst_n
+  falls, and the far-tier model allows 6. The write had entered the far port's
+  holding registers before the far side saw the reset, so the far port must
+  finish it (case S4), and the far tier may take it later still. The model's
+  bound is wrong rather than the RTL, but the bench has not been changed yet.
+* A CfgRd sent while near_req_ready is held low can show a slot free while
+  its last one or two line writes still wait in the near port. The interface
+  allows this, because the near port keeps order for one address.
+* The stream may run with 23 lines in flight instead of 24 while the tracker
+  reserved for lookups sits among lines 0 to 23. This costs throughput only,
+  and the page move still measures 128 far cycles.
+
 The workload also has an idle window with all regions gated, from which the
 idle-to-full power ratio is taken. The figures are counted in RTL simulation
 with behavioural SRAM models. Where a figure depends on an SRAM read fitting in
