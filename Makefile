@@ -114,6 +114,26 @@ ci_flow: $(BUILD)/3_place.odb
 ci_early: ci_flow
 	$(SIGNOFF) --early $(BUILD)/3_place.odb -j 4 --out build/signoff/ci_early
 
+# scan shift simulation
+# Shifts a pattern through every chain of a placed database. SCAN_DB may name
+# another database, whose chain report must then sit in the same BUILD. The
+# model is compiled without C++ optimization, which takes a tenth of the
+# compile time, and the shift still runs in under a second.
+SCAN_DB  ?= $(BUILD)/3_place.odb
+SCAN_SIM := $(BUILD)/scan_sim
+
+.PHONY: scan_sim
+scan_sim: $(SCAN_DB)
+	mkdir -p $(SCAN_SIM)
+	SCAN_DB=$(SCAN_DB) SCAN_SIM=$(SCAN_SIM) $(OPENROAD) -log $(SCAN_SIM)/netlist.log tests/scan/netlist.tcl
+	SCAN_SIM=$(SCAN_SIM) $(YOSYS) -q -l $(SCAN_SIM)/cells.log -c tests/scan/cell_models.tcl
+	verilator --binary --timing -j $(THREADS) --top-module scan_shift_tb --timescale 1ns/1ps \
+	    -Wno-fatal -Wno-lint -Wno-style -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0" \
+	    -Mdir $(SCAN_SIM)/obj -o scan_shift $(SCAN_SIM)/cells.v $(SCAN_SIM)/clock_gates.v \
+	    models/*.v $(SCAN_SIM)/netlist.v tests/scan/scan_shift_tb.sv > $(SCAN_SIM)/verilator.log
+	$(SCAN_SIM)/obj/scan_shift +chains=$(BUILD)/scan_chains.rpt > $(SCAN_SIM)/scan_shift.log; \
+	    status=$$?; cat $(SCAN_SIM)/scan_shift.log; exit $$status
+
 clean:
 	rm -rf $(BUILD)
 
