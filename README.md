@@ -33,6 +33,7 @@ are listed in signoff/pending.
 | core_clk flops behind a gate | at least 90% | not run | |
 | SLVT share of cells | at most 32% | 0% after placement | R03 |
 | Static IR drop per rail | 3% | not run | |
+| Scan shift through every chain | all 32 chains shift | pass, 30 chains of 784 to 785 flops on core_clk, 2 of 682 to 683 on far_clk | R03, make scan_sim |
 | Testbench, coverage, mutants | pass, 90% lines and branches, 26 of 30 and 14 of 20 | pass, 98.9% and 98.8%, 28 of 30 and 18 of 20 | sign-off function checks, commit eec2678 |
 
 The SRAM views are typical only, so every timing figure that passes through
@@ -56,13 +57,17 @@ rumur (Debian package `rumur`) and a C compiler.
 | `make global_place` | timing-driven global placement and scan stitching, 3_gpl.odb |
 | `make place` | repair and legalization, 3_place.odb |
 | `make picture` | layout picture of the placed design |
+| `make scan_sim` | shift simulation of every scan chain on the placed netlist |
 | `make model` | the Murphi models of the ordering rules (outside CI) |
 | `make ci` | the continuous-integration checks (below) |
 
 The test command is `make ci`. It runs the sign-off command's function
-checks (lock, design, bench, mutants), the flow through global placement, the
-early sign-off run on the placed database and the project's floorplan check.
-`.ci/run` checks that the tools are present and calls it.
+checks (lock, design, bench, mutants) beside the flow through placement, whose
+global placement stops on an SDC warning, an unconstrained endpoint, an
+illegal macro or an unconnected supply pin, then the early sign-off run on the
+placed database and the project's floorplan check. `.ci/run` checks that the
+tools are present and calls it. From an empty build folder it took 20 minutes
+on 15 cores at commit 99e193f.
 
 ## Layout of the repository
 
