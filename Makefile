@@ -43,11 +43,12 @@ $(BUILD):
 # stage inputs by content
 # A stage is redone when the content of one of its inputs changes, not its
 # date. Each stage depends on a file of its inputs' checksums, which is
-# rewritten only when a checksum differs.
+# rewritten only when a checksum differs. The new sums go to a file named by
+# the shell's process number, so that two makes can share a build folder.
 define stage_inputs
 $(BUILD)/$(1).inputs: $(2) FORCE | $(BUILD)
-	@md5sum $(2) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@sums=$$@.$$$$$$$$; md5sum $(2) > $$$$sums; \
+	    if cmp -s $$$$sums $$@; then rm $$$$sums; else mv $$$$sums $$@; fi
 endef
 
 $(eval $(call stage_inputs,synth,$(RTL) $(SETUP) flow/synth.tcl))
