@@ -136,8 +136,10 @@ covering test or run.
        misses the 30 ps port-register window.
      - high
      - The always-on branch gets a delay trunk matched to the region taps.
-     - clock run (insertion and skew per region, always-on branch included)
-     - not run yet
+     - clock run R04 (insertion and skew per region, always-on branch
+       included)
+     - passes on placement estimates: always-on branch at 317.6 ps mean
+       against 310.6 to 320.4 for the regions, skew 71.4 ps
    * - R12
      - An outline sized at 53% from the area before the scan swap reads 56.6%
        once the scan flops are in.

@@ -48,3 +48,13 @@ Records of the runs are in the files named in the first column.
      - not routed
      - 19,116 with SRAM
      - 81,307 and taps
+   * - R04 first clock tree (r04_first_clock_tree.rst)
+     - 4744a9b scripts, on a copy of the R02 placement
+     - clock tree and repair
+     - -0.0
+     - -0.0
+     - +32.2 (SS), +12.6 (FF)
+     - not routed
+     - not routed
+     - 22,306 with SRAM
+     - not counted

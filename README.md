@@ -11,8 +11,9 @@ shift mode.
 
 ![Placed design, cells coloured by unit (run R03)](runs/r03_stitched_placement.png)
 
-**Status: not signed off.** The design is placed on its floorplan. Clock tree,
-routing, GDS and the full sign-off run have not been done yet. The open items
+**Status: not signed off.** The design is placed on its floorplan. The planned
+clock tree has been built once on an earlier placement; routing, GDS and the
+full sign-off run have not been done yet. The open items
 are listed in signoff/pending.
 
 ## Targets and results
@@ -27,8 +28,8 @@ are listed in signoff/pending.
 | Setup at SS after placement, core_clk | -50 ps for this stage | -20.9 ps (TNS -768 ps) | R03 |
 | Cells (specification's ceiling) | 100,000 | 77,329 synthesized, 81,307 placed without taps | R01, R03 |
 | Setup and hold at SS and FF with parasitics, both modes | 0 ps | not run | |
-| Insertion delay and skew per clock | 350 ps, 80 ps | not run | |
-| Regional gate arrival from the core_clk port | 120 ps | not run | |
+| Insertion delay and skew per clock | 350 ps, 80 ps | core_clk 348.4 ps and 71.4 ps, far_clk 306.4 ps and 31.1 ps, placement estimates | R04 (on the R02 placement) |
+| Regional gate arrival from the core_clk port | 120 ps | 44.5 to 44.8 ps, placement estimates | R04 |
 | Idle to full standard-cell power | 15% | not run | |
 | core_clk flops behind a gate | at least 90% | not run | |
 | SLVT share of cells | at most 32% | 0% after placement | R03 |
@@ -56,6 +57,7 @@ rumur (Debian package `rumur`) and a C compiler.
 | `make floorplan` | outline, macros, pins, taps and power grid, 2_pdn.odb |
 | `make global_place` | timing-driven global placement and scan stitching, 3_gpl.odb |
 | `make place` | repair and legalization, 3_place.odb |
+| `make cts` | planned clock tree and timing repair, 4_cts.odb |
 | `make picture` | layout picture of the placed design |
 | `make scan_sim` | shift simulation of every scan chain on the placed netlist |
 | `make model` | the Murphi models of the ordering rules (outside CI) |
@@ -78,7 +80,7 @@ on 15 cores at commit 99e193f.
 | tb/ | the self-checking testbench, its reference model and the tier models |
 | model/ | Murphi models of the message protocol and the lookup pipeline |
 | constraints/ | SDC by mode (func, shift), split by clock and interface |
-| flow/ | the Tcl flow: setup, synthesis, scan, floorplan, power grid, placement |
+| flow/ | the Tcl flow: setup, synthesis, scan, floorplan, power grid, placement, clock tree |
 | scripts/ | the project's own checks and the layout picture |
 | signoff/ | sign-off configuration, the specification's limits and the open items |
 | doc/ | specification, interface, design review |
