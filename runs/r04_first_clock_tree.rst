@@ -32,6 +32,10 @@ From the clock report on the R02 copy, slow corner::
     far_clk   all           1375             275.3     291.0     306.4
     pass  far_clk_skew             31.1 ps across every register and SRAM clock pin, limit 80
 
+The report was seen to fail on a bad input: on the placed database without a
+tree it failed eight limits (core_clk insertion 3,919 ps), and on a missing
+database it printed FAIL and exited 1.
+
 The always-on branch now clocks at 317.6 ps, with the regions (R11). The
 other gates read 44.5 to 44.7 ps. Insertion passes by only 1.6 ps.
 
