@@ -3,7 +3,7 @@ Runs
 
 Each row is one run of the flow that decided something. Slack is at the slow
 corner (SS, 5% derates) with the func constraints, from the stage's own report.
-Records of the runs are in the files named in the first column.
+Each run has a record of its own under the run number in its title.
 
 .. list-table::
    :header-rows: 1
@@ -18,7 +18,7 @@ Records of the runs are in the files named in the first column.
      - DRC
      - Cell area (um2)
      - Cells
-   * - R01 first synthesis (r01_first_synthesis.rst)
+   * - R01 first synthesis
      - 68c481c
      - synthesis
      - -12.5 (no wires)
@@ -28,7 +28,7 @@ Records of the runs are in the files named in the first column.
      - not routed
      - 16,650 with SRAM
      - 77,329
-   * - R02 first placement (r02_first_placement.rst)
+   * - R02 first placement
      - 68c481c
      - detailed placement
      - -20.9
@@ -38,7 +38,7 @@ Records of the runs are in the files named in the first column.
      - not routed
      - 20,203 with SRAM
      - 111,364
-   * - R03 stitched placement (r03_stitched_placement.rst)
+   * - R03 stitched placement
      - 99e193f
      - detailed placement
      - -20.9
@@ -48,7 +48,7 @@ Records of the runs are in the files named in the first column.
      - not routed
      - 19,116 with SRAM
      - 81,307 and taps
-   * - R04 first clock tree (r04_first_clock_tree.rst)
+   * - R04 first clock tree
      - 4744a9b scripts, on a copy of the R02 placement
      - clock tree and repair
      - -0.0
