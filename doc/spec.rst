@@ -1127,13 +1127,17 @@ Mutants
 -------
 
 The mutant check of the sign-off command catches 28 of 30 mutants over all
-modules and 18 of 20 in control logic (its run with the tables test that holds
-the write buffer at its m2s_ready margin). Four survivors of the earlier draws
-change nothing that the ports can show, and no test is written for them:
+modules and 19 of 20 in control logic, on the frozen RTL. The draw changed
+with the last RTL edit, and one survivor of the new draw (egress round robin
+giving one channel priority twice) led to a test in the stalls run: five hit
+writes and five hit reads wait behind s2m_ready, and their responses must
+alternate once it rises. The survivors below, from this draw and earlier
+ones, change nothing that the ports can show, and no test is written for them:
 
 * The mover gate held open. The mover region's enable only saves power. The
   region stays clocked through its wake terms while it has work, and no port
-  is qualified by its enable.
+  is qualified by its enable. The power figures of the idle window would show
+  it, the function checks cannot.
 * A different first choice in the stream's search for a missing line. The
   specification fixes that the stream skips arrived lines and lines with an
   open fetch and that each line is fetched once, but not the order in which
@@ -1141,7 +1145,9 @@ change nothing that the ports can show, and no test is written for them:
 * The far port's hold on reads between a write's beats shortened to one
   cycle. The mover pushes beat 1 directly behind beat 0, and any reset that
   parts them clears both the FIFO and the far port, so no read reaches the
-  head of the request FIFO while the hold is set.
+  head of the request FIFO while the hold is set. The core_reset run sweeps a
+  core reset across the cycles of such a write and checks that no half write
+  or stale write reaches the far tier.
 * Another starting channel for egress round robin. Before the first response
   after a reset only channels 2 and 3 can hold one, because a near read or a
   hit write needs a mapping that a PROMOTE must first create and answer.
@@ -1151,14 +1157,15 @@ change nothing that the ports can show, and no test is written for them:
 Known weaknesses
 ----------------
 
-These were found by probes outside the listed runs and are not fixed yet.
+These were found by probes outside the listed runs.
 
 * With +test=random +seed=7 +resets=1, which is not one of the bench's runs,
-  the bench fails: a far write is accepted 7 far cycles after core_rst_n
-  falls, and the far-tier model allows 6. The write had entered the far port's
-  holding registers before the far side saw the reset, so the far port must
-  finish it (case S4), and the far tier may take it later still. The model's
-  bound is wrong rather than the RTL, but the bench has not been changed yet.
+  the bench failed on the far-tier model: a far write was accepted 7 far
+  cycles after core_rst_n fell, and the model allowed 6. The write had entered
+  the far port's holding registers before the far side saw the reset, so the
+  far port must finish it (case S4), and the far tier may take it later
+  still. The model now accepts the request that was on the port when its
+  window ended and one held write, offered back to back. Seeds 1 to 30 pass.
 * A CfgRd sent while near_req_ready is held low can show a slot free while
   its last one or two line writes still wait in the near port. The interface
   allows this, because the near port keeps order for one address.

@@ -91,12 +91,19 @@ module far_port
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid_q <= 1'b0;
+      out_write_q <= 1'b0;
+      out_last_q <= 1'b0;
       hold_beat0_q <= 1'b0;
       write_started_q <= 1'b0;
       write_beat_q <= 1'b0;
     end else begin
       if (out_free) begin
         out_valid_q <= load_hold || load_read;
+      end
+
+      if (load_hold || load_read) begin
+        out_write_q <= write_started_q;
+        out_last_q <= !write_started_q || write_beat_q;
       end
 
       // A write that has not started is dropped on a core reset.
@@ -146,10 +153,8 @@ module far_port
 
   always_ff @(posedge clk) begin
     if (load_hold || load_read) begin
-      out_write_q <= write_started_q;
       out_addr_q <= write_started_q ? hold_addr_q : head_addr;
       out_tag_q <= write_started_q ? hold_tag_q : head_tag;
-      out_last_q <= !write_started_q || write_beat_q;
       out_byte_en_q <= write_started_q ? (write_beat_q ? hold_byte_en1_q : hold_byte_en0_q) : head_byte_en;
       out_data_q <= write_started_q ? (write_beat_q ? hold_data1_q : hold_data0_q) : head_data;
     end

@@ -149,9 +149,11 @@ module near_port
     if (!rst_n) begin
       o_valid <= 1'b0;
       s_valid <= 1'b0;
+      o_write <= 1'b0;
     end else if (o_free) begin
       o_valid <= s_valid | in_valid;
       s_valid <= 1'b0;
+      o_write <= s_valid ? s_write : in_valid & in_write;
     end else if (in_valid) begin
       s_valid <= 1'b1;
     end
@@ -160,14 +162,12 @@ module near_port
   always_ff @(posedge clk) begin
     if (o_free) begin
       if (s_valid) begin
-        o_write   <= s_write;
         o_addr    <= s_addr;
         o_tag     <= s_tag;
         o_byte_en <= s_byte_en;
         o_data    <= s_data;
         o_cmp     <= s_cmp;
       end else begin
-        o_write   <= in_write;
         o_addr    <= in_addr;
         o_tag     <= in_tag;
         o_byte_en <= in_byte_en;

@@ -86,9 +86,20 @@ module far_tier_model (
   localparam int SYNC_CYCLES = 6;
   longint reset_cycle = -100;
 
+  // Requests taken in those cycles stay offered for as long as far_req_ready holds them, so one
+  // of them can be accepted later. That is the request on the port at the end of the window and
+  // then one write whose two beats are already in the far port, offered back to back.
+  bit held_chain = 0;
+  bit held_read = 0;
+  bit held_write = 0;
+  logic [33:0] held_addr = '0;
+
   always @(negedge core_rst_n) begin
     epoch++;
     reset_cycle = cycle;
+    held_chain = 1;
+    held_read = 0;
+    held_write = 0;
     reissue_pending.delete();
     reissue_order.delete();
     carry_valid = far_req_valid;
@@ -189,7 +200,19 @@ module far_tier_model (
 
   // request side
   task automatic take_request();
-    bit carried = (carry_valid && far_req_addr == carry_addr) || cycle - reset_cycle <= SYNC_CYCLES;
+    bit in_window = cycle - reset_cycle <= SYNC_CYCLES;
+    bit held = 0;
+    bit carried;
+    if (!in_window && held_chain && !(far_req_write && far_req_last)) begin
+      if (far_req_write && !held_write) begin
+        held = 1;
+        held_write = 1;
+      end else if (!far_req_write && !held_read && !held_write && far_req_addr == held_addr) begin
+        held = 1;
+        held_read = 1;
+      end
+    end
+    carried = (carry_valid && far_req_addr == carry_addr) || in_window || held;
     if (carry_valid && far_req_addr == carry_addr)
       carry_valid = 0;
     if (!(far_req_write && far_req_last) && !carried && old_reads_outstanding()) begin
@@ -335,6 +358,10 @@ module far_tier_model (
       beat_valid <= 1'b0;
       far_req_ready <= 1'b1;
     end else begin
+      if (cycle - reset_cycle == SYNC_CYCLES + 1)
+        held_addr = far_req_addr;
+      if (!far_req_valid && cycle - reset_cycle > SYNC_CYCLES)
+        held_chain = 0;
       if (far_req_valid && far_req_ready)
         take_request();
       next_beat();

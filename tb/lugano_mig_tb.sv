@@ -1614,6 +1614,53 @@ module lugano_mig_tb;
       wait_response(tag, 2000);
       read_page(unmapped, 52);
 
+      // core reset while the far port takes a write that waited behind another
+      // The first write is offered against a stalled far tier and the second waits in the request
+      // FIFO behind it. The reset falls one core cycle later in each round after the stall ends,
+      // so some rounds find beat 0 of the second write taken from the FIFO and beat 1 still in it.
+      begin
+        logic [27:0] split = page_at(8'h84, 7);
+        for (int point = 0; point < 10; point++) begin
+          logic [33:0] first = {split, 6'(2 * point)};
+          logic [33:0] second = {split, 6'(2 * point + 1)};
+          line_t first_data = rand_line();
+          line_t second_data = rand_line();
+          line_t second_before = far_tier.line_of(second);
+          line_t newer = rand_line();
+          far_tier.stall = 1;
+          void'(write_line(first, first_data, '1));
+          void'(write_line(second, second_data, '1));
+          for (int waited = 0; waited < 1000 && !(far_req_valid && far_req_write); waited++)
+            @(posedge core_clk);
+          if (!(far_req_valid && far_req_write && far_req_addr == first))
+            fail("first far write was not offered against the stalled far tier");
+          wait_cycles(30);
+          far_tier.stall = 0;
+          wait_cycles(point);
+          assert_core_reset();
+          wait_cycles(4);
+          release_core_reset();
+          wait_cycles(40);
+          if (far_tier.line_of(first) !== first_data)
+            fail($sformatf("far write offered before a core reset was not finished (point %0d)", point));
+          if (far_tier.line_of(second) !== second_before && far_tier.line_of(second) !== second_data)
+            fail($sformatf("far write taken across a core reset left line %h neither old nor new (point %0d)", second, point));
+          if (far_tier.write_open)
+            fail($sformatf("far write left without its beat 1 after a core reset (point %0d)", point));
+
+          // traffic after the sweep, the same lines first
+          void'(write_line(second, newer, '1));
+          void'(read_line(second));
+          void'(read_line(first));
+          void'(write_random({split, 6'(40 + point)}));
+          void'(read_line({split, 6'(50 + point)}));
+          wait_quiet();
+          wait_cycles(40);
+          if (far_tier.line_of(second) !== newer)
+            fail($sformatf("line %h changed by an old far write after the core reset (point %0d)", second, point));
+        end
+      end
+
       // core reset with every region asleep
       for (int line = 0; line < 4; line++)
         void'(read_line({resident, 6'(line)}));
@@ -1827,6 +1874,41 @@ module lugano_mig_tb;
       wait_cycles(130);
       s2m_hold = 0;
       wait_quiet();
+
+      // hit writes and hit reads held behind S2M take turns once it opens
+      begin
+        logic [15:0] order [$];
+        bit is_write [logic [15:0]];
+        longint near_reads = near_tier.reads_accepted;
+        longint near_writes = near_tier.writes_done;
+        s2m_hold = 1;
+        for (int line = 20; line < 25; line++)
+          is_write[write_random({resident, 6'(line)})] = 1;
+        for (int line = 30; line < 35; line++)
+          is_write[read_line({resident, 6'(line)})] = 0;
+        wait_cycles(80);
+        if (near_tier.reads_accepted - near_reads != 5 || near_tier.writes_done - near_writes != 5)
+          fail("hit reads and writes did not all reach the near tier while S2M was held");
+        s2m_hold = 0;
+        wait_quiet();
+        foreach (is_write[held])
+          if (response_cycle.exists(held))
+            order.push_back(held);
+        order.sort() with (response_cycle[item]);
+
+        // The first two beats fill the S2M output and skid registers while s2m_ready is low.
+        // After them egress must take the near read data and hit-write Cmp channels in turn.
+        for (int index = 2; index + 1 < order.size(); index++) begin
+          bit other_later = 0;
+          for (int later = index + 2; later < order.size(); later++)
+            other_later |= is_write[order[later]] != is_write[order[index]];
+          if (is_write[order[index]] == is_write[order[index + 1]] && other_later) begin
+            string repeated = is_write[order[index]] ? "Cmps of hit writes" : "MemData of hit reads";
+            fail($sformatf("S2M sent two %s in a row while the other channel waited, not round robin", repeated));
+            break;
+          end
+        end
+      end
 
       // near_req_ready low for 110 cycles after a lone write, then a lone read
       wait_cycles(100);
