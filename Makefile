@@ -1,6 +1,7 @@
 DESIGN    := lugano_mig
 BUILD     := build/$(DESIGN)
 THREADS   := 4
+ROUTE_THREADS := 8
 
 export BUILD_DIR := $(BUILD)
 export TMPDIR    := /tmp
@@ -15,7 +16,7 @@ RTL       := $(sort $(wildcard rtl/*.sv))
 SETUP     := flow/setup.tcl
 SDC       := $(sort $(wildcard constraints/*.sdc))
 
-.PHONY: all synth synth_timing scan floorplan global_place place cts model \
+.PHONY: all synth synth_timing scan floorplan global_place place cts global_route route final model \
         picture check_floorplan ci ci_function ci_flow ci_early clean FORCE
 
 all: place
@@ -33,6 +34,12 @@ global_place: $(BUILD)/3_gpl.odb
 place: $(BUILD)/3_place.odb
 
 cts: $(BUILD)/4_cts.odb
+
+global_route: $(BUILD)/5_1_grt.odb
+
+route: $(BUILD)/5_2_route.odb
+
+final: $(BUILD)/6_final.odb
 
 model:
 	$(MAKE) -C model
@@ -59,6 +66,10 @@ $(eval $(call stage_inputs,pdn,$(BUILD)/2_floorplan.odb $(SETUP) flow/pdn.tcl))
 $(eval $(call stage_inputs,global_place,$(BUILD)/2_pdn.odb $(SETUP) $(SDC) flow/global_place.tcl flow/scan_stitch.tcl))
 $(eval $(call stage_inputs,place,$(BUILD)/3_gpl.odb $(SETUP) $(SDC) flow/place.tcl))
 $(eval $(call stage_inputs,cts,$(BUILD)/3_place.odb $(SETUP) $(SDC) flow/cts.tcl flow/clock_trunk.tcl))
+$(eval $(call stage_inputs,cts_repair,$(BUILD)/4_1_tree.odb $(SETUP) $(SDC) flow/cts_repair.tcl flow/scan_restitch.tcl))
+$(eval $(call stage_inputs,global_route,$(BUILD)/4_cts.odb $(SETUP) $(SDC) flow/global_route.tcl))
+$(eval $(call stage_inputs,detail_route,$(BUILD)/5_1_grt.odb $(SETUP) flow/detail_route.tcl))
+$(eval $(call stage_inputs,finish,$(BUILD)/5_2_route.odb $(SETUP) flow/finish.tcl))
 
 # synthesis
 $(BUILD)/1_synth.v: $(BUILD)/synth.inputs
@@ -85,9 +96,24 @@ $(BUILD)/3_gpl.odb: $(BUILD)/global_place.inputs
 $(BUILD)/3_place.odb: $(BUILD)/place.inputs
 	$(OPENROAD) -log $(BUILD)/3_place.log flow/place.tcl
 
-# clock trees and timing repair
-$(BUILD)/4_cts.odb: $(BUILD)/cts.inputs
-	$(OPENROAD) -log $(BUILD)/4_cts.log flow/cts.tcl
+# clock trees, then scan order and timing repair
+$(BUILD)/4_1_tree.odb: $(BUILD)/cts.inputs
+	$(OPENROAD) -log $(BUILD)/4_1_tree.log flow/cts.tcl
+
+$(BUILD)/4_cts.odb: $(BUILD)/cts_repair.inputs
+	$(OPENROAD) -log $(BUILD)/4_cts.log flow/cts_repair.tcl
+
+# routing and fill
+$(BUILD)/5_1_grt.odb: $(BUILD)/global_route.inputs
+	$(OPENROAD) -log $(BUILD)/5_1_grt.log flow/global_route.tcl
+
+# Detailed routing is half of the flow's time, so it gets more threads. The
+# count is fixed, since the router's result depends on it.
+$(BUILD)/5_2_route.odb: $(BUILD)/detail_route.inputs
+	openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) -log $(BUILD)/5_2_route.log flow/detail_route.tcl
+
+$(BUILD)/6_final.odb: $(BUILD)/finish.inputs
+	$(OPENROAD) -log $(BUILD)/6_final.log flow/finish.tcl
 
 # project checks and pictures
 check_floorplan: $(BUILD)/3_place.odb
@@ -108,7 +134,7 @@ ci:
 	$(OPENROAD) -log $(BUILD)/check_floorplan.log scripts/check_floorplan.tcl
 
 ci_function:
-	$(SIGNOFF) --only lock,design,bench,mutants -j 8 --out build/signoff/ci_function
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function
 
 ci_flow: $(BUILD)/3_place.odb
 
@@ -120,8 +146,9 @@ ci_early: ci_flow
 # another database, whose chain report must then sit in the same BUILD. The
 # model is compiled without C++ optimization, which takes a tenth of the
 # compile time, and the shift still runs in under a second.
-SCAN_DB  ?= $(BUILD)/3_place.odb
-SCAN_SIM := $(BUILD)/scan_sim
+SCAN_DB     ?= $(BUILD)/3_place.odb
+SCAN_CHAINS ?= $(BUILD)/scan_chains.rpt
+SCAN_SIM    := $(BUILD)/scan_sim
 
 .PHONY: scan_sim
 scan_sim: $(SCAN_DB)
@@ -132,8 +159,36 @@ scan_sim: $(SCAN_DB)
 	    -Wno-fatal -Wno-lint -Wno-style -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0" \
 	    -Mdir $(SCAN_SIM)/obj -o scan_shift $(SCAN_SIM)/cells.v $(SCAN_SIM)/clock_gates.v \
 	    models/*.v $(SCAN_SIM)/netlist.v tests/scan/scan_shift_tb.sv > $(SCAN_SIM)/verilator.log
-	$(SCAN_SIM)/obj/scan_shift +chains=$(BUILD)/scan_chains.rpt > $(SCAN_SIM)/scan_shift.log; \
+	$(SCAN_SIM)/obj/scan_shift +chains=$(SCAN_CHAINS) > $(SCAN_SIM)/scan_shift.log; \
 	    status=$$?; cat $(SCAN_SIM)/scan_shift.log; exit $$status
+
+# Project checks on the final database
+include scripts/figures.mk
+include tests/four_state/four_state.mk
+include flow/views.mk
+
+.PHONY: clock_report scan_final signoff
+clock_report: views
+	CLOCK_REPORT_DB=$(BUILD)/6_final.odb CLOCK_REPORT_SPEF=$(BUILD)/views/$(DESIGN)_ss.spef \
+	    $(OPENROAD) -log $(BUILD)/clock_report.log scripts/clock_report.tcl
+
+# The chains are reordered after the clock tree, so the final database has
+# a chain report of its own.
+scan_final: $(BUILD)/6_final.odb
+	$(MAKE) scan_sim SCAN_DB=$(BUILD)/6_final.odb SCAN_CHAINS=$(BUILD)/scan_chains_cts.rpt
+
+# sign-off
+# The command judges the final database, its GDS and the synthesized
+# netlist, and the project's own scripts cover the targets that it does not
+# measure. Every part runs after a failure too, and the target fails if
+# any part failed.
+OWN_CHECKS := clock_report design_figures four_state scan_final
+
+signoff: $(BUILD)/6_final.odb gds views
+	status=0; \
+	$(SIGNOFF) -j 8 --out build/signoff/$(DESIGN) || status=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)

@@ -186,10 +186,11 @@ proc place_in_cluster {inst x y} {
     lappend ::cluster_cells $inst
 }
 
-# Clock spine in SLVT
-# Every cell from the pin to the fine-grained gates is SLVT, about 500 cells
-# in all. In LVT the slowest registers clocked near 365 ps at the slow
-# corner, beyond the specification's 350 ps. The leaf trees stay LVT.
+# Clock tree in SLVT
+# Every clock cell from the pin to the registers is SLVT, a few thousand
+# cells in all. With LVT leaf trees the slowest registers clocked near
+# 365 ps at the slow corner, beyond the specification's 350 ps. Only the
+# small balancing delay stages stay LVT.
 set db [ord::get_db]
 foreach inst [list $core_mux $select_inverter {*}[lmap region $regions {set gate($region)}]] {
     $inst swapMaster [$db findMaster [regsub {_L$} [[$inst getMaster] getName] _SL]]
@@ -220,9 +221,32 @@ foreach region $regions {
     place_in_cluster $enable_register($region) $gate_x($region) [expr {$gate_y($region) + 0.27}]
 }
 
-# always-on registers around the root
+# Always-on registers around the root
+# A register whose output reaches across the die stays where the placer put
+# it, at the centre of its loads. The registered core reset reaches every
+# control register, and pulled into the cluster it missed setup by 190 ps
+# at the far corners of the die.
+proc fanout_behind {net} {
+    set count 0
+    foreach iterm [input_loads $net] {
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]] && [clock_output $inst] ne "NULL"} {
+            incr count [fanout_behind [clock_output $inst]]
+        } else {
+            incr count
+        }
+    }
+    return $count
+}
+
+set wide_fanout 64
 foreach iterm $aon_pins {
     set inst [$iterm getInst]
+    set output [$inst findITerm QN]
+    if {$output ne "NULL" && [$output getNet] ne "NULL" && [fanout_behind [$output getNet]] > $wide_fanout} {
+        puts "clock trunk: [$inst getName] drives [fanout_behind [$output getNet]] loads and stays in place"
+        continue
+    }
     if {[$inst getPlacementStatus] ne "FIRM"} {
         place_in_cluster $inst $cluster_x $cluster_y
     }

@@ -80,8 +80,8 @@ foreach net $leaf_nets {
     }
 }
 clock_tree_synthesis -clk_nets $leaf_names \
-    -root_buf BUFx12f_ASAP7_75t_L \
-    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -root_buf BUFx12f_ASAP7_75t_SL \
+    -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
     -sink_clustering_enable \
     -repair_clock_nets
 foreach driver $held {
@@ -110,7 +110,7 @@ proc leaf_drivers {net} {
     return $drivers
 }
 
-set sram_buffer_cell BUFx16f_ASAP7_75t_L
+set sram_buffer_cell BUFx16f_ASAP7_75t_SL
 foreach entry $sram_pins {
     lassign $entry iterm net
     lassign [iterm_centre $iterm] pin_x pin_y
@@ -392,40 +392,4 @@ for {set round 0} {$round < 3} {incr round} {
 }
 estimate_parasitics -placement
 
-# Port budgets count from the mean register arrival, so the constraints are
-# read again once the trees stand.
-set ::clock_tree_built 1
-read_sdc $sdc
-estimate_parasitics -placement
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-
-# electrical and timing repair
-# The root cluster drew the always-on registers and the scan muxes away
-# from some of their drivers, so slew is repaired first. Setup and hold
-# follow at both corners, and the hold margin covers the gap between
-# placement estimates and extracted wires.
-# scan_mode is held by case analysis, which hides its net from the
-# repair, and the two root muxes it selects now sit at opposite edges.
-unset_case_analysis [get_ports scan_mode]
-repair_design
-set_case_analysis 0 [get_ports scan_mode]
-repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 15
-detailed_placement
-check_placement -verbose
-estimate_parasitics -placement
-
-# figures
-report_design_area
-foreach corner $corners {
-    set scene [sta::find_scene $corner]
-    puts [format "cts %s: setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, TNS %.1f ps" $corner \
-        [expr {1e12 * [sta::worst_slack_scene $scene max]}] \
-        [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}] \
-        [expr {1e12 * [sta::worst_slack_scene $scene min]}] \
-        [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene min]}]]
-}
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-
-write_db $build_dir/4_cts.odb
+write_db $build_dir/4_1_tree.odb

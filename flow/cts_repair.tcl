@@ -1,0 +1,48 @@
+# Scan order and timing repair on the built clock trees
+
+source flow/setup.tcl
+read_db $build_dir/4_1_tree.odb
+set sdc [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/func.sdc"}]
+set_flow_rc
+set_dont_use $dont_use
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+source flow/scan_restitch.tcl
+
+# Port budgets count from the mean register arrival, so the constraints are
+# read with the trees in place.
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+# electrical and timing repair
+# The root cluster drew the always-on registers and the scan muxes away
+# from some of their drivers, so slew is repaired first. Setup and hold
+# follow at both corners, and the hold margin covers the gap between
+# placement estimates and extracted wires.
+# scan_mode is held by case analysis, which hides its net from the
+# repair, and the two root muxes it selects now sit at opposite edges.
+unset_case_analysis [get_ports scan_mode]
+repair_design
+set_case_analysis 0 [get_ports scan_mode]
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin 15
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# figures
+report_design_area
+foreach corner $corners {
+    set scene [sta::find_scene $corner]
+    puts [format "cts %s: setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, TNS %.1f ps" $corner \
+        [expr {1e12 * [sta::worst_slack_scene $scene max]}] \
+        [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}] \
+        [expr {1e12 * [sta::worst_slack_scene $scene min]}] \
+        [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene min]}]]
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $build_dir/4_cts.odb

@@ -1,0 +1,17 @@
+# Detailed route of lugano_mig
+
+source flow/setup.tcl
+read_db $build_dir/5_1_grt.odb
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+    -output_drc $build_dir/5_2_route_drc.rpt \
+    -droute_end_iter 64 -verbose 1
+check_antennas -report_file $build_dir/5_2_antennas.rpt
+
+# Every net must be routed before the fill.
+if {![design_is_routed]} {
+    utl::error FLW 301 "nets are left unrouted after detailed route"
+}
+report_design_area
+write_db $build_dir/5_2_route.odb

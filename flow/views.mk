@@ -1,0 +1,52 @@
+# Hand-off views of lugano_mig
+
+VIEWS := $(BUILD)/views
+KIT   := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+
+.PHONY: gds views
+
+gds: $(BUILD)/6_final.gds
+
+views: $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).lef \
+       $(VIEWS)/$(DESIGN)_ss.spef $(VIEWS)/$(DESIGN)_ff.spef \
+       $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib \
+       $(VIEWS)/sdc
+
+# stream-out
+# Every cell layout of the PDK is merged, and only the cells that the DEF
+# places are kept. The SRAM macros have no layout in the PDK, so gds.py
+# allows them, and only them, to stay empty cells.
+STREAM_MACROS := fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64
+STREAM_LEFS   := $(KIT)/lef/asap7_tech_1x_201209.lef \
+                 $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                 $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+                 $(STREAM_MACROS:%=$(KIT)/lef/%.lef)
+STREAM_GDS    := $(wildcard $(KIT)/gds/*.gds)
+
+$(BUILD)/6_final.def: $(BUILD)/6_final.odb flow/views.tcl
+	VIEWS_STEP=def $(OPENROAD) -log $(BUILD)/6_final_def.log flow/views.tcl
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.def flow/gds.py
+	$(PYTHON) flow/gds.py --def $< --tech $(KIT)/KLayout/asap7.lyt \
+	    --lef $(STREAM_LEFS) --gds $(STREAM_GDS) --empty $(STREAM_MACROS) \
+	    --out $@ > $(BUILD)/6_final_gds.log 2>&1; \
+	    status=$$?; cat $(BUILD)/6_final_gds.log; exit $$status
+
+# netlists, abstract and parasitics
+$(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_physical.v $(VIEWS)/$(DESIGN).lef &: \
+        $(BUILD)/6_final.odb $(SETUP) flow/views.tcl
+	VIEWS_STEP=netlist $(OPENROAD) -log $(BUILD)/views_netlist.log flow/views.tcl
+
+$(VIEWS)/$(DESIGN)_ss.spef $(VIEWS)/$(DESIGN)_ff.spef &: \
+        $(BUILD)/6_final.odb $(SETUP) flow/views.tcl
+	VIEWS_STEP=spef $(OPENROAD) -log $(BUILD)/views_spef.log flow/views.tcl
+
+# Liberty, one session per corner
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_%.spef $(BUILD)/6_final.odb $(SETUP) $(SDC) flow/views.tcl
+	VIEWS_STEP=liberty VIEWS_CORNER=$* $(OPENROAD) -log $(BUILD)/views_liberty_$*.log flow/views.tcl
+
+# constraints as they stand
+$(VIEWS)/sdc: $(SDC)
+	rm -rf $@
+	mkdir -p $@
+	cp $(SDC) $@/
