@@ -70,6 +70,7 @@ $(eval $(call stage_inputs,cts_repair,$(BUILD)/4_1_tree.odb $(SETUP) $(SDC) flow
 $(eval $(call stage_inputs,global_route,$(BUILD)/4_cts.odb $(SETUP) $(SDC) flow/global_route.tcl))
 $(eval $(call stage_inputs,detail_route,$(BUILD)/5_1_grt.odb $(SETUP) flow/detail_route.tcl))
 $(eval $(call stage_inputs,finish,$(BUILD)/5_2_route.odb $(SETUP) flow/finish.tcl))
+$(eval $(call stage_inputs,eco,$(BUILD)/5_3_fill.odb $(SETUP) $(SDC) flow/eco.tcl))
 
 # synthesis
 $(BUILD)/1_synth.v: $(BUILD)/synth.inputs
@@ -103,7 +104,7 @@ $(BUILD)/4_1_tree.odb: $(BUILD)/cts.inputs
 $(BUILD)/4_cts.odb: $(BUILD)/cts_repair.inputs
 	$(OPENROAD) -log $(BUILD)/4_cts.log flow/cts_repair.tcl
 
-# routing and fill
+# routing, fill and ECO
 $(BUILD)/5_1_grt.odb: $(BUILD)/global_route.inputs
 	$(OPENROAD) -log $(BUILD)/5_1_grt.log flow/global_route.tcl
 
@@ -112,8 +113,13 @@ $(BUILD)/5_1_grt.odb: $(BUILD)/global_route.inputs
 $(BUILD)/5_2_route.odb: $(BUILD)/detail_route.inputs
 	openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) -log $(BUILD)/5_2_route.log flow/detail_route.tcl
 
-$(BUILD)/6_final.odb: $(BUILD)/finish.inputs
-	$(OPENROAD) -log $(BUILD)/6_final.log flow/finish.tcl
+$(BUILD)/5_3_fill.odb: $(BUILD)/finish.inputs
+	$(OPENROAD) -log $(BUILD)/5_3_fill.log flow/finish.tcl
+
+# The last violations are repaired on the routed database, with extracted
+# parasitics, and only the changed nets are routed again.
+$(BUILD)/6_final.odb: $(BUILD)/eco.inputs
+	$(OPENROAD) -log $(BUILD)/6_final.log flow/eco.tcl
 
 # project checks and pictures
 check_floorplan: $(BUILD)/3_place.odb
@@ -165,6 +171,7 @@ scan_sim: $(SCAN_DB)
 # Project checks on the final database
 include scripts/figures.mk
 include tests/four_state/four_state.mk
+include tests/power/power.mk
 include flow/views.mk
 
 .PHONY: clock_report scan_final signoff
@@ -182,7 +189,7 @@ scan_final: $(BUILD)/6_final.odb
 # netlist, and the project's own scripts cover the targets that it does not
 # measure. Every part runs after a failure too, and the target fails if
 # any part failed.
-OWN_CHECKS := clock_report design_figures four_state scan_final
+OWN_CHECKS := clock_report design_figures idle_power four_state scan_final
 
 signoff: $(BUILD)/6_final.odb gds views
 	status=0; \

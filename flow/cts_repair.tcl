@@ -7,13 +7,15 @@ set_flow_rc
 set_dont_use $dont_use
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-source flow/scan_restitch.tcl
-
 # Port budgets count from the mean register arrival, so the constraints are
 # read with the trees in place.
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+
+source flow/scan_restitch.tcl
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -22,13 +24,16 @@ report_worst_slack -min -digits 1
 # from some of their drivers, so slew is repaired first. Setup and hold
 # follow at both corners, and the hold margin covers the gap between
 # placement estimates and extracted wires.
-# scan_mode is held by case analysis, which hides its net from the
-# repair, and the two root muxes it selects now sit at opposite edges.
+# scan_mode and scan_en are held by case analysis, which hides their nets
+# from the repair. The two root muxes that scan_mode selects sit at
+# opposite edges, and scan_en reaches every flop and clock gate.
 unset_case_analysis [get_ports scan_mode]
+unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -11,4 +11,4 @@ check_placement -verbose
 global_connect
 report_design_area
 
-write_db $build_dir/6_final.odb
+write_db $build_dir/5_3_fill.odb

@@ -3,9 +3,9 @@
 # The chains are stitched by location before there is a tree, so chain
 # neighbours often hang on different leaf buffers, up to 70 ps apart, and
 # the shift path between them misses hold. Each chain keeps its flops and its
-# ports, but the flops of one leaf net are made neighbours. The groups follow
-# one another in the order of their mean place along the old chain, which
-# keeps the chain close to its old route.
+# ports, but the flops of one leaf net are made neighbours, and the walk
+# from group to group prefers groups that clock no later. The clocks must
+# be propagated, with parasitics, before this runs.
 
 set block [ord::get_db_block]
 
@@ -51,6 +51,30 @@ proc leaf_net {inst} {
     return [[$inst findITerm CLK] getNet]
 }
 
+proc group_arrival {items} {
+    set sum 0.0
+    set count 0
+    foreach item $items {
+        foreach inst [lindex $item 1] {
+            set pin [sta::find_pin "[$inst getName]/CLK"]
+            set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+            incr count
+        }
+    }
+    return [expr {$sum / $count}]
+}
+
+proc inst_place {inst} {
+    set box [$inst getBBox]
+    set scale [expr {2.0 * [$::block getDbUnitsPerMicron]}]
+    return [list [expr {([$box xMin] + [$box xMax]) / $scale}] [expr {([$box yMin] + [$box yMax]) / $scale}]]
+}
+
+# A later group costs as much as 20 um of extra wire. Arrivals are in ps,
+# and those within 3 ps count as equal, since clock-to-output covers them.
+set hold_step 3.0
+set late_penalty 20.0
+
 # The pin that takes a chain's last output: the scan_out port itself, or
 # the input of the port buffer in front of it.
 proc chain_end {net port} {
@@ -76,6 +100,7 @@ proc chain_end {net port} {
 
 set scan_flops 0
 set group_count 0
+set total_wire 0.0
 set report_lines {}
 foreach port [$block getBTerms] {
     if {![regexp {^scan_in\[(\d+)\]$} [$port getName] -> index]} {
@@ -108,22 +133,65 @@ foreach port [$block getBTerms] {
     foreach item $items {
         dict lappend groups [[leaf_net [lindex $item 1 0]] getName] $item
     }
-    set ordered {}
+    # Order
+    # The groups are walked nearest first from the group of the old first
+    # flop. A hop to a group that clocks later than the current one would
+    # need hold buffers, so such a hop counts as a longer one and is taken
+    # only when no earlier group lies near.
+    set pending {}
     dict for {net members} $groups {
-        set sum 0.0
+        set sum_x 0.0
+        set sum_y 0.0
+        set first [llength $flops]
         foreach item $members {
-            set sum [expr {$sum + [lindex $item 0]}]
+            lassign [inst_place [lindex $item 1 0]] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            set first [expr {min($first, [lindex $item 0])}]
         }
-        lappend ordered [list [expr {$sum / [llength $members]}] $members]
+        set count [llength $members]
+        lappend pending [list $first [expr {$sum_x / $count}] [expr {$sum_y / $count}] \
+            [group_arrival $members] $members]
+    }
+    set pending [lsort -integer -index 0 $pending]
+    set current [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set walk [list $current]
+    while {[llength $pending]} {
+        lassign $current first x y arrival
+        set best -1
+        set best_cost 0.0
+        set index 0
+        foreach group $pending {
+            set cost [expr {abs([lindex $group 1] - $x) + abs([lindex $group 2] - $y)}]
+            if {[lindex $group 3] > $arrival + $hold_step} {
+                set cost [expr {$cost + $late_penalty}]
+            }
+            if {$best < 0 || $cost < $best_cost} {
+                set best $index
+                set best_cost $cost
+            }
+            incr index
+        }
+        set current [lindex $pending $best]
+        set pending [lreplace $pending $best $best]
+        lappend walk $current
     }
     set chain {}
-    foreach group [lsort -real -index 0 $ordered] {
-        foreach item [lindex $group 1] {
+    foreach group $walk {
+        foreach item [lsort -integer -index 0 [lindex $group 4]] {
             lappend chain {*}[lindex $item 1]
         }
     }
     incr group_count [dict size $groups]
     incr scan_flops [llength $chain]
+    set wire 0.0
+    foreach from [lrange $chain 0 end-1] to [lrange $chain 1 end] {
+        lassign [inst_place $from] from_x from_y
+        lassign [inst_place $to] to_x to_y
+        set wire [expr {$wire + abs($to_x - $from_x) + abs($to_y - $from_y)}]
+    }
+    set total_wire [expr {$total_wire + $wire}]
 
     # Stitch
     set previous $start_net
@@ -180,4 +248,5 @@ foreach line [lsort -integer -index 0 $report_lines] {
         [string map {\\ {}} $first] [string map {\\ {}} $last]]
 }
 close $handle
-puts "scan restitch: $scan_flops flops in [llength $report_lines] chains, $group_count leaf groups, $removed repeaters removed"
+puts [format "scan restitch: %d flops in %d chains, %d leaf groups, %.0f um between flops, %d repeaters removed" \
+    $scan_flops [llength $report_lines] $group_count $total_wire $removed]

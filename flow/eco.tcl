@@ -1,0 +1,115 @@
+# Timing and electrical ECO on the routed lugano_mig
+
+source flow/setup.tcl
+read_db $build_dir/5_3_fill.odb
+set sdc [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/func.sdc"}]
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+set_flow_rc
+set_dont_use $dont_use
+set_routing_layers -signal M2-M7 -clock M4-M7
+set block [ord::get_db_block]
+
+# Extracted parasitics
+# The kit has one set of extraction rules, so both corners read the same
+# SPEF.
+define_process_corner -ext_model_index 0 X
+proc read_extraction {name} {
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    write_spef $::build_dir/$name.spef
+    foreach corner $::corners {
+        read_spef -corner $corner $::build_dir/$name.spef
+    }
+}
+
+proc report_figures {stage} {
+    foreach corner $::corners {
+        set scene [sta::find_scene $corner]
+        puts [format "%s %s: setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, TNS %.1f ps" $stage $corner \
+            [expr {1e12 * [sta::worst_slack_scene $scene max]}] \
+            [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}] \
+            [expr {1e12 * [sta::worst_slack_scene $scene min]}] \
+            [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene min]}]]
+    }
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+read_extraction 6_eco_before
+report_figures "before eco"
+
+# Cells as routed
+# Every cell's master and place is noted, so that the nets of new, resized
+# and moved cells can be found after the repair.
+foreach inst [$block getInsts] {
+    set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# Repair
+# The scan inputs are held by case analysis in the functional mode, which
+# hides their nets from the repair, and the shift mode needs their slew.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports scan_mode]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_mode]
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin 4
+
+# Cells that were added or changed keep their new place, the rest stay.
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# Nets to reroute
+# Every net on a new, resized or moved cell loses its wires, so that the
+# router connects the new pins.
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {![info exists before($name)] || $before($name) ne $now} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                set changed_net([$net getName]) $net
+            }
+        }
+    }
+}
+foreach name [array names changed_net] {
+    set wire [$changed_net($name) getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: [llength [array names changed_net]] nets to reroute"
+
+global_route -end_incremental -congestion_report_file $build_dir/6_eco_congestion.rpt
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+    -output_drc $build_dir/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
+if {![design_is_routed]} {
+    utl::error FLW 401 "nets are left unrouted after the ECO route"
+}
+
+# Fill and supplies
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+check_placement -verbose
+global_connect
+write_db $build_dir/6_final.odb
+
+read_extraction 6_eco_after
+report_figures "after eco"
+report_design_area

@@ -57,14 +57,25 @@ rumur (Debian package `rumur`) and a C compiler.
 | `make floorplan` | outline, macros, pins, taps and power grid, 2_pdn.odb |
 | `make global_place` | timing-driven global placement and scan stitching, 3_gpl.odb |
 | `make place` | repair and legalization, 3_place.odb |
-| `make cts` | planned clock tree and timing repair, 4_cts.odb |
+| `make cts` | planned clock trees (4_1_tree.odb), then scan chains ordered by leaf clock net and timing repair, 4_cts.odb |
+| `make global_route` | global route and repair on its parasitics, 5_1_grt.odb |
+| `make route` | detailed route, 5_2_route.odb |
+| `make final` | fill (5_3_fill.odb) and the ECO on extracted parasitics, 6_final.odb |
+| `make gds` | GDS of the final database, streamed with KLayout |
+| `make views` | hand-off netlist, LEF abstract, SPEF and Liberty per corner, constraints |
+| `make signoff` | everything above, the sign-off command and the project's own checks below |
+| `make clock_report` | insertion, gate depth and skew per region and clock, regional gate arrival |
+| `make design_figures` | gated flop share, SLVT share, utilization and outline |
+| `make idle_power` | idle-to-full standard-cell power from the workload's idle window |
+| `make four_state` | Icarus simulation of the final netlist: no control output unknown after reset |
+| `make scan_final` | shift simulation of every scan chain on the final netlist |
 | `make picture` | layout picture of the placed design |
 | `make scan_sim` | shift simulation of every scan chain on the placed netlist |
 | `make model` | the Murphi models of the ordering rules (outside CI) |
 | `make ci` | the continuous-integration checks (below) |
 
 The test command is `make ci`. It runs the sign-off command's function
-checks (lock, design, bench, mutants) beside the flow through placement, whose
+checks (lock, design, bench, coverage, mutants) beside the flow through placement, whose
 global placement stops on an SDC warning, an unconstrained endpoint, an
 illegal macro or an unconnected supply pin, then the early sign-off run on the
 placed database and the project's floorplan check. `.ci/run` checks that the
