@@ -76,27 +76,75 @@ set hold_step 3.0
 set late_penalty 20.0
 
 # The pin that takes a chain's last output: the scan_out port itself, or
-# the input of the port buffer in front of it.
-proc chain_end {net port} {
-    foreach term [$net getBTerms] {
-        if {$term eq $port} {
-            return $term
+# the input of the buffers in front of it that serve the port alone. A
+# repair buffer on the last flop's output that also drives logic must stay
+# where it is, so the walk stops below any net with a second load.
+proc net_loads {net} {
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
         }
     }
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![$iterm isInputSignal] || ![regexp {^BUF} [[$inst getMaster] getName]]} {
+    return $loads
+}
+
+proc chain_end {port} {
+    set pin $port
+    set net [$port getNet]
+    while {[net_loads $net] == 1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+            break
+        }
+        set pin [$driver findITerm A]
+        set net [$pin getNet]
+    }
+    return $pin
+}
+
+# The flop that a net carries, through buffers
+proc net_source {net} {
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+            return $driver
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
+# Logic connections before the reorder
+# Only scan inputs and the scan_out ports may change. Every other input
+# pin is noted with the cell that drives it through buffers, and checked
+# again at the end.
+proc logic_sources {} {
+    set sources [dict create]
+    foreach inst [$::block getInsts] {
+        if {[regexp {^BUF} [[$inst getMaster] getName]]} {
             continue
         }
-        foreach output [$inst getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"
-                && [chain_end [$output getNet] $port] ne ""} {
-                return $iterm
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ne "SI"} {
+                set source [net_source [$iterm getNet]]
+                dict set sources "[$inst getName]/[[$iterm getMTerm] getName]" \
+                    [expr {$source eq "" ? "" : [$source getName]}]
             }
         }
     }
-    return ""
+    return $sources
 }
+set sources_before [logic_sources]
 
 set scan_flops 0
 set group_count 0
@@ -112,9 +160,9 @@ foreach port [$block getBTerms] {
         error "scan restitch: chain $index is empty"
     }
     set start_net [[[lindex $flops 0] findITerm SI] getNet]
-    set end_pin [chain_end [[[lindex $flops end] findITerm QN] getNet] $out_term]
-    if {$end_pin eq ""} {
-        error "scan restitch: chain $index does not reach scan_out\[$index\]"
+    set end_pin [chain_end $out_term]
+    if {[net_source [$end_pin getNet]] ne [lindex $flops end]} {
+        error "scan restitch: chain $index does not reach scan_out\[$index\] from its last flop"
     }
 
     # Items: a synchronizer's first stage stays in front of its second stage.
@@ -238,6 +286,17 @@ while {$again} {
             set again 1
         }
     }
+}
+
+set changed 0
+dict for {pin source} [logic_sources] {
+    if {![dict exists $sources_before $pin] || [dict get $sources_before $pin] ne $source} {
+        puts "scan restitch: $pin now takes $source"
+        incr changed
+    }
+}
+if {$changed} {
+    error "scan restitch: $changed logic inputs changed their source"
 }
 
 set handle [open $build_dir/scan_chains_cts.rpt w]
