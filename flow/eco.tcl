@@ -38,11 +38,27 @@ proc report_figures {stage} {
 read_extraction 6_eco_before
 report_figures "before eco"
 
-# Cells as routed
-# Every cell's master and place is noted, so that the nets of new, resized
-# and moved cells can be found after the repair.
+# Cells and nets as routed
+# Every cell's master and place and every net's pins are noted, so that the
+# nets that change or lose a cell can be found after the repair.
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+
 foreach inst [$block getInsts] {
     set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        set net_before([$net getName]) [net_pins $net]
+    }
 }
 
 remove_fillers
@@ -74,9 +90,17 @@ foreach inst [$block getInsts] {
 }
 
 # Nets to reroute
-# Every net on a new, resized or moved cell loses its wires, so that the
-# router connects the new pins.
-set changed {}
+# Every net whose pins changed, and every net on a new, resized or moved
+# cell, loses its wires, so that the router connects the new pins.
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set name [$net getName]
+    if {![info exists net_before($name)] || $net_before($name) ne [net_pins $net]} {
+        set changed_net($name) $net
+    }
+}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
@@ -102,6 +126,16 @@ detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
     -output_drc $build_dir/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
 if {![design_is_routed]} {
     utl::error FLW 401 "nets are left unrouted after the ECO route"
+}
+
+# A net that carries a port's name but not the port would share the name
+# with the port in the written netlist.
+foreach port [$block getBTerms] {
+    set net [$block findNet [$port getName]]
+    if {$net ne "NULL" && $net ne [$port getNet]} {
+        puts "eco: net [$net getName] renamed, it is not on its port"
+        $net rename "[$net getName]_internal"
+    }
 }
 
 # Fill and supplies

@@ -253,8 +253,15 @@ foreach port [$block getBTerms] {
             [$inst findITerm QN] connect $previous
         }
     }
+    set old_end [$end_pin getNet]
     $end_pin disconnect
     $end_pin connect $previous
+
+    # A net left with the port's name would share it with the port in the
+    # written netlist, as if it had two drivers.
+    if {[$old_end getName] eq [$out_term getName] && [$out_term getNet] ne $old_end} {
+        $old_end rename "[$out_term getName]_chain"
+    }
 
     set clock [expr {$index >= 30 ? "far_clk" : "core_clk"}]
     lappend report_lines [list $index $clock [llength $chain] [dict size $groups] \

@@ -38,3 +38,31 @@ reason = "scan flops are swapped in after synthesis and stitched after placement
 
 [power]
 workload = "test=workload"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "far_rst_n"]
+modes = ["func"]
+reason = "each domain's reset pin is asserted asynchronously and released through a two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clock_control.core_rst_n_q_reg", "u_clock_control.far_rst_n_q_reg"]
+modes = ["func"]
+reason = "either domain's registered reset clears both halves of both crossing FIFOs, through a reset synchronizer in the other domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_event_fifo.read_bin_q[4]_reg", "u_event_fifo.read_gray_q[*]_reg", "u_event_fifo.u_write_ptr_sync.d[*]_reg", "u_request_fifo.read_bin_q[3]_reg", "u_request_fifo.read_gray_q[*]_reg", "u_request_fifo.u_write_ptr_sync.d[*]_reg"]
+reason = "Gray-coded FIFO pointers into two-flop synchronizers; the top bit of a binary pointer equals its top Gray bit, and synthesis keeps one register for both"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_far_port.far_draining_reg"]
+reason = "the far side's drain status after a core reset, a level into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_event_fifo.storage[*][*]_reg", "u_request_fifo.storage[*][*]_reg"]
+reason = "FIFO words are read only once the synchronized write pointer shows them written"
