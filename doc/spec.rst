@@ -894,6 +894,13 @@ This matters for the m2s_valid register, which must clock within 30 ps of the
 mean arrival like any port register. far_clk gets a small separate tree from
 the east pin.
 
+Every clock cell is SLVT except the small delay stages that balance the
+groups. In LVT the latest registers clocked near 365 ps, beyond the limit.
+The always-on cluster holds the wake, enable and reset registers, with one
+exception: the registered core reset reaches every control register on the
+die, so it stays at the centre of its loads and is clocked from the
+always-on leaf tree there.
+
 .. list-table::
    :header-rows: 1
    :widths: 46 22 16 16
@@ -977,6 +984,15 @@ The reset synchronizers use asynchronous-reset flops, which have no scan
 version, and stay off the chains. Everywhere else control registers reset
 synchronously and datapath registers have no reset, so all other flops can
 be scan flops. In the RTL scan_out is tied low and scan_in is unread.
+
+Once the clock trees stand, each chain is reordered by leaf clock net, with
+the same flops and ports. Chain neighbours that stitching by location put on
+different leaf buffers can clock up to 70 ps apart, and the direct path from
+one flop's QN to the next SI then misses hold. The reorder walks from leaf
+group to leaf group nearest first, and a hop to a group that clocks later
+counts as 20 um longer, so such hops are taken only where no earlier group is
+near. The reorder then checks that every input pin other than a scan input
+keeps its driver.
 
 In shift mode scan_mode and scan_en are both 1. scan_clk then drives all
 registers through the clock mux at the root of each domain, and the clock gates
@@ -1122,6 +1138,24 @@ prints these figures.
        of a read parked on it
      - 12
      - 8
+
+Three simulations of our own run on the netlist of a database, with cell
+models that Yosys makes from the kit's Liberty. Every register in them updates
+10 ps after its clock edge, because the clock tree's buffers have no delay in
+simulation and a register clocked through more of them would otherwise take
+its neighbour's new data.
+
+* make four_state runs about 420 core cycles in Icarus after both resets,
+  with a CfgRd and a MemRd served by the far tier, and fails on the first
+  control output (or tag or address under its valid) that is X or Z at a
+  clock edge. It found near_req_write, far_req_write and far_req_last unknown
+  until the first request, and those registers now reset.
+* make scan_final flushes a pattern through all 32 chains in shift mode.
+* make idle_power runs the workload test under Verilator, dumps the idle
+  window that the testbench prints and a full-load window of the same length
+  64 cycles into the hit burst, and reads both at the typical corner in
+  OpenROAD. Standard-cell power is the total less the eleven SRAMs, and the
+  check fails if a regional gate toggles in the idle window.
 
 Mutants
 -------

@@ -31,6 +31,22 @@ foreach library $libraries {
 }
 write_verilog -noattr $build_dir/cells.v
 
+# Register delay
+# Every register updates 10 ps after its clock edge. The clock trees are
+# zero-delay buffers in simulation, and a register clocked through more of
+# them would otherwise take the data of its neighbours from the same edge.
+set handle [open $build_dir/cells.v]
+set models [read $handle]
+close $handle
+set updates [regsub -all { <= } $models { <= #0.01 } models]
+if {$updates == 0} {
+    error "cell models: no register update found in $build_dir/cells.v"
+}
+set handle [open $build_dir/cells.v w]
+puts $handle "`timescale 1ns / 1ps"
+puts -nonewline $handle $models
+close $handle
+
 # Clock gates
 # Their Liberty has only a state table, which Yosys leaves out.
 set handle [open $build_dir/clock_gates.v w]
