@@ -1,7 +1,7 @@
 DESIGN    := lugano_mig
 BUILD     := build/$(DESIGN)
 THREADS   := 4
-ROUTE_THREADS := 8
+ROUTE_THREADS := 12
 
 export BUILD_DIR := $(BUILD)
 export TMPDIR    := /tmp
@@ -19,7 +19,7 @@ SDC       := $(sort $(wildcard constraints/*.sdc))
 .PHONY: all synth synth_timing scan floorplan global_place place cts global_route route final model \
         picture check_floorplan ci ci_function ci_flow ci_early clean FORCE
 
-all: place
+all: final gds views
 
 synth: $(BUILD)/1_synth.v
 
@@ -179,10 +179,14 @@ clock_report: views
 	CLOCK_REPORT_DB=$(BUILD)/6_final.odb CLOCK_REPORT_SPEF=$(BUILD)/views/$(DESIGN)_ss.spef \
 	    $(OPENROAD) -log $(BUILD)/clock_report.log scripts/clock_report.tcl
 
-# The chains are reordered after the clock tree, so the final database has
-# a chain report of its own.
-scan_final: $(BUILD)/6_final.odb
-	$(MAKE) scan_sim SCAN_DB=$(BUILD)/6_final.odb SCAN_CHAINS=$(BUILD)/scan_chains_cts.rpt
+# The chains are reordered after the clock tree, so they are traced again
+# in the final database before the shift.
+SCAN_FINAL_DB ?= $(BUILD)/6_final.odb
+
+scan_final: $(SCAN_FINAL_DB)
+	SCAN_DB=$(SCAN_FINAL_DB) SCAN_CHAINS=$(BUILD)/scan_chains_final.rpt \
+	    $(OPENROAD) -log $(BUILD)/scan_chains_final.log scripts/scan_chains.tcl
+	$(MAKE) scan_sim SCAN_DB=$(SCAN_FINAL_DB) SCAN_CHAINS=$(BUILD)/scan_chains_final.rpt
 
 # sign-off
 # The command judges the final database, its GDS and the synthesized

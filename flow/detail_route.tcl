@@ -4,7 +4,7 @@ source flow/setup.tcl
 read_db $build_dir/5_1_grt.odb
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+detailed_route \
     -output_drc $build_dir/5_2_route_drc.rpt \
     -droute_end_iter 64 -verbose 1
 check_antennas -report_file $build_dir/5_2_antennas.rpt

@@ -122,7 +122,7 @@ foreach name [array names changed_net] {
 puts "eco: [llength [array names changed_net]] nets to reroute"
 
 global_route -end_incremental -congestion_report_file $build_dir/6_eco_congestion.rpt
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+detailed_route \
     -output_drc $build_dir/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
 if {![design_is_routed]} {
     utl::error FLW 401 "nets are left unrouted after the ECO route"

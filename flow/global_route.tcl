@@ -23,19 +23,11 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Repair on global-route parasitics
-# Hold keeps a smaller margin than after the tree, since the wires are
-# now known to within the detailed router's detours.
-repair_design
-repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 8
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_repair.rpt
-check_placement -verbose
-global_connect
-estimate_parasitics -global_routing
-
+# No repair here
+# Global-route parasitics on the detoured nets read up to 600 ps of setup
+# slack worse than the repaired tree database, and a repair on them took
+# 40 minutes for a WNS of -99 ps. Timing is repaired once, on extracted
+# parasitics, in the ECO stage after detailed routing.
 # figures
 report_design_area
 foreach corner $corners {

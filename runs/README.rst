@@ -58,3 +58,13 @@ Each run has a record of its own under the run number in its title.
      - not routed
      - 22,306 with SRAM
      - not counted
+   * - R05 clock trees on the stitched placement, and scan order
+     - 54ed2ae, 8ae4203
+     - clock tree, scan reorder and repair
+     - +1.1
+     - 0
+     - +6.4 (SS), -0.5 (FF)
+     - 2,981 after one global-route pass, 0 after 18
+     - not routed
+     - 21,212 with SRAM
+     - 100,904 without taps

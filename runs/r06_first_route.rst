@@ -1,0 +1,28 @@
+R06: first route to a final database
+====================================
+
+This run takes the repaired tree database of R05 through global routing,
+detailed routing, fill and the ECO stage, with the scripts of the commit
+named in the run table.
+
+Global route
+------------
+
+With the chains in their final order the first global-route pass overflowed
+by 2,981 (M4 2,356, M6 367, M2 206, at the stock 25% adjustment on M2 to M7),
+and the router cleared it after 18 extra iterations::
+
+    Total          4641372       1887591           40.67%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 1284529 um
+    worst slack max -609.7
+    worst slack min -132.3
+
+A first attempt repaired on these global-route parasitics, as the flow did
+until then. After 40 minutes setup stood at -99.4 ps (TNS -65.3 ns, 1,211
+endpoints, 2,480 cells moved to SLVT) and hold repair had 2,700 endpoints to
+go, the worst -134.3 ps at the bitmap SRAM's write address. The attempt was
+stopped. The detours that the router takes to clear the overflow make these
+parasitics much worse than the tree database's placement estimates, and a
+repair on them costs more than one on extracted parasitics. The stage now
+only routes, and timing is repaired once in the ECO stage on extracted
+parasitics.

@@ -11,10 +11,20 @@ shift mode.
 
 ![Placed design, cells coloured by unit (run R03)](runs/r03_stitched_placement.png)
 
-**Status: not signed off.** The design is placed on its floorplan. The planned
-clock tree has been built once on an earlier placement; routing, GDS and the
-full sign-off run have not been done yet. The open items
-are listed in signoff/pending.
+**Status: not signed off.** The RTL is frozen (see below). The design runs
+through the whole flow to a routed, filled database with a scripted ECO stage,
+a GDS and the hand-off views; the first full sign-off run on it is recorded in
+runs/ as far as it has been run. Every open item is listed in
+signoff/pending with its figure.
+
+## RTL freeze
+
+The RTL was frozen at commit 99d884b, when the four-state simulation's
+findings were fixed. The function checks of the sign-off command pass on it:
+testbench 11 of 11 runs, coverage 98.9% of lines and 98.8% of branches,
+mutants 28 of 30 and 19 of 20 (run of commit 6a8f050). A later change to
+rtl/ needs a reason from a report, a review or a failing test, and is
+recorded in runs/.
 
 ## Targets and results
 
