@@ -1,7 +1,7 @@
 DESIGN    := lugano_mig
 BUILD     := build/$(DESIGN)
 THREADS   := 4
-ROUTE_THREADS := 12
+ROUTE_THREADS := 8
 
 export BUILD_DIR := $(BUILD)
 export TMPDIR    := /tmp
@@ -109,7 +109,8 @@ $(BUILD)/5_1_grt.odb: $(BUILD)/global_route.inputs
 	$(OPENROAD) -log $(BUILD)/5_1_grt.log flow/global_route.tcl
 
 # Detailed routing is half of the flow's time, so it gets more threads. The
-# count is fixed, since the router's result depends on it.
+# count is fixed, since the router's result depends on it. At 12 threads the
+# router passed 29 GB and was stopped for lack of memory.
 $(BUILD)/5_2_route.odb: $(BUILD)/detail_route.inputs
 	openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) -log $(BUILD)/5_2_route.log flow/detail_route.tcl
 

@@ -136,10 +136,12 @@ covering test or run.
        misses the 30 ps port-register window.
      - high
      - The always-on branch gets a delay trunk matched to the region taps.
-     - clock run R04 (insertion and skew per region, always-on branch
-       included)
-     - passes on placement estimates: always-on branch at 317.6 ps mean
-       against 310.6 to 320.4 for the regions, skew 71.4 ps
+     - clock runs R04 and R05 (insertion and skew per region, always-on
+       branch included)
+     - passes for the always-on branch on placement estimates: 310.2 ps mean
+       against 299.6 to 305.4 for the regions (run R05). Skew over all
+       core_clk registers is 80.8 ps against 80, from eight registers behind
+       over-long group delay stages, and is open
    * - R12
      - An outline sized at 53% from the area before the scan swap reads 56.6%
        once the scan flops are in.

@@ -8,6 +8,9 @@ unknown after reset (commit 99d884b). The flow scripts are those of commits
 8374948 and bc2b727. Every figure below rests on placement or global-route
 estimates, not on extracted parasitics.
 
+.. image:: r05_tree_and_scan_order.png
+   :alt: The repaired tree database, cells coloured by unit
+
 Reset register in the root cluster
 ----------------------------------
 
@@ -117,6 +120,19 @@ reorder now moves only the buffers that serve the port alone, and it checks
 at its end that every input pin other than a scan input has the driver it had
 before, and stops otherwise. Every database above this paragraph has the
 fault; the figures in the table are not affected by it.
+
+Checks on the repaired tree database
+------------------------------------
+
+With the reorder fixed, the project's checks read, on placement estimates::
+
+    PASS  start_utilization   53.35%    target 53%, 52.0 to 54.0 (2_pdn.odb, core 35047 um2)
+    PASS  outline_ratio       1.400     target 1.4, 1.38 to 1.42 (core 221.51 x 158.22 um)
+    PASS  slvt_share          5.53%     at most 32% (5575 SLVT of 100904 cells)
+    PASS  gated_flop_share    99.88%    at least 90% (23513 of 23541 core_clk registers behind a gate)
+    four state: PASS, no unknown control output in 420 core cycles after reset
+    scan shift: PASS, 32 chains in 1586 shifts
+    FIGURE idle_power_ratio_pct 4.66   (1.442 mW idle, 30.959 mW full load)
 
 Not checked in this run
 -----------------------

@@ -2,10 +2,15 @@ include = "signoff/lugano_mig.limits.toml"
 design = "design.json"
 patience = 4
 
+# The final database by default; -D stage=NAME judges another stage's
+# database and its GDS.
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/lugano_mig/1_synth.v"
-odb = "build/lugano_mig/6_final.odb"
-gds = "build/lugano_mig/6_final.gds"
+odb = "build/lugano_mig/$stage.odb"
+gds = "build/lugano_mig/$stage.gds"
 
 # modes
 [[mode]]

@@ -9,13 +9,13 @@ It is one flat block in ASAP7 at 1.0 GHz with 11 SRAMs, a planned core_clk
 trunk with four regional clock gates, a far_clk domain at 800 MHz and a scan
 shift mode.
 
-![Placed design, cells coloured by unit (run R03)](runs/r03_stitched_placement.png)
+![Design after the clock trees and repair, cells coloured by unit (run R05)](runs/r05_tree_and_scan_order.png)
 
-**Status: not signed off.** The RTL is frozen (see below). The design runs
-through the whole flow to a routed, filled database with a scripted ECO stage,
-a GDS and the hand-off views; the first full sign-off run on it is recorded in
-runs/ as far as it has been run. Every open item is listed in
-signoff/pending with its figure.
+**Status: not signed off.** The RTL is frozen (see below). The flow runs from
+synthesis through the planned clock trees, the scan reorder, repair and global
+routing (run R05 and R06); the first detailed route is in progress, and the
+full sign-off run on a routed database has not been made yet. Every open item
+is listed in signoff/pending with its figure.
 
 ## RTL freeze
 
@@ -30,22 +30,22 @@ recorded in runs/.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Hits on arrived lines (1,024 requests, reads and writes alternating) | 1,024 core cycles | 1,024 | bench workload, commit eec2678 |
-| Page move | 128 far cycles | 128 | bench workload, commit eec2678 |
-| Lookup, M2S to near request | 8 core cycles | 7 | bench workload, commit eec2678 |
-| Wakeup, landing to first S2M beat | 12 core cycles | 8 | bench workload, commit eec2678 |
-| Starting utilization | 53% in a 1.4:1 rectangle | 53.4%, 221.51 x 158.22 um core; 55% after placement | R03 |
-| Setup at SS after placement, core_clk | -50 ps for this stage | -20.9 ps (TNS -768 ps) | R03 |
-| Cells (specification's ceiling) | 100,000 | 77,329 synthesized, 81,307 placed without taps | R01, R03 |
-| Setup and hold at SS and FF with parasitics, both modes | 0 ps | not run | |
-| Insertion delay and skew per clock | 350 ps, 80 ps | core_clk 348.4 ps and 71.4 ps, far_clk 306.4 ps and 31.1 ps, placement estimates | R04 (on the R02 placement) |
-| Regional gate arrival from the core_clk port | 120 ps | 44.5 to 44.8 ps, placement estimates | R04 |
-| Idle to full standard-cell power | 15% | not run | |
-| core_clk flops behind a gate | at least 90% | not run | |
-| SLVT share of cells | at most 32% | 0% after placement | R03 |
+| Hits on arrived lines (1,024 requests, reads and writes alternating) | 1,024 core cycles | 1,024 | bench workload, commit 6a8f050 |
+| Page move | 128 far cycles | 128 | bench workload, commit 6a8f050 |
+| Lookup, M2S to near request | 8 core cycles | 7 | bench workload, commit 6a8f050 |
+| Wakeup, landing to first S2M beat | 12 core cycles | 8 | bench workload, commit 6a8f050 |
+| Starting utilization | 53% in a 1.4:1 rectangle | 53.35% at the floorplan, core 221.51 x 158.22 um (1.400); 60.5% after the tree and repair | R05, make design_figures |
+| Cells (specification's ceiling) | 100,000 | 77,237 synthesized (72,379 without buffers and ties); 100,904 after the tree and repair, 13,819 of them hold buffers | R05 |
+| Setup and hold at SS and FF with parasitics, both modes | 0 ps | not run on a routed database yet; after the tree and repair +1.1 ps setup (SS), -0.5 ps hold (FF), placement estimates | R05 |
+| Insertion delay and skew per clock | 350 ps, 80 ps | core_clk 340.7 ps and **80.8 ps (miss)**, far_clk 287.6 ps and 35.0 ps, placement estimates | R05, make clock_report |
+| Regional gate arrival from the core_clk port | 120 ps | 44.3 to 44.5 ps, placement estimates | R05 |
+| Idle to full standard-cell power | 15% | 4.66% (1.442 of 30.959 mW), placement parasitics | R05, make idle_power |
+| core_clk flops behind a gate | at least 90% | 99.88% (23,513 of 23,541) | R05, make design_figures |
+| SLVT share of cells | at most 32% | 5.53% | R05, make design_figures |
 | Static IR drop per rail | 3% | not run | |
-| Scan shift through every chain | all 32 chains shift | pass, 30 chains of 784 to 785 flops on core_clk, 2 of 682 to 683 on far_clk | R03, make scan_sim |
-| Testbench, coverage, mutants | pass, 90% lines and branches, 26 of 30 and 14 of 20 | pass, 98.9% and 98.8%, 28 of 30 and 18 of 20 | sign-off function checks, commit eec2678 |
+| Scan shift through every chain | all 32 chains shift | pass, 30 chains of 784 to 785 flops on core_clk, 2 of 682 to 683 on far_clk | R05, make scan_sim on the repaired tree database |
+| No control output unknown after reset | none | pass | R05, make four_state |
+| Testbench, coverage, mutants | pass, 90% lines and branches, 26 of 30 and 14 of 20 | pass, 98.9% and 98.8%, 28 of 30 and 19 of 20 | sign-off function checks, commit 6a8f050 |
 
 The SRAM views are typical only, so every timing figure that passes through
 an SRAM is an estimate.
