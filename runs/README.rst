@@ -5,6 +5,9 @@ Each row is one run of the flow that decided something. Slack is at the slow
 corner (SS, 5% derates) with the func constraints, from the stage's own report.
 Each run has a record of its own under the run number in its title.
 
+The RTL is frozen from commit 99d884b on (run R05). Every later run uses that
+RTL, and a run that changes it says why in its record.
+
 .. list-table::
    :header-rows: 1
 
