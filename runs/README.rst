@@ -71,3 +71,13 @@ RTL, and a run that changes it says why in its record.
      - not routed
      - 21,212 with SRAM
      - 100,904 without taps
+   * - R06 first route to a final database
+     - d9499f8, 65a3b2b
+     - global route; detailed route not finished
+     - -609.7 (global route, no repair)
+     - -218,358
+     - -132.3 (FF, global route)
+     - 0 after 18 iterations
+     - 36,003 at 80% of the first pass
+     - as R05
+     - as R05

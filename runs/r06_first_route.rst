@@ -26,3 +26,26 @@ parasitics much worse than the tree database's placement estimates, and a
 repair on them costs more than one on extracted parasitics. The stage now
 only routes, and timing is repaired once in the ECO stage on extracted
 parasitics.
+
+Detailed route
+--------------
+
+The router ran first at 12 threads and was stopped by the system for lack of
+memory at 60% of its first pass, at 29.7 GB. At 8 threads its first pass
+read::
+
+    Completing 40% with 14793 violations.
+    Completing 60% with 27439 violations.
+    Completing 80% with 36003 violations.
+    memory 33 GB at 80%
+
+The first pass alone takes about 70 minutes at 8 threads.
+
+Not run yet
+-----------
+
+The detailed route had not finished when this record was written, so there
+is no routed database, GDS, extracted timing, ECO or sign-off run from this
+run yet. The hold repair that the global-route stage used to make is now
+the ECO's, and setup on global-route parasitics was -609.7 ps (SS) before
+any repair.
