@@ -78,6 +78,6 @@ RTL, and a run that changes it says why in its record.
      - -218,358
      - -132.3 (FF, global route)
      - 0 after 18 iterations
-     - 36,003 at 80% of the first pass
+     - 56,169 after the first pass
      - as R05
      - as R05

@@ -37,9 +37,14 @@ read::
     Completing 40% with 14793 violations.
     Completing 60% with 27439 violations.
     Completing 80% with 36003 violations.
-    memory 33 GB at 80%
+    [INFO DRT-0199]   Number of violations = 56169.
+    [INFO DRT-0267] cpu time = 09:26:15, elapsed time = 01:12:46, memory = 33850.70 (MB), peak = 35676.90 (MB)
 
-The first pass alone takes about 70 minutes at 8 threads.
+The first pass took 73 minutes at 8 threads and left 56,169 violations, many
+for a block of this size. The congestion of the first global-route pass sat
+west of the landing buffer, in the mover's 512-bit buses, and over the write
+buffer in the south-west, and the router's detours there are the likely
+cause. The later passes had not ended when the session did.
 
 Not run yet
 -----------
