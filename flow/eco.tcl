@@ -12,15 +12,10 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
 
 # Extracted parasitics
-# The kit has one set of extraction rules, so both corners read the same
-# SPEF.
-define_process_corner -ext_model_index 0 X
-proc read_extraction {name} {
-    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-    write_spef $::build_dir/$name.spef
-    foreach corner $::corners {
-        read_spef -corner $corner $::build_dir/$name.spef
-    }
+# The filled database was extracted in a session of its own, and the kit has
+# one set of extraction rules, so both corners read the same SPEF.
+foreach corner $corners {
+    read_spef -corner $corner $build_dir/5_3_fill.spef
 }
 
 proc report_figures {stage} {
@@ -35,7 +30,6 @@ proc report_figures {stage} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
-read_extraction 6_eco_before
 report_figures "before eco"
 
 # Cells and nets as routed
@@ -74,6 +68,7 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 4
+report_figures "after repair"
 
 # Cells that were added or changed keep their new place, the rest stay.
 foreach inst [$block getInsts] {
@@ -142,8 +137,5 @@ foreach port [$block getBTerms] {
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 check_placement -verbose
 global_connect
-write_db $build_dir/6_final.odb
-
-read_extraction 6_eco_after
-report_figures "after eco"
 report_design_area
+write_db $build_dir/6_final.odb

@@ -9,35 +9,56 @@ set_propagated_clock [all_clocks]
 set_flow_rc
 set_dont_use $dont_use
 
+proc report_figures {stage} {
+    foreach corner $::corners {
+        set scene [sta::find_scene $corner]
+        puts [format "%s %s: setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, TNS %.1f ps" $stage $corner \
+            [expr {1e12 * [sta::worst_slack_scene $scene max]}] \
+            [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}] \
+            [expr {1e12 * [sta::worst_slack_scene $scene min]}] \
+            [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene min]}]]
+    }
+}
+
 # Routing layers
 # Signals stay on M2 to M7, since M8 and M9 carry only power. Clocks start
 # on M4, clear of the pin layers.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+
+# The SRAMs block M1 to M4, so over the central column and the directory
+# banks only M6 runs east to west. With a quarter of M5 to M7 held back as
+# well, nets from the west of the column to the mover went round its south
+# end (R06: 18 extra iterations, setup -609.7 ps). M5 to M7 carry no cell
+# pins, and the router needs little reserve there.
+set_global_routing_layer_adjustment M2-M4 0.25
+set_global_routing_layer_adjustment M5-M7 0.10
 
 # The router stops with an error if overflow remains, so a stage database
 # always has clean guides.
 global_route -congestion_iterations 50 \
     -congestion_report_file $build_dir/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
+report_figures "global route"
 
-# No repair here
-# Global-route parasitics on the detoured nets read up to 600 ps of setup
-# slack worse than the repaired tree database, and a repair on them took
-# 40 minutes for a WNS of -99 ps. Timing is repaired once, on extracted
-# parasitics, in the ECO stage after detailed routing.
+# Repair
+# As after the tree, the scan inputs' nets are freed for the electrical
+# repair. Moved and new cells are routed again incrementally.
+global_route -start_incremental
+unset_case_analysis [get_ports scan_mode]
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin 4
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_repair.rpt
+estimate_parasitics -global_routing
+
 # figures
 report_design_area
-foreach corner $corners {
-    set scene [sta::find_scene $corner]
-    puts [format "global route %s: setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, TNS %.1f ps" $corner \
-        [expr {1e12 * [sta::worst_slack_scene $scene max]}] \
-        [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}] \
-        [expr {1e12 * [sta::worst_slack_scene $scene min]}] \
-        [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene min]}]]
-}
+report_figures "after repair"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -group_path_count 5 -format end -digits 1
 

@@ -5,7 +5,7 @@ KIT   := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 
 .PHONY: gds views
 
-gds: $(BUILD)/6_final.gds
+gds: $(BUILD)/$(FINAL).gds
 
 views: $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).lef \
        $(VIEWS)/$(DESIGN)_ss.spef $(VIEWS)/$(DESIGN)_ff.spef \
@@ -23,27 +23,27 @@ STREAM_LEFS   := $(KIT)/lef/asap7_tech_1x_201209.lef \
                  $(STREAM_MACROS:%=$(KIT)/lef/%.lef)
 STREAM_GDS    := $(wildcard $(KIT)/gds/*.gds)
 
-$(BUILD)/6_final.def: $(BUILD)/6_final.odb flow/views.tcl
-	VIEWS_STEP=def $(OPENROAD) -log $(BUILD)/6_final_def.log flow/views.tcl
+$(BUILD)/$(FINAL).def: $(FINAL_DB) flow/views.tcl
+	VIEWS_STEP=def VIEWS_STAGE=$(FINAL) $(OPENROAD) -log $(BUILD)/$(FINAL)_def.log flow/views.tcl
 
-$(BUILD)/6_final.gds: $(BUILD)/6_final.def flow/gds.py
+$(BUILD)/$(FINAL).gds: $(BUILD)/$(FINAL).def flow/gds.py
 	$(PYTHON) flow/gds.py --def $< --tech $(KIT)/KLayout/asap7.lyt \
 	    --lef $(STREAM_LEFS) --gds $(STREAM_GDS) --empty $(STREAM_MACROS) \
-	    --out $@ > $(BUILD)/6_final_gds.log 2>&1; \
-	    status=$$?; cat $(BUILD)/6_final_gds.log; exit $$status
+	    --out $@ > $(BUILD)/$(FINAL)_gds.log 2>&1; \
+	    status=$$?; cat $(BUILD)/$(FINAL)_gds.log; exit $$status
 
 # netlists, abstract and parasitics
 $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_physical.v $(VIEWS)/$(DESIGN).lef &: \
-        $(BUILD)/6_final.odb $(SETUP) flow/views.tcl
-	VIEWS_STEP=netlist $(OPENROAD) -log $(BUILD)/views_netlist.log flow/views.tcl
+        $(FINAL_DB) $(SETUP) flow/views.tcl
+	VIEWS_STEP=netlist VIEWS_STAGE=$(FINAL) $(OPENROAD) -log $(BUILD)/views_netlist.log flow/views.tcl
 
 $(VIEWS)/$(DESIGN)_ss.spef $(VIEWS)/$(DESIGN)_ff.spef &: \
-        $(BUILD)/6_final.odb $(SETUP) flow/views.tcl
-	VIEWS_STEP=spef $(OPENROAD) -log $(BUILD)/views_spef.log flow/views.tcl
+        $(FINAL_DB) $(SETUP) flow/views.tcl
+	VIEWS_STEP=spef VIEWS_STAGE=$(FINAL) $(OPENROAD) -log $(BUILD)/views_spef.log flow/views.tcl
 
 # Liberty, one session per corner
-$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_%.spef $(BUILD)/6_final.odb $(SETUP) $(SDC) flow/views.tcl
-	VIEWS_STEP=liberty VIEWS_CORNER=$* $(OPENROAD) -log $(BUILD)/views_liberty_$*.log flow/views.tcl
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_%.spef $(FINAL_DB) $(SETUP) $(SDC) flow/views.tcl
+	VIEWS_STEP=liberty VIEWS_STAGE=$(FINAL) VIEWS_CORNER=$* $(OPENROAD) -log $(BUILD)/views_liberty_$*.log flow/views.tcl
 
 # constraints as they stand
 $(VIEWS)/sdc: $(SDC)

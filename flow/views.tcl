@@ -17,8 +17,9 @@ if {$step eq "liberty"} {
 } else {
     set corners ss
 }
+set stage [expr {[info exists ::env(VIEWS_STAGE)] ? $::env(VIEWS_STAGE) : "6_final"}]
 source flow/setup.tcl
-read_db $build_dir/6_final.odb
+read_db $build_dir/$stage.odb
 set views $build_dir/views
 file mkdir $views
 
@@ -31,8 +32,8 @@ proc check_output {path} {
 
 # DEF for the stream-out
 if {$step eq "def"} {
-    write_def $build_dir/6_final.def
-    check_output $build_dir/6_final.def
+    write_def $build_dir/$stage.def
+    check_output $build_dir/$stage.def
 }
 
 # abstract and netlists
@@ -73,7 +74,7 @@ if {$step eq "spef"} {
         }
     }
     if {$routed == 0} {
-        error "views: no net of $build_dir/6_final.odb is routed, so there is nothing to extract"
+        error "views: no net of $build_dir/$stage.odb is routed, so there is nothing to extract"
     }
 
     define_process_corner -ext_model_index 0 rc

@@ -2,7 +2,7 @@
 # Gated flop share, SLVT share, utilization and outline. FIGURES_DB may name
 # another database, and the starting utilization is still read from
 # $(BUILD)/2_pdn.odb.
-FIGURES_DB ?= $(BUILD)/6_final.odb
+FIGURES_DB ?= $(FINAL_DB)
 
 .PHONY: design_figures
 design_figures: $(FIGURES_DB)

@@ -2,7 +2,7 @@
 # Icarus runs a netlist of FOUR_STATE_DB for about 400 core cycles after reset
 # and fails on the first control output that is X or Z. The netlist and cell
 # models come from the scan simulation's scripts.
-FOUR_STATE_DB ?= $(BUILD)/6_final.odb
+FOUR_STATE_DB ?= $(FINAL_DB)
 FOUR_STATE    := $(BUILD)/four_state
 
 .PHONY: four_state

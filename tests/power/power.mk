@@ -2,7 +2,7 @@
 # The netlist of POWER_DB runs the workload test once to pass the bench and
 # find the idle window, then once more for each window with a dump. The model
 # is compiled without C++ optimization, as for scan_sim.
-POWER_DB    ?= $(BUILD)/6_final.odb
+POWER_DB    ?= $(FINAL_DB)
 POWER_WORK  := $(BUILD)/idle_power
 POWER_SIM   := $(POWER_WORK)/obj/workload
 POWER_BENCH := tb/reference_model.sv tb/near_tier_model.sv tb/far_tier_model.sv tb/lugano_mig_tb.sv
