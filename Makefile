@@ -2,6 +2,7 @@ DESIGN    := lugano_mig
 BUILD     := build/$(DESIGN)
 THREADS   := 4
 ROUTE_THREADS := 12
+ROUTE_PASSES  ?= 64
 
 export BUILD_DIR := $(BUILD)
 export TMPDIR    := /tmp
@@ -16,8 +17,14 @@ RTL       := $(sort $(wildcard rtl/*.sv))
 SETUP     := flow/setup.tcl
 SDC       := $(sort $(wildcard constraints/*.sdc))
 
+# FINAL names the stage that the views, the checks and the sign-off run
+# judge, so that an earlier database (FINAL=5_3_fill) can be judged while
+# the ECO stage is still to run.
+FINAL    ?= 6_final
+FINAL_DB := $(BUILD)/$(FINAL).odb
+
 .PHONY: all synth synth_timing scan floorplan global_place place cts global_route route final model \
-        picture check_floorplan ci ci_function ci_flow ci_early clean FORCE
+        picture gds_picture check_floorplan ci ci_function ci_flow ci_early clean FORCE
 
 all: final gds views
 
@@ -68,7 +75,7 @@ $(eval $(call stage_inputs,place,$(BUILD)/3_gpl.odb $(SETUP) $(SDC) flow/place.t
 $(eval $(call stage_inputs,cts,$(BUILD)/3_place.odb $(SETUP) $(SDC) flow/cts.tcl flow/clock_trunk.tcl))
 $(eval $(call stage_inputs,cts_repair,$(BUILD)/4_1_tree.odb $(SETUP) $(SDC) flow/cts_repair.tcl flow/scan_restitch.tcl))
 $(eval $(call stage_inputs,global_route,$(BUILD)/4_cts.odb $(SETUP) $(SDC) flow/global_route.tcl))
-$(eval $(call stage_inputs,detail_route,$(BUILD)/5_1_grt.odb $(SETUP) flow/detail_route.tcl))
+$(eval $(call stage_inputs,detail_route,$(BUILD)/5_1_grt.odb $(BUILD)/route.settings $(SETUP) flow/detail_route.tcl))
 $(eval $(call stage_inputs,finish,$(BUILD)/5_2_route.odb $(SETUP) flow/finish.tcl))
 $(eval $(call stage_inputs,extract,$(BUILD)/5_3_fill.odb $(SETUP) flow/extract.tcl))
 $(eval $(call stage_inputs,eco,$(BUILD)/5_3_fill.odb $(BUILD)/5_3_fill.spef $(SETUP) $(SDC) flow/eco.tcl))
@@ -112,8 +119,16 @@ $(BUILD)/5_1_grt.odb: $(BUILD)/global_route.inputs
 # Detailed routing is most of the flow's time, so it gets more threads. The
 # count is fixed, since the router's result depends on it. The router holds
 # about 36 GB at this size, so it must run with nothing large beside it.
+# ROUTE_PASSES=1 stops after the first pass and leaves its violations, which
+# serves a first sign-off run while a full route would take hours.
 $(BUILD)/5_2_route.odb: $(BUILD)/detail_route.inputs
-	openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) -log $(BUILD)/5_2_route.log flow/detail_route.tcl
+	ROUTE_PASSES=$(ROUTE_PASSES) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) \
+	    -log $(BUILD)/5_2_route.log flow/detail_route.tcl
+
+# The router's settings are an input of its stage like a file.
+$(BUILD)/route.settings: FORCE | $(BUILD)
+	@echo "threads $(ROUTE_THREADS) passes $(ROUTE_PASSES)" > $@.new; \
+	    if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(BUILD)/5_3_fill.odb: $(BUILD)/finish.inputs
 	$(OPENROAD) -log $(BUILD)/5_3_fill.log flow/finish.tcl
@@ -134,6 +149,12 @@ picture: $(BUILD)/3_place.odb
 	LAYOUT_DB=$(BUILD)/3_place.odb LAYOUT_GEOMETRY=$(BUILD)/place.geometry \
 	    $(OPENROAD) scripts/layout_dump.tcl
 	$(PYTHON) scripts/layout_picture.py $(BUILD)/place.geometry $(BUILD)/place.png 700 500
+
+# routing layers of the GDS
+gds_picture: $(BUILD)/$(FINAL).gds
+	$(PYTHON) scripts/gds_picture.py --gds $< --layers $(KIT)/KLayout/asap7.lyp \
+	    --out $(BUILD)/$(FINAL)_gds.png --show "M2 drawing" "M3 drawing" "M4 drawing" \
+	    "M5 drawing" "M6 drawing" "M7 drawing"
 
 # continuous integration
 # The function checks and the flow run side by side (make -j2). The flow runs
@@ -174,12 +195,6 @@ scan_sim: $(SCAN_DB)
 	    status=$$?; cat $(SCAN_SIM)/scan_shift.log; exit $$status
 
 # Project checks on the final database
-# FINAL names the stage that the views, the checks and the sign-off run
-# judge, so that an earlier database (FINAL=5_3_fill) can be judged while
-# the ECO stage is still to run.
-FINAL    ?= 6_final
-FINAL_DB := $(BUILD)/$(FINAL).odb
-
 include scripts/figures.mk
 include tests/four_state/four_state.mk
 include tests/power/power.mk

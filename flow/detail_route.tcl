@@ -4,13 +4,13 @@ source flow/setup.tcl
 read_db $build_dir/5_1_grt.odb
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# The pass count is bounded so that the stage always ends with a database.
-# The first passes rip up every net and took over an hour each at 8 threads
-# (R06), and the later passes only work round the remaining violations.
+# The pass count comes from make. The first pass rips up and routes every
+# net, and took 50 minutes at 12 threads (R07).
+set passes [expr {[info exists ::env(ROUTE_PASSES)] ? $::env(ROUTE_PASSES) : 64}]
 detailed_route \
     -output_drc $build_dir/5_2_route_drc.rpt \
     -drc_report_iter_step 4 \
-    -droute_end_iter 16 -verbose 1
+    -droute_end_iter $passes -verbose 1
 check_antennas -report_file $build_dir/5_2_antennas.rpt
 
 # Every net must be routed before the fill.

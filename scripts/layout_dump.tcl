@@ -21,7 +21,7 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
         puts $out "macro [box [$inst getBBox]] [$inst getName]"
-    } elseif {![string match TAPCELL* [$master getName]]} {
+    } elseif {![string match TAPCELL* [$master getName]] && ![string match FILLER* [$master getName]]} {
         puts $out "cell [box [$inst getBBox]] [$inst getName]"
     }
 }

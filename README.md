@@ -69,8 +69,8 @@ rumur (Debian package `rumur`) and a C compiler.
 | `make place` | repair and legalization, 3_place.odb |
 | `make cts` | planned clock trees (4_1_tree.odb), then scan chains ordered by leaf clock net and timing repair, 4_cts.odb |
 | `make global_route` | global route and repair on its parasitics, 5_1_grt.odb |
-| `make route` | detailed route, 5_2_route.odb |
-| `make final` | fill (5_3_fill.odb) and the ECO on extracted parasitics, 6_final.odb |
+| `make route` | detailed route, 5_2_route.odb (`ROUTE_PASSES=1` stops after the router's first pass) |
+| `make final` | fill (5_3_fill.odb), its extraction in a session of its own, and the ECO on those parasitics, 6_final.odb |
 | `make gds` | GDS of the final database, streamed with KLayout |
 | `make views` | hand-off netlist, LEF abstract, SPEF and Liberty per corner, constraints |
 | `make signoff` | everything above, the sign-off command and the project's own checks below |
@@ -80,9 +80,14 @@ rumur (Debian package `rumur`) and a C compiler.
 | `make four_state` | Icarus simulation of the final netlist: no control output unknown after reset |
 | `make scan_final` | shift simulation of every scan chain on the final netlist |
 | `make picture` | layout picture of the placed design |
+| `make gds_picture` | picture of the routing layers of the GDS |
 | `make scan_sim` | shift simulation of every scan chain on the placed netlist |
 | `make model` | the Murphi models of the ordering rules (outside CI) |
 | `make ci` | the continuous-integration checks (below) |
+
+The views, the GDS, the project's checks and `make signoff` judge the ECO's
+database 6_final.odb. `FINAL=5_3_fill` makes them judge the filled database
+instead, and the sign-off command reads it with `-D stage=5_3_fill`.
 
 The test command is `make ci`. It runs the sign-off command's function
 checks (lock, design, bench, coverage, mutants) beside the flow through placement, whose
@@ -101,8 +106,8 @@ on 15 cores at commit 99e193f.
 | tb/ | the self-checking testbench, its reference model and the tier models |
 | model/ | Murphi models of the message protocol and the lookup pipeline |
 | constraints/ | SDC by mode (func, shift), split by clock and interface |
-| flow/ | the Tcl flow: setup, synthesis, scan, floorplan, power grid, placement, clock tree |
-| scripts/ | the project's own checks and the layout picture |
+| flow/ | the Tcl flow: setup, synthesis, scan, floorplan, power grid, placement, clock tree, routing, ECO, views |
+| scripts/ | the project's own checks and the layout pictures |
 | signoff/ | sign-off configuration, the specification's limits and the open items |
 | doc/ | specification, interface, design review |
 | runs/ | run table and records |
