@@ -33,7 +33,14 @@ repair_design
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0
+
+# Hold repair may use the kit's delay cells, which the xp pattern keeps out
+# of mapping. One of them stands in for several buffers on a port or SRAM
+# input, where hold buffers crowded the edge rows.
+set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 10
+set_dont_use $delay_cells
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -67,7 +67,10 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
 repair_timing -setup -setup_margin 0
+set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 4
+set_dont_use $delay_cells
 report_figures "after repair"
 
 # Cells that were added or changed keep their new place, the rest stay.

@@ -50,7 +50,10 @@ repair_design
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0
+set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 4
+set_dont_use $delay_cells
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_repair.rpt
