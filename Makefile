@@ -2,7 +2,7 @@ DESIGN    := lugano_mig
 BUILD     := build/$(DESIGN)
 THREADS   := 4
 ROUTE_THREADS := 12
-ROUTE_PASSES  ?= 64
+ROUTE_LAST_ITERATION ?= 64
 
 export BUILD_DIR := $(BUILD)
 export TMPDIR    := /tmp
@@ -119,15 +119,16 @@ $(BUILD)/5_1_grt.odb: $(BUILD)/global_route.inputs
 # Detailed routing is most of the flow's time, so it gets more threads. The
 # count is fixed, since the router's result depends on it. The router holds
 # about 36 GB at this size, so it must run with nothing large beside it.
-# ROUTE_PASSES=1 stops after the first pass and leaves its violations, which
-# serves a first sign-off run while a full route would take hours.
+# The router numbers its first pass 0, so ROUTE_LAST_ITERATION=1 stops after
+# two passes and leaves their violations, which serves a sign-off run while
+# a full route would take hours.
 $(BUILD)/5_2_route.odb: $(BUILD)/detail_route.inputs
-	ROUTE_PASSES=$(ROUTE_PASSES) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) \
+	ROUTE_LAST_ITERATION=$(ROUTE_LAST_ITERATION) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) \
 	    -log $(BUILD)/5_2_route.log flow/detail_route.tcl
 
 # The router's settings are an input of its stage like a file.
 $(BUILD)/route.settings: FORCE | $(BUILD)
-	@echo "threads $(ROUTE_THREADS) passes $(ROUTE_PASSES)" > $@.new; \
+	@echo "threads $(ROUTE_THREADS) last iteration $(ROUTE_LAST_ITERATION)" > $@.new; \
 	    if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(BUILD)/5_3_fill.odb: $(BUILD)/finish.inputs

@@ -4,13 +4,13 @@ source flow/setup.tcl
 read_db $build_dir/5_1_grt.odb
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# The pass count comes from make. The first pass rips up and routes every
-# net, and took 50 minutes at 12 threads (R07).
-set passes [expr {[info exists ::env(ROUTE_PASSES)] ? $::env(ROUTE_PASSES) : 64}]
+# The last iteration comes from make. The router's first pass, iteration 0,
+# routes every net, and took 1 hour 45 minutes at 12 threads in R07.
+set last_iteration [expr {[info exists ::env(ROUTE_LAST_ITERATION)] ? $::env(ROUTE_LAST_ITERATION) : 64}]
 detailed_route \
     -output_drc $build_dir/5_2_route_drc.rpt \
     -drc_report_iter_step 4 \
-    -droute_end_iter $passes -verbose 1
+    -droute_end_iter $last_iteration -verbose 1
 check_antennas -report_file $build_dir/5_2_antennas.rpt
 
 # Every net must be routed before the fill.

@@ -69,7 +69,7 @@ rumur (Debian package `rumur`) and a C compiler.
 | `make place` | repair and legalization, 3_place.odb |
 | `make cts` | planned clock trees (4_1_tree.odb), then scan chains ordered by leaf clock net and timing repair, 4_cts.odb |
 | `make global_route` | global route and repair on its parasitics, 5_1_grt.odb |
-| `make route` | detailed route, 5_2_route.odb (`ROUTE_PASSES=1` stops after the router's first pass) |
+| `make route` | detailed route, 5_2_route.odb (`ROUTE_LAST_ITERATION=1` stops after the router's iterations 0 and 1) |
 | `make final` | fill (5_3_fill.odb), its extraction in a session of its own, and the ECO on those parasitics, 6_final.odb |
 | `make gds` | GDS of the final database, streamed with KLayout |
 | `make views` | hand-off netlist, LEF abstract, SPEF and Liberty per corner, constraints |
