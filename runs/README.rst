@@ -81,3 +81,23 @@ RTL, and a run that changes it says why in its record.
      - 56,169 after the first pass
      - as R05
      - as R05
+   * - R07 make signoff from a clean checkout, room on the upper layers
+     - 633a6c5
+     - detailed route, stopped in its second pass
+     - -2.2 (global route, after repair)
+     - -2.3
+     - +8.1 (SS), -1.5 (FF)
+     - 0 after 4 iterations
+     - 51,285 after the first pass
+     - 21,266 with SRAM
+     - 101,593 without taps
+   * - R08 delay cells for hold repair
+     - b3f76d9
+     - global route and repair
+     - -0.9 (global route, after repair)
+     - -1.6
+     - +21.2 (SS), +2.4 (FF)
+     - 0 after 6 iterations
+     - not routed
+     - 21,123 with SRAM
+     - 96,040 without taps

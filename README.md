@@ -12,10 +12,12 @@ shift mode.
 ![Design after the clock trees and repair, cells coloured by unit (run R05)](runs/r05_tree_and_scan_order.png)
 
 **Status: not signed off.** The RTL is frozen (see below). The flow runs from
-synthesis through the planned clock trees, the scan reorder, repair and global
-routing (run R05 and R06); the first detailed route is in progress, and the
-full sign-off run on a routed database has not been made yet. Every open item
-is listed in signoff/pending with its figure.
+synthesis through the planned clock trees, the scan reorder, repair, global
+routing and the router's first pass (runs R05 to R08). The first
+`make signoff` from a clean checkout (R07) repeated every stage up to global
+routing and was stopped in detailed routing, so no database has been routed
+to the end and the sign-off run on a routed database has not been made yet.
+Every open item is listed in signoff/pending with its figure.
 
 ## RTL freeze
 
@@ -35,8 +37,8 @@ recorded in runs/.
 | Lookup, M2S to near request | 8 core cycles | 7 | bench workload, commit 6a8f050 |
 | Wakeup, landing to first S2M beat | 12 core cycles | 8 | bench workload, commit 6a8f050 |
 | Starting utilization | 53% in a 1.4:1 rectangle | 53.35% at the floorplan, core 221.51 x 158.22 um (1.400); 60.5% after the tree and repair | R05, make design_figures |
-| Cells (specification's ceiling) | 100,000 | 77,237 synthesized (72,379 without buffers and ties); 100,904 after the tree and repair, 13,819 of them hold buffers | R05 |
-| Setup and hold at SS and FF with parasitics, both modes | 0 ps | not run on a routed database yet; after the tree and repair +1.1 ps setup (SS), -0.5 ps hold (FF), placement estimates | R05 |
+| Cells (specification's ceiling) | 100,000 | 77,237 synthesized (72,379 without buffers and ties); 96,040 after global route and repair, 8,918 of them hold cells | R07, R08 |
+| Setup and hold at SS and FF with parasitics, both modes | 0 ps | not run on a routed database yet; after global route and repair -0.9 ps setup (SS), +2.4 ps hold (FF), global-route estimates | R08 |
 | Insertion delay and skew per clock | 350 ps, 80 ps | core_clk 340.7 ps and **80.8 ps (miss)**, far_clk 287.6 ps and 35.0 ps, placement estimates | R05, make clock_report |
 | Regional gate arrival from the core_clk port | 120 ps | 44.3 to 44.5 ps, placement estimates | R05 |
 | Idle to full standard-cell power | 15% | 4.66% (1.442 of 30.959 mW), placement parasitics | R05, make idle_power |
