@@ -68,9 +68,29 @@ the tree's group delay stages and 33 leaf buffers, placed beside the gates
 that they feed, among 100 hold cells and the mover's logic. Spreading these
 is the next change to the tree.
 
-Not run
--------
+Project checks before routing
+-----------------------------
 
-This database was not routed in detail, because the router needs about 36 GB
-and ran the R07 route at the same time. Whether the router's violations fall
-with the hold cells is not known yet.
+On placement estimates, the project's clock report of the repaired tree
+database now passes skew, where R07's repeated the miss of R05::
+
+    R07 4_cts.odb   core_clk  all  23555  259.9  301.5  340.7
+                    FAIL  core_clk_skew   80.8 ps across every register and SRAM clock pin, limit 80
+    R08 4_cts.odb   core_clk  all  23555  260.3  301.4  326.8
+                    pass  core_clk_skew   66.5 ps across every register and SRAM clock pin, limit 80
+
+The tree database is the same, so the 14 ps come from the repair and the
+legalization after it. With fewer hold cells to place, legalization probably
+moved fewer registers away from their leaf buffers; that was not traced
+register by register. The design figures of the global-route database read::
+
+    PASS  slvt_share          6.00%     at most 32% (5766 SLVT of 96029 cells)
+    PASS  gated_flop_share    99.88%    at least 90% (23513 of 23541 core_clk registers behind a gate)
+
+Detailed route
+--------------
+
+The route of this database runs as make signoff ROUTE_LAST_ITERATION=0
+FINAL=5_3_fill, in a build folder that holds R07's stage files up to the tree
+and this run's 4_cts.odb and 5_1_grt.odb, so that make starts at detailed
+route.
