@@ -39,11 +39,11 @@ recorded in runs/.
 | Starting utilization | 53% in a 1.4:1 rectangle | 53.35% at the floorplan, core 221.51 x 158.22 um (1.400); 60.5% after the tree and repair | R05, make design_figures |
 | Cells (specification's ceiling) | 100,000 | 77,237 synthesized (72,379 without buffers and ties); 96,040 after global route and repair, 8,918 of them hold cells | R07, R08 |
 | Setup and hold at SS and FF with parasitics, both modes | 0 ps | not run on a routed database yet; after global route and repair -0.9 ps setup (SS), +2.4 ps hold (FF), global-route estimates | R08 |
-| Insertion delay and skew per clock | 350 ps, 80 ps | core_clk 340.7 ps and **80.8 ps (miss)**, far_clk 287.6 ps and 35.0 ps, placement estimates | R05, make clock_report |
-| Regional gate arrival from the core_clk port | 120 ps | 44.3 to 44.5 ps, placement estimates | R05 |
+| Insertion delay and skew per clock | 350 ps, 80 ps | core_clk 326.8 ps and 66.5 ps, far_clk 286.5 ps and 33.9 ps, placement estimates (R07's repair read 340.7 ps and **80.8 ps, a miss**) | R08, clock report on 4_cts.odb |
+| Regional gate arrival from the core_clk port | 120 ps | 44.3 to 44.5 ps, placement estimates | R08, clock report on 4_cts.odb |
 | Idle to full standard-cell power | 15% | 4.66% (1.442 of 30.959 mW), placement parasitics | R05, make idle_power |
 | core_clk flops behind a gate | at least 90% | 99.88% (23,513 of 23,541) | R05, make design_figures |
-| SLVT share of cells | at most 32% | 5.53% | R05, make design_figures |
+| SLVT share of cells | at most 32% | 6.00% at global route | R08, design figures on 5_1_grt.odb |
 | Static IR drop per rail | 3% | not run | |
 | Scan shift through every chain | all 32 chains shift | pass, 30 chains of 784 to 785 flops on core_clk, 2 of 682 to 683 on far_clk | R05, make scan_sim on the repaired tree database |
 | No control output unknown after reset | none | pass | R05, make four_state |
