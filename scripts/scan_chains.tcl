@@ -13,6 +13,7 @@ proc output_net {inst} {
 }
 
 # Loads of a net that take scan data, through buffers
+# Hold repair puts delay cells (HB) on scan paths as well as buffers.
 proc scan_loads {net} {
     set found {}
     foreach iterm [$net getITerms] {
@@ -22,7 +23,7 @@ proc scan_loads {net} {
         set inst [$iterm getInst]
         if {[[$iterm getMTerm] getName] eq "SI"} {
             lappend found $inst
-        } elseif {[regexp {^BUF} [[$inst getMaster] getName]] && [output_net $inst] ne "NULL"} {
+        } elseif {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] && [output_net $inst] ne "NULL"} {
             lappend found {*}[scan_loads [output_net $inst]]
         }
     }
@@ -35,7 +36,7 @@ proc reaches_port {net port} {
     }
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]
+        if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
             && [output_net $inst] ne "NULL" && [reaches_port [output_net $inst] $port]} {
             return 1
         }
