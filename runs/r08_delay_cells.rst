@@ -90,7 +90,49 @@ register by register. The design figures of the global-route database read::
 Detailed route
 --------------
 
-The route of this database runs as make signoff ROUTE_LAST_ITERATION=0
+The route of this database ran as make signoff ROUTE_LAST_ITERATION=0
 FINAL=5_3_fill, in a build folder that holds R07's stage files up to the tree
-and this run's 4_cts.odb and 5_1_grt.odb, so that make starts at detailed
-route.
+and this run's 4_cts.odb and 5_1_grt.odb, so that make started at detailed
+route. Iteration 0 took 1 h 46 min at 12 threads (20 h 15 min of processor
+time) and peaked at 35.7 GB::
+
+    [INFO DRT-0199]   Number of violations = 51111.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    926      0   1134      0     82      0    100      0
+    EOL                  0   1798      0    586      0    462      0    108      0     33      0      4
+    Metal Spacing      574   1162      0   3164      0   1851      0    994      0    173      0     32
+    Recheck             20   6865      0   4983      0   1863      0    456      0     44      0     10
+    Short                0   4445    225   1572     63   1355    166    766     14    231      8     55
+    eolKeepOut           0   9672      0   2122      0   2309      0    495      0    174      0     15
+    Total wire length = 964451 um.
+    [INFO ANT-0002] Found 0 net violations.
+
+The count is within 0.3% of R07's 51,285, with nearly the same split by
+layer, so the hold cells were not what the first pass tripped over. The
+first pass leaves its violations for the later iterations in any case, and
+only those show whether a placement routes. The pass took 11 minutes less,
+and the wire is 2.4% shorter.
+
+The first fill of a routed database stopped with DPL-0050 (no fillers found
+for SLVTN), since only LVT fillers were listed. finish.tcl now lists the SLVT
+fillers too (commit 830255e), and make went on from the fill.
+
+.. image:: r08_first_route.png
+   :alt: The filled database after the first routing pass, cells coloured by unit
+
+Project checks on the filled database
+-------------------------------------
+
+::
+
+    PASS  start_utilization   53.35%    target 53%, 52.0 to 54.0 (2_pdn.odb, core 35047 um2)
+    note  final_utilization   60.27%    no limit (core 35047 um2)
+    PASS  outline_ratio       1.400     target 1.4, 1.38 to 1.42 (core 221.51 x 158.22 um)
+    PASS  slvt_share          6.00%     at most 32% (5766 SLVT of 96029 cells)
+    PASS  gated_flop_share    99.88%    at least 90% (23513 of 23541 core_clk registers behind a gate)
+    four state: PASS, no unknown control output in 420 core cycles after reset
+
+The chain trace for the shift simulation first failed on all 32 chains, with
+no flop found behind 31 of the scan inputs, because it followed buffers only
+and the hold repair had put delay cells on the scan paths. It follows HB
+cells as well since commit 315e2fe.
