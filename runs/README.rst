@@ -91,13 +91,13 @@ RTL, and a run that changes it says why in its record.
      - 51,285 after the first pass
      - 21,266 with SRAM
      - 101,593 without taps
-   * - R08 delay cells for hold repair
-     - b3f76d9
-     - global route and repair
-     - -0.9 (global route, after repair)
-     - -1.6
-     - +21.2 (SS), +2.4 (FF)
+   * - R08 delay cells for hold repair, first sign-off run
+     - b3f76d9, 830255e
+     - first routing pass, fill, GDS, views and the sign-off run
+     - -43.5 (signoff, routed and extracted)
+     - -4,225
+     - -3.2 (FF)
      - 0 after 6 iterations
-     - not routed
+     - 51,111 after the first pass
      - 21,123 with SRAM
      - 96,040 without taps

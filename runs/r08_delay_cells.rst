@@ -1,5 +1,5 @@
-R08: delay cells for hold repair
-================================
+R08: delay cells for hold repair, and the first sign-off run
+============================================================
 
 Most cells added after the tree were hold buffers: 13,819 BUFx2 after the
 tree and 664 more at global route (R07). About half sit on port inputs, whose
@@ -136,3 +136,96 @@ The chain trace for the shift simulation first failed on all 32 chains, with
 no flop found behind 31 of the scan inputs, because it followed buffers only
 and the hold repair had put delay cells on the scan paths. It follows HB
 cells as well since commit 315e2fe.
+
+Sign-off run
+------------
+
+make signoff then ran the sign-off command on the filled database
+(-D stage=5_3_fill, 8 jobs). Every check below read the database of this
+run, its GDS, its extracted parasitics and the synthesized netlist::
+
+    PASS  size         2 of 2 items passed, 59 s
+    PASS  bench        16 of 16 items passed, 114 s
+    PASS  design       14 of 14 items passed, 145 s
+    PASS  coverage     3 of 3 items passed, 222 s
+    PASS  crossings    7 of 7 items passed, 255 s
+    OPEN  lvs          6 of 7 items passed, 753 s
+            fail shorts: 2766 shorts: _08791_ to net9469, _23387_ to u_mover.wb_rd_data[260], ...
+    OPEN  electrical   0 of 13 items passed, 947 s
+            fail slew/func/SS: 47 pins over; worst load_slew23905/A 0.3569 ns (at most 0.32), ...
+            fail capacitance/func/SS: 1 pins over; worst u_clock_control.g73/Y 24.58 fF (at most 23.04)
+            fail slew/func/FF: 10 pins over; worst u_mover.g8308/SE 0.3309 ns (at most 0.32), ...
+    OPEN  slack        36 of 45 items passed, 958 s
+            fail setup/func/SS: -0.04351 ns (at least 0), u_clock_control.far_draining_sync_reg/QN to
+                 u_mover.ir_addr[18]_reg/D; 422 of 51073 endpoints miss, by 4.225 ns in all
+            fail hold/func/FF: -0.003152 ns (at least 0), u_host_egress.s2m_data[489]_reg/QN to
+                 u_request_fifo.storage[1][48]_reg/SI; 7 of 51052 endpoints miss, by 0.008987 ns in all
+            fail recovery/shift/SS: -1.9554 ns (at least 0), core_rst_n to
+                 u_clock_control.core_rst_async_n_reg/RESETN; 4 of 12 endpoints miss, by 7.634 ns in all
+            fail hold/shift/SS: -0.037835 ns (at least 0), far_req_ready to u_far_port.write_beat_q_reg/D;
+                 211 of 51073 endpoints miss, by 3.443 ns in all
+            fail removal/shift/FF: -0.012415 ns (at least 0), u_clock_control.far_rst_n_q_reg/QN to
+                 u_event_fifo.u_write_reset_sync.rst_stage1_reg/RESETN; 2 of 8 endpoints miss
+            fail hold/shift/FF: -0.031689 ns (at least 0), far_rsp_data[255] to
+                 u_far_port.land_wdata[255]_reg/D; 275 of 51073 endpoints miss, by 2.696 ns in all
+
+    PASS  mutants      2 of 2 items passed, 2338 s
+    OPEN  drc          3 of 22 items passed, 2364 s
+            fail rule/M4.AUX.3: 224 of 'M4 may not bend' at (163.52, 56.98) in lugano_mig, ...
+            fail rule/M4.S.2: 308 of 'Min. horizontal spacing between M4 : 40nm' at (159.65, 65.68) ...
+            fail rule/M4.S.1: 138 of 'Min. vertical spacing between M4 : 24nm' at (163.57, 61.82) ...
+            fail rule/M5.S.2: 84 of 'Min. vertical spacing between M5 : 40nm' at (159.85, 62.58) ...
+            note: the deck ran on 79 of the die's 391 windows; --seed draws others
+
+The checks antenna, structure, placement, grid, equiv, parasitics, corners,
+gatesim, power, macros, ir and rtl failed only on their pending rows, under
+which nothing failed any more, so those rows were removed. The static drop
+read 1.92% on VDD and 1.81% on VSS (limit 3%).
+
+The DRC markers that stock blocks never show cluster at x = 159 to 165 um,
+y = 56 to 81 um, the crowded area west of the landing buffer that holds the
+mover's fine-grained clock gates and the group delay stages. That area is
+the first to spread before the next route.
+
+The functional mode misses setup by 43.5 ps at SS on 422 endpoints, against
+-0.9 ps at global route, and hold by 3.2 ps at FF on 7. Some of the loss
+comes from the router's detours around its own violations, and the 2,766
+shorts that LVS traces are those violations, so these figures will move once
+the route converges.
+
+The shift mode has two faults of its own. resets.sdc bounds the reset
+inputs by a maximum delay of 1.0 ns in both modes, while the shift
+constraints give every input, the resets among them, the specification's
+budget of a quarter of the scan period (2.5 ns) against scan_clk, so
+recovery reads -1.96 ns. And the flow repairs hold in the functional mode
+only, so the port inputs that shift times against scan_clk miss hold by up
+to 38 ps at SS, 211 endpoints. Both are for the constraints and the flow to
+settle; neither was changed in this run.
+
+Clock report on the extracted parasitics
+----------------------------------------
+
+The project's clock report, on the SPEF that make views extracted from the
+filled database, read::
+
+    clock     branch       sinks   depth    min ps   mean ps    max ps
+    core_clk  aon             28  15-15      307.0     309.4     321.5
+    core_clk  dir           2504   9-11      260.5     292.4     310.2
+    core_clk  host         12085   9-11      257.5     296.2     343.1
+    core_clk  mover         4824   9-12      274.8     308.7     356.3
+    core_clk  mover sram       4  10-10      342.5     348.7     355.2
+    core_clk  slot          4100  11-11      261.9     289.8     316.0
+    core_clk  all          23555             257.5     297.3     356.3
+    FAIL  core_clk_insertion       356.3 ps at most, limit 350
+    FAIL  core_clk_skew            98.8 ps across every register and SRAM clock pin, limit 80
+    pass  mover_gate_arrival       43.9 ps at u_clock_control.u_mover_gate.u_icg/CLK, limit 120
+    far_clk   all           1375             230.4     248.4     284.2
+    pass  far_clk_skew             53.7 ps across every register and SRAM clock pin, limit 80
+
+The regional gates arrive at 43.9 to 44.1 ps. Against the placement
+estimates (326.8 ps and 66.5 ps) the latest registers and the landing
+buffer's read clocks in the mover came 30 ps later, and the earliest host
+registers a little earlier. The mover's leaf nets run through the crowded
+area west of the landing buffer. Whether the router's detours around its
+open violations added the 30 ps was not traced, so the report is to be read
+again on a converged route before the tree is changed.

@@ -9,15 +9,15 @@ It is one flat block in ASAP7 at 1.0 GHz with 11 SRAMs, a planned core_clk
 trunk with four regional clock gates, a far_clk domain at 800 MHz and a scan
 shift mode.
 
-![Design after the clock trees and repair, cells coloured by unit (run R05)](runs/r05_tree_and_scan_order.png)
+![Filled database after the router's first pass, cells coloured by unit (run R08)](runs/r08_first_route.png)
 
-**Status: not signed off.** The RTL is frozen (see below). The flow runs from
-synthesis through the planned clock trees, the scan reorder, repair, global
-routing and the router's first pass (runs R05 to R08). The first
-`make signoff` from a clean checkout (R07) repeated every stage up to global
-routing and was stopped in detailed routing, so no database has been routed
-to the end and the sign-off run on a routed database has not been made yet.
-Every open item is listed in signoff/pending with its figure.
+**Status: not signed off.** The RTL is frozen (see below). Run R08 took the
+design through global routing, the router's first pass, fill, GDS and the
+views, and ran the sign-off command and the project's checks on that filled
+database. The route has not converged (51,111 router violations open), and
+timing, clock skew, slew, DRC and LVS miss on it. The first `make signoff`
+from a clean checkout (R07) was stopped in detailed routing. Every open item
+is listed in signoff/pending with its figure.
 
 ## RTL freeze
 
@@ -36,17 +36,17 @@ recorded in runs/.
 | Page move | 128 far cycles | 128 | bench workload, commit 6a8f050 |
 | Lookup, M2S to near request | 8 core cycles | 7 | bench workload, commit 6a8f050 |
 | Wakeup, landing to first S2M beat | 12 core cycles | 8 | bench workload, commit 6a8f050 |
-| Starting utilization | 53% in a 1.4:1 rectangle | 53.35% at the floorplan, core 221.51 x 158.22 um (1.400); 60.5% after the tree and repair | R05, make design_figures |
+| Starting utilization | 53% in a 1.4:1 rectangle | 53.35% at the floorplan, core 221.51 x 158.22 um (1.400); 60.27% on the filled database | R08, make design_figures |
 | Cells (specification's ceiling) | 100,000 | 77,237 synthesized (72,379 without buffers and ties); 96,040 after global route and repair, 8,918 of them hold cells | R07, R08 |
-| Setup and hold at SS and FF with parasitics, both modes | 0 ps | not run on a routed database yet; after global route and repair -0.9 ps setup (SS), +2.4 ps hold (FF), global-route estimates | R08 |
-| Insertion delay and skew per clock | 350 ps, 80 ps | core_clk 326.8 ps and 66.5 ps, far_clk 286.5 ps and 33.9 ps, placement estimates (R07's repair read 340.7 ps and **80.8 ps, a miss**) | R08, clock report on 4_cts.odb |
-| Regional gate arrival from the core_clk port | 120 ps | 44.3 to 44.5 ps, placement estimates | R08, clock report on 4_cts.odb |
-| Idle to full standard-cell power | 15% | 4.66% (1.442 of 30.959 mW), placement parasitics | R05, make idle_power |
-| core_clk flops behind a gate | at least 90% | 99.88% (23,513 of 23,541) | R05, make design_figures |
-| SLVT share of cells | at most 32% | 6.00% at global route | R08, design figures on 5_1_grt.odb |
-| Static IR drop per rail | 3% | not run | |
-| Scan shift through every chain | all 32 chains shift | pass, 30 chains of 784 to 785 flops on core_clk, 2 of 682 to 683 on far_clk | R05, make scan_sim on the repaired tree database |
-| No control output unknown after reset | none | pass | R05, make four_state |
+| Setup and hold at SS and FF with parasitics, both modes | 0 ps | **miss** after the router's first pass only: func setup -43.5 ps (SS, 422 endpoints), hold -3.2 ps (FF, 7); shift hold -37.8 ps (SS, 211) and reset recovery -1.96 ns | R08, sign-off command on 5_3_fill.odb |
+| Insertion delay and skew per clock | 350 ps, 80 ps | core_clk **356.3 ps and 98.8 ps (miss)**, far_clk 284.2 ps and 53.7 ps, extracted from the first-pass route | R08, make clock_report |
+| Regional gate arrival from the core_clk port | 120 ps | 43.9 to 44.1 ps, extracted | R08, make clock_report |
+| Idle to full standard-cell power | 15% | 4.81% (1.432 of 29.753 mW), placement parasitics | R08, make idle_power on 5_3_fill.odb |
+| core_clk flops behind a gate | at least 90% | 99.88% (23,513 of 23,541) | R08, make design_figures |
+| SLVT share of cells | at most 32% | 6.00% (5,766 of 96,029) | R08, make design_figures |
+| Static IR drop per rail | 3% | VDD 1.92%, VSS 1.81% | R08, sign-off command |
+| Scan shift through every chain | all 32 chains shift | pass, 32 chains in 1,586 shifts | R08, make scan_final on 5_3_fill.odb |
+| No control output unknown after reset | none | pass | R08, make four_state on 5_3_fill.odb |
 | Testbench, coverage, mutants | pass, 90% lines and branches, 26 of 30 and 14 of 20 | pass, 98.9% and 98.8%, 28 of 30 and 19 of 20 | sign-off function checks, commit 6a8f050 |
 
 The SRAM views are typical only, so every timing figure that passes through
