@@ -177,6 +177,15 @@ run, its GDS, its extracted parasitics and the synthesized netlist::
             fail rule/M5.S.2: 84 of 'Min. vertical spacing between M5 : 40nm' at (159.85, 62.58) ...
             note: the deck ran on 79 of the die's 391 windows; --seed draws others
 
+    OPEN  routing      4 of 43 items passed, 3663 s
+            fail rules/Lef58CutSpacingTable/V3: 904 in build/signoff/lugano_mig/routing/violations.txt: ...
+            fail rules/Lef58CutSpacingTable/V4: 1114 in build/signoff/lugano_mig/routing/violations.txt: ...
+
+The routing check's own checker found 32,297 violations, 3,383 of them
+against a supply net. The columns at x = 160 to 165 um hold the most. The
+ones against a supply net sit along the strap columns, most at x = 72, 88,
+147, 164 and 180 um.
+
 The checks antenna, structure, placement, grid, equiv, parasitics, corners,
 gatesim, power, macros, ir and rtl failed only on their pending rows, under
 which nothing failed any more, so those rows were removed. The static drop
