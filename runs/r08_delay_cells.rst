@@ -191,8 +191,9 @@ gatesim, power, macros, ir and rtl failed only on their pending rows, under
 which nothing failed any more, so those rows were removed. The static drop
 read 1.92% on VDD and 1.81% on VSS (limit 3%).
 
-The deck ran on 79 of the die's 391 windows. Of the 807 markers it found in
-rules that stock blocks never break, 154 lie in the 15 x 35 um area west of
+The deck ran on 79 of the die's 391 windows. It failed 19 rules that stock
+blocks never break. Of the 807 markers in the twelve that the run printed,
+154 lie in the 15 x 35 um area west of
 the landing buffer (x = 155 to 170 um, y = 50 to 85 um), which holds the
 mover's fine-grained clock gates and the group delay stages, against about
 2% of the core's area. That area is the first to spread before the next
