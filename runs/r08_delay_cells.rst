@@ -241,3 +241,12 @@ registers a little earlier. The mover's leaf nets run through the crowded
 area west of the landing buffer. Whether the router's detours around its
 open violations added the 30 ps was not traced, so the report is to be read
 again on a converged route before the tree is changed.
+
+Not reported
+------------
+
+The checks clocks, sdc, constrained and exceptions had not reported when
+the session ended: the timing audit that they read had run for 68 minutes
+at SS in each mode. The run was stopped with the session, so it gave no
+verdict and no report.json. The ECO stage was not run, and no database has
+been routed past the router's first pass.
