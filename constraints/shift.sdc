@@ -26,5 +26,11 @@ set_input_delay {*}$scan_outside -min 0 $shift_inputs
 set_output_delay {*}$scan_outside -max 2500 [all_outputs]
 set_output_delay {*}$scan_outside -min 0 [all_outputs]
 
-source constraints/resets.sdc
+# Resets in shift
+# The reset inputs keep the shift budget of every other input and are timed
+# for recovery against scan_clk, so the functional one-period bound is not
+# applied here. Release is retimed by the synchronizers, so there is no
+# removal window to keep at the port.
+set_false_path -hold -from [get_ports {core_rst_n far_rst_n}]
+
 source constraints/derates.sdc
