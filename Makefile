@@ -73,7 +73,7 @@ $(eval $(call stage_inputs,pdn,$(BUILD)/2_floorplan.odb $(SETUP) flow/pdn.tcl))
 $(eval $(call stage_inputs,global_place,$(BUILD)/2_pdn.odb $(SETUP) $(SDC) flow/global_place.tcl flow/scan_stitch.tcl))
 $(eval $(call stage_inputs,place,$(BUILD)/3_gpl.odb $(SETUP) $(SDC) flow/place.tcl))
 $(eval $(call stage_inputs,cts,$(BUILD)/3_place.odb $(SETUP) $(SDC) flow/cts.tcl flow/clock_trunk.tcl))
-$(eval $(call stage_inputs,cts_repair,$(BUILD)/4_1_tree.odb $(SETUP) $(SDC) flow/cts_repair.tcl flow/scan_restitch.tcl))
+$(eval $(call stage_inputs,cts_repair,$(BUILD)/4_1_tree.odb $(SETUP) $(SDC) flow/cts_repair.tcl flow/scan_restitch.tcl flow/shift_hold.tcl))
 $(eval $(call stage_inputs,global_route,$(BUILD)/4_cts.odb $(SETUP) $(SDC) flow/global_route.tcl))
 $(eval $(call stage_inputs,detail_route,$(BUILD)/5_1_grt.odb $(BUILD)/route.settings $(SETUP) flow/detail_route.tcl))
 $(eval $(call stage_inputs,finish,$(BUILD)/5_2_route.odb $(SETUP) flow/finish.tcl))
@@ -111,6 +111,7 @@ $(BUILD)/4_1_tree.odb: $(BUILD)/cts.inputs
 
 $(BUILD)/4_cts.odb: $(BUILD)/cts_repair.inputs
 	$(OPENROAD) -log $(BUILD)/4_cts.log flow/cts_repair.tcl
+	$(OPENROAD) -log $(BUILD)/4_cts_shift.log flow/shift_hold.tcl
 
 # routing, fill and ECO
 $(BUILD)/5_1_grt.odb: $(BUILD)/global_route.inputs

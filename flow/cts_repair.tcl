@@ -57,4 +57,4 @@ foreach corner $corners {
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-write_db $build_dir/4_cts.odb
+write_db $build_dir/4_2_repair.odb
