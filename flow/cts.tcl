@@ -325,6 +325,21 @@ foreach inst $cluster_cells {
 }
 set cluster_held 0
 set_placement_padding -global -left 0 -right 0
+
+# The mover's fine-grained gates and the delay stages in front of them stood
+# packed west of the landing buffer, where R08's first routing pass left the
+# densest DRC markers (84 gates and 251 stages in 15 x 35 um). Every group
+# delay stage and fine-grained gate gets a site on each side, so that the
+# legalizer spreads them out.
+set clock_cells {}
+foreach inst [$block getInsts] {
+    if {[string match clock_group_delay* [$inst getName]] ||
+        ([is_clock_gate $inst] && [lsearch -exact $cluster_cells $inst] < 0)} {
+        lappend clock_cells [get_cells [string map {[ \\[ ] \\]} [$inst getName]]]
+    }
+}
+puts "clock tree: [llength $clock_cells] gates and delay stages padded"
+set_placement_padding -instances $clock_cells -left 1 -right 1
 detailed_placement
 
 # Group trim
