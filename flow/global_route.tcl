@@ -30,7 +30,13 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # well, nets from the west of the column to the mover went round its south
 # end (R06: 18 extra iterations, setup -609.7 ps). M5 to M7 carry no cell
 # pins, and the router needs little reserve there.
-set_global_routing_layer_adjustment M2-M4 0.25
+# M2 and M3 hold the cell pins' access. With a quarter held back on M2 to M4,
+# the guides filled M2 and M3 to 47% and M7 to 6% (R08), and the detailed
+# router's first pass left 36,369 of its 51,111 violations on M2 and M3.
+# More of M2 and M3 is now held back, so the guides move to M4 and up.
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.40
+set_global_routing_layer_adjustment M4 0.30
 set_global_routing_layer_adjustment M5-M7 0.10
 
 # The router stops with an error if overflow remains, so a stage database
@@ -42,14 +48,18 @@ report_figures "global route"
 
 # Repair
 # As after the tree, the scan inputs' nets are freed for the electrical
-# repair. Moved and new cells are routed again incrementally.
+# repair. Moved and new cells are routed again incrementally. Detailed
+# routes run longer than the guides, and R08 left 47 pins over the slew
+# limit at SS after routing, so slew and capacitance keep a margin here.
+# Setup keeps one too, since R08 lost 43 ps of setup at SS between the
+# repaired guides and its first routing pass.
 global_route -start_incremental
 unset_case_analysis [get_ports scan_mode]
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin 15 -cap_margin 10
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin 20
 set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 4
