@@ -16,5 +16,5 @@ The block is described in these documents:
   status field, and the outcome wherever two requests meet.
 - *Design review*, the faults found in the plan, their fixes and the tests that
   cover them.
-
-Integration notes will follow once the block has been placed and routed.
+- *Integration notes*, the hand-off views, supplies, clocks, resets, modes and
+  port loading as the chip sees them.

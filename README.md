@@ -69,7 +69,7 @@ rumur (Debian package `rumur`) and a C compiler.
 | `make floorplan` | outline, macros, pins, taps and power grid, 2_pdn.odb |
 | `make global_place` | timing-driven global placement and scan stitching, 3_gpl.odb |
 | `make place` | repair and legalization, 3_place.odb |
-| `make cts` | planned clock trees (4_1_tree.odb), then scan chains ordered by leaf clock net and timing repair, 4_cts.odb |
+| `make cts` | planned clock trees (4_1_tree.odb), then scan chains ordered by leaf clock net, timing repair in func and hold repair in shift, 4_cts.odb |
 | `make global_route` | global route and repair on its parasitics, 5_1_grt.odb |
 | `make route` | detailed route, 5_2_route.odb (`ROUTE_LAST_ITERATION=1` stops after the router's iterations 0 and 1) |
 | `make final` | fill (5_3_fill.odb), its extraction in a session of its own, and the ECO on those parasitics, 6_final.odb |
