@@ -12,6 +12,14 @@ set_case_analysis 1 [get_ports scan_mode]
 # Every scan flop shifts and every clock gate is held open through its SE pin.
 set_case_analysis 1 [get_ports scan_en]
 
+# Resets in shift
+# The tester holds core_rst_n and far_rst_n released while it shifts. The
+# reset synchronizers are on no chain, and a reset in the middle of a shift is
+# no use of the mode. An asynchronous input must keep a bound of at most one
+# core period, which the shift budget of a quarter of the scan period leaves
+# no room for, so the resets are constant here instead.
+set_case_analysis 1 [get_ports {core_rst_n far_rst_n}]
+
 # boundary
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
@@ -25,12 +33,5 @@ set_input_delay {*}$scan_outside -max 2500 $shift_inputs
 set_input_delay {*}$scan_outside -min 0 $shift_inputs
 set_output_delay {*}$scan_outside -max 2500 [all_outputs]
 set_output_delay {*}$scan_outside -min 0 [all_outputs]
-
-# Resets in shift
-# The reset inputs keep the shift budget of every other input and are timed
-# for recovery against scan_clk, so the functional one-period bound is not
-# applied here. Release is retimed by the synchronizers, so there is no
-# removal window to keep at the port.
-set_false_path -hold -from [get_ports {core_rst_n far_rst_n}]
 
 source constraints/derates.sdc
