@@ -250,3 +250,33 @@ the session ended: the timing audit that they read had run for 68 minutes
 at SS in each mode. The run was stopped with the session, so it gave no
 verdict and no report.json. The ECO stage was not run, and no database has
 been routed past the router's first pass.
+
+Timing audit
+------------
+
+The four checks that the sign-off run had not reported were run again on the
+same filled database in a run of their own (--only clocks, sdc,
+constrained, exceptions, slack, electrical, 4 jobs), with the shift
+constraints of commit a00b870. The timing audit took 100 minutes in each
+mode::
+
+    FAIL  exceptions   3 of 4 items passed, 6019 s
+            fail pending/*: nothing fails under the pending row lugano_mig:exceptions: remove the row
+    OPEN  constrained  18 of 19 items passed, 6021 s
+            fail port_hold: 2 ports are timed against a clock for setup, with hold cut
+                 (give an asynchronous one a set_max_delay): core_rst_n, far_rst_n
+    OPEN  clocks       10 of 13 items passed, 6021 s
+            fail port_skew/func/SS/core_clk: 0.052262 ns (at most 0.05),
+                 u_mover.wq_tail[2]_reg/CLK at 0.3495, mean 0.2973; 1 of 2401 port registers over
+            fail slew/func/TT: 66.192 ps (at most 60), u_command_unit.cmd_page[17]_reg/CLK; 14 of 24912 pins over
+    FAIL  sdc          24 of 25 items passed, 6026 s
+            fail pending/*: nothing fails under the pending row lugano_mig:sdc: remove the row
+
+The sdc and exceptions checks pass, and their pending rows were removed.
+The shift recovery miss is gone, but the new shift file timed the resets for
+recovery with their hold cut, which the constrained check refuses for an
+asynchronous input. A bound of one core period cannot hold a quarter of the
+scan period, so shift.sdc now holds both resets released by case analysis
+(commit 0d5997f), as a tester does while it shifts. The port skew miss is the
+mover's late leaf clock again, 52 ps after the mean at SS only, and the
+clock slew misses are at TT only.
