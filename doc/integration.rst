@@ -92,8 +92,8 @@ Modes
        open
 
 The chip must tie scan_mode and scan_en low outside test. In shift, every
-input including the resets has 25% of the scan period outside the block, and
-the resets are timed for recovery against scan_clk. No capture mode
+input has 25% of the scan period outside the block, and core_rst_n and
+far_rst_n must stay high (released) for the whole shift. No capture mode
 (scan_mode high, scan_en low) is constrained or signed off.
 
 Port loading
