@@ -219,14 +219,18 @@ scan_final: $(SCAN_FINAL_DB)
 # sign-off
 # The command judges the final database, its GDS and the synthesized
 # netlist, and the project's own scripts cover the targets that it does not
-# measure. Every part runs after a failure too, and the target fails if
-# any part failed.
+# measure. The own checks run one after another beside the command, whose
+# timing audit takes most of its time. Every part runs after a failure too,
+# and the target fails if any part failed.
 OWN_CHECKS := clock_report design_figures idle_power four_state scan_final
 
 signoff: $(FINAL_DB) gds views
 	status=0; \
+	( own=0; for check in $(OWN_CHECKS); do $(MAKE) $$check || own=1; done; exit $$own ) \
+	    > $(BUILD)/own_checks.log 2>&1 & checks=$$!; \
 	$(SIGNOFF) -D stage=$(FINAL) -j 8 --out build/signoff/$(DESIGN) || status=1; \
-	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
+	wait $$checks || status=1; \
+	cat $(BUILD)/own_checks.log; \
 	exit $$status
 
 clean:
