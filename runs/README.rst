@@ -101,3 +101,13 @@ RTL, and a run that changes it says why in its record.
      - 51,111 after the first pass
      - 21,123 with SRAM
      - 96,040 without taps
+   * - R09 spread clock gates, shift hold repair, guides off M2 and M3
+     - bc835ac, 35a04a7, 6fb2642
+     - detailed route, stopped at 80% of the first pass
+     - +18.2 (global route, after repair)
+     - 0
+     - -6.4 (FF, global route)
+     - 0 after 7 iterations
+     - 24,284 at 80% of the first pass
+     - 21,135 with SRAM
+     - 96,098
