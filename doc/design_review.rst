@@ -137,11 +137,13 @@ covering test or run.
      - high
      - The always-on branch gets a delay trunk matched to the region taps.
      - clock runs R04 and R05 (insertion and skew per region, always-on
-       branch included)
-     - passes for the always-on branch on placement estimates: 310.2 ps mean
-       against 299.6 to 305.4 for the regions (run R05). Skew over all
-       core_clk registers is 80.8 ps against 80, from eight registers behind
-       over-long group delay stages, and is open
+       branch included), and the clock report of R10 on extracted
+       parasitics
+     - passes for the always-on branch: 309.1 ps mean against 282.1 to
+       306.3 ps for the regions, extracted from R10's filled database. Skew
+       over all core_clk registers and SRAM clock pins is 84.3 ps against
+       80 there, between the earliest directory and the latest host
+       registers, and is open
    * - R12
      - An outline sized at 53% from the area before the scan swap reads 56.6%
        once the scan flops are in.

@@ -111,3 +111,13 @@ RTL, and a run that changes it says why in its record.
      - 24,284 at 80% of the first pass
      - 21,135 with SRAM
      - 96,098
+   * - R10 make signoff from a clean checkout
+     - 4d4ca45
+     - first routing pass, fill, GDS, views, sign-off run and own checks: SIGNOFF FAIL in 2 h 08 min
+     - -12.4 (signoff, routed and extracted)
+     - -46.6
+     - -10.0 (FF)
+     - 0 after 7 iterations
+     - 40,699 after the first pass
+     - 21,135 with SRAM
+     - 96,098

@@ -9,15 +9,15 @@ It is one flat block in ASAP7 at 1.0 GHz with 11 SRAMs, a planned core_clk
 trunk with four regional clock gates, a far_clk domain at 800 MHz and a scan
 shift mode.
 
-![Filled database after the router's first pass, cells coloured by unit (run R08)](runs/r08_first_route.png)
+![Filled database after the router's first pass, cells coloured by unit (run R10)](runs/r10_clean_rebuild.png)
 
-**Status: not signed off.** The RTL is frozen (see below). Run R08 took the
-design through global routing, the router's first pass, fill, GDS and the
-views, and ran the sign-off command and the project's checks on that filled
-database. The route has not converged (51,111 router violations open), and
-timing, clock skew, slew, DRC and LVS miss on it. The first `make signoff`
-from a clean checkout (R07) was stopped in detailed routing. Every open item
-is listed in signoff/pending with its figure.
+**Status: not signed off.** Run R10, a `make signoff` from a clean checkout,
+took the design through global routing, the router's first pass, fill, GDS
+and the views, and ran the sign-off command and the project's checks on that
+filled database in 2 h 08 min. Its verdict is SIGNOFF FAIL. The route has not
+converged (40,699 router violations open), and timing, clock slew and skew,
+data slew, DRC and LVS miss on it. Every open item is listed in
+signoff/pending with its figure.
 
 ## RTL freeze
 
@@ -36,18 +36,18 @@ recorded in runs/.
 | Page move | 128 far cycles | 128 | bench workload, commit 6a8f050 |
 | Lookup, M2S to near request | 8 core cycles | 7 | bench workload, commit 6a8f050 |
 | Wakeup, landing to first S2M beat | 12 core cycles | 8 | bench workload, commit 6a8f050 |
-| Starting utilization | 53% in a 1.4:1 rectangle | 53.35% at the floorplan, core 221.51 x 158.22 um (1.400); 60.27% on the filled database | R08, make design_figures |
-| Cells (specification's ceiling) | 100,000 | 77,237 synthesized (72,379 without buffers and ties); 96,040 after global route and repair, 8,918 of them hold cells | R07, R08 |
-| Setup and hold at SS and FF with parasitics, both modes | 0 ps | **miss** after the router's first pass only: func setup -43.5 ps (SS, 422 endpoints), hold -3.2 ps (FF, 7); shift hold -37.8 ps (SS, 211) and reset recovery -1.96 ns | R08, sign-off command on 5_3_fill.odb |
-| Insertion delay and skew per clock | 350 ps, 80 ps | core_clk **356.3 ps and 98.8 ps (miss)**, far_clk 284.2 ps and 53.7 ps, extracted from the first-pass route | R08, make clock_report |
-| Regional gate arrival from the core_clk port | 120 ps | 43.9 to 44.1 ps, extracted | R08, make clock_report |
-| Idle to full standard-cell power | 15% | 4.81% (1.432 of 29.753 mW), placement parasitics | R08, make idle_power on 5_3_fill.odb |
-| core_clk flops behind a gate | at least 90% | 99.88% (23,513 of 23,541) | R08, make design_figures |
-| SLVT share of cells | at most 32% | 6.00% (5,766 of 96,029) | R08, make design_figures |
-| Static IR drop per rail | 3% | VDD 1.92%, VSS 1.81% | R08, sign-off command |
-| Scan shift through every chain | all 32 chains shift | pass, 32 chains in 1,586 shifts | R08, make scan_final on 5_3_fill.odb |
-| No control output unknown after reset | none | pass | R08, make four_state on 5_3_fill.odb |
-| Testbench, coverage, mutants | pass, 90% lines and branches, 26 of 30 and 14 of 20 | pass, 98.9% and 98.8%, 28 of 30 and 19 of 20 | sign-off function checks, commit 6a8f050 |
+| Starting utilization | 53% in a 1.4:1 rectangle | 53.35% at the floorplan, core 221.51 x 158.22 um (1.400); 60.30% on the filled database | R10, make design_figures |
+| Cells (specification's ceiling) | 100,000 | 77,237 synthesized (72,379 without buffers and ties); 96,098 after global route and repair, 6,553 of them hold cells | R10 |
+| Setup and hold at SS and FF with parasitics, both modes | 0 ps | **miss** after the router's first pass only: func setup -12.4 ps (SS, 13 endpoints), hold -10.0 ps (FF, 18); shift hold -19.1 ps (SS, 9) and -10.0 ps (FF, 35) | R10, sign-off command on 5_3_fill.odb |
+| Insertion delay and skew per clock | 350 ps, 80 ps | core_clk 332.8 ps and **84.3 ps (miss)**, far_clk 279.3 ps and 46.2 ps, extracted from the first-pass route | R10, make clock_report |
+| Regional gate arrival from the core_clk port | 120 ps | 43.7 to 44.1 ps, extracted | R10, make clock_report |
+| Idle to full standard-cell power | 15% | 4.80% (1.428 of 29.738 mW), placement parasitics | R10, make idle_power on 5_3_fill.odb |
+| core_clk flops behind a gate | at least 90% | 99.88% (23,513 of 23,541) | R10, make design_figures |
+| SLVT share of cells | at most 32% | 6.16% (5,919 of 96,098) | R10, make design_figures |
+| Static IR drop per rail | 3% | VDD 1.94%, VSS 1.81% | R10, sign-off command |
+| Scan shift through every chain | all 32 chains shift | pass, 32 chains in 1,586 shifts | R10, make scan_final on 5_3_fill.odb |
+| No control output unknown after reset | none | pass | R10, make four_state on 5_3_fill.odb |
+| Testbench, coverage, mutants | pass, 90% lines and branches, 26 of 30 and 14 of 20 | pass, 98.9% and 98.8%, 28 of 30 and 19 of 20 | R10, sign-off command |
 
 The SRAM views are typical only, so every timing figure that passes through
 an SRAM is an estimate.
