@@ -52,7 +52,8 @@ report_figures "global route"
 # routes run longer than the guides, and R08 left 47 pins over the slew
 # limit at SS after routing, so slew and capacitance keep a margin here.
 # Setup keeps one too, since R08 lost 43 ps of setup at SS between the
-# repaired guides and its first routing pass.
+# repaired guides and its first routing pass. Hold at FF lost about 10 ps
+# between the guides and R10's first routing pass.
 global_route -start_incremental
 unset_case_analysis [get_ports scan_mode]
 unset_case_analysis [get_ports scan_en]
@@ -62,7 +63,7 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 20
 set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 4
+repair_timing -hold -hold_margin 12
 set_dont_use $delay_cells
 detailed_placement
 check_placement -verbose

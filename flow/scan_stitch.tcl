@@ -239,7 +239,19 @@ proc stitch {index flops} {
         $out_term disconnect
         lappend ::constants $constant
     }
-    $out_term connect $net
+
+    # The last flop's output may also feed logic, so a buffer beside the port
+    # drives it, as buffer_ports does for the other outputs.
+    set buffer [odb::dbInst_create $::block $::port_buffer_master "scan_out_buffer_$index"]
+    lassign [port_centre $out_term] x y
+    set x [expr {max($x, [$::core xMin])}]
+    set y [expr {min(max($y, [$::core yMin]), [$::core yMax] - [$::port_buffer_master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set port_net [odb::dbNet_create $::block "scan_out_port_$index"]
+    [$buffer findITerm Y] connect $port_net
+    $out_term connect $port_net
 }
 
 proc wire_length {index flops} {
@@ -255,6 +267,8 @@ proc wire_length {index flops} {
     return [expr {$length / double($::dbu)}]
 }
 
+set port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set core [$block getCoreArea]
 set constants {}
 set report_lines {}
 set summary {}

@@ -14,6 +14,10 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # functional period, and the far port inputs keep most of theirs, so the
 # added delay costs the functional setup little. The global route stage
 # repairs functional setup again.
+# The margin is wide because the routed database lost far more than the
+# estimates showed. With 15 ps here, R10's extracted shift hold read -19.1
+# ps at SS on event FIFO synchronizer inputs, where the estimate had left
+# at least 38 ps.
 set ::clock_tree_built 1
 read_sdc constraints/shift.sdc
 set_propagated_clock [all_clocks]
@@ -23,7 +27,7 @@ report_tns -min -digits 1
 
 set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin 45
 set_dont_use $delay_cells
 detailed_placement
 check_placement -verbose
