@@ -119,7 +119,8 @@ $(BUILD)/5_1_grt.odb: $(BUILD)/global_route.inputs
 
 # Detailed routing is most of the flow's time, so it gets more threads. The
 # count is fixed, since the router's result depends on it. The router holds
-# about 36 GB at this size, so it must run with nothing large beside it.
+# about 36 GB at this size in its first pass and 40 GB in its second, so it
+# must run with nothing beside it.
 # The router numbers its first pass 0, so ROUTE_LAST_ITERATION=1 stops after
 # two passes and leaves their violations, which serves a sign-off run while
 # a full route would take hours.

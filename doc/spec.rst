@@ -983,7 +983,9 @@ One chain may pass through several regions, since all gates are open in shift.
 The reset synchronizers use asynchronous-reset flops, which have no scan
 version, and stay off the chains. Everywhere else control registers reset
 synchronously and datapath registers have no reset, so all other flops can
-be scan flops. In the RTL scan_out is tied low and scan_in is unread.
+be scan flops. In the RTL scan_out is tied low and scan_in is unread. Each
+scan_out port is driven by a buffer of its own beside the port, because the
+last flop of a chain may also feed logic.
 
 Once the clock trees stand, each chain is reordered by leaf clock net, with
 the same flops and ports. Chain neighbours that stitching by location put on

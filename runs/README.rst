@@ -121,3 +121,13 @@ RTL, and a run that changes it says why in its record.
      - 40,699 after the first pass
      - 21,135 with SRAM
      - 96,098
+   * - R11 the router's later iterations on R10's global route
+     - 4d4ca45
+     - detailed route, killed for memory at 40% of the second pass
+     - as R10
+     - as R10
+     - as R10
+     - as R10
+     - 29,868 at 40% of the second pass
+     - as R10
+     - as R10
