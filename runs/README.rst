@@ -131,3 +131,13 @@ RTL, and a run that changes it says why in its record.
      - 29,868 at 40% of the second pass
      - as R10
      - as R10
+   * - R12 buffered scan outputs, wider hold margins
+     - 26bc9cf
+     - first routing pass, fill, GDS, views, sign-off run and own checks: SIGNOFF OPEN
+     - -3.6 (signoff, routed and extracted)
+     - -18.8
+     - -15.5 (shift, SS)
+     - 0 after 7 iterations
+     - 41,360 after the first pass
+     - 21,266 with SRAM
+     - 97,389

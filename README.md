@@ -9,14 +9,16 @@ It is one flat block in ASAP7 at 1.0 GHz with 11 SRAMs, a planned core_clk
 trunk with four regional clock gates, a far_clk domain at 800 MHz and a scan
 shift mode.
 
-![Filled database after the router's first pass, cells coloured by unit (run R10)](runs/r10_clean_rebuild.png)
+![Filled database after the router's first pass, cells coloured by unit (run R12)](runs/r12_hold_margins.png)
 
 **Status: not signed off.** Run R10, a `make signoff` from a clean checkout,
 took the design through global routing, the router's first pass, fill, GDS
 and the views, and ran the sign-off command and the project's checks on that
-filled database in 2 h 08 min. Its verdict is SIGNOFF FAIL. The route has not
-converged (40,699 router violations open), and timing, clock slew and skew,
-data slew, DRC and LVS miss on it. Every open item is listed in
+filled database in 2 h 08 min (SIGNOFF FAIL, on one pending row no longer
+needed). Run R12 rebuilt the current scripts the same way and ended in
+SIGNOFF OPEN, with no check failed. The route has not converged (41,360
+router violations open after the first pass), and timing, clock slew and
+skew, data slew, DRC and LVS miss on it. Every open item is listed in
 signoff/pending with its figure.
 
 ## RTL freeze
@@ -36,18 +38,18 @@ recorded in runs/.
 | Page move | 128 far cycles | 128 | bench workload, commit 6a8f050 |
 | Lookup, M2S to near request | 8 core cycles | 7 | bench workload, commit 6a8f050 |
 | Wakeup, landing to first S2M beat | 12 core cycles | 8 | bench workload, commit 6a8f050 |
-| Starting utilization | 53% in a 1.4:1 rectangle | 53.35% at the floorplan, core 221.51 x 158.22 um (1.400); 60.30% on the filled database | R10, make design_figures |
-| Cells (specification's ceiling) | 100,000 | 77,237 synthesized (72,379 without buffers and ties); 96,098 after global route and repair, 6,553 of them hold cells | R10 |
-| Setup and hold at SS and FF with parasitics, both modes | 0 ps | **miss** after the router's first pass only: func setup -12.4 ps (SS, 13 endpoints), hold -10.0 ps (FF, 18); shift hold -19.1 ps (SS, 9) and -10.0 ps (FF, 35) | R10, sign-off command on 5_3_fill.odb |
-| Insertion delay and skew per clock | 350 ps, 80 ps | core_clk 332.8 ps and **84.3 ps (miss)**, far_clk 279.3 ps and 46.2 ps, extracted from the first-pass route | R10, make clock_report |
-| Regional gate arrival from the core_clk port | 120 ps | 43.7 to 44.1 ps, extracted | R10, make clock_report |
-| Idle to full standard-cell power | 15% | 4.80% (1.428 of 29.738 mW), placement parasitics | R10, make idle_power on 5_3_fill.odb |
-| core_clk flops behind a gate | at least 90% | 99.88% (23,513 of 23,541) | R10, make design_figures |
-| SLVT share of cells | at most 32% | 6.16% (5,919 of 96,098) | R10, make design_figures |
-| Static IR drop per rail | 3% | VDD 1.94%, VSS 1.81% | R10, sign-off command |
-| Scan shift through every chain | all 32 chains shift | pass, 32 chains in 1,586 shifts | R10, make scan_final on 5_3_fill.odb |
-| No control output unknown after reset | none | pass | R10, make four_state on 5_3_fill.odb |
-| Testbench, coverage, mutants | pass, 90% lines and branches, 26 of 30 and 14 of 20 | pass, 98.9% and 98.8%, 28 of 30 and 19 of 20 | R10, sign-off command |
+| Starting utilization | 53% in a 1.4:1 rectangle | 53.35% at the floorplan, core 221.51 x 158.22 um (1.400); 60.68% on the filled database | R12, make design_figures |
+| Cells (specification's ceiling) | 100,000 | 77,237 synthesized (72,379 without buffers and ties); 97,389 placed on the filled database | R12, sign-off command |
+| Setup and hold at SS and FF with parasitics, both modes | 0 ps | **miss** after the router's first pass only: func setup -3.6 ps (SS, 8 endpoints), hold -14.3 ps (FF, 5); shift hold -15.5 ps (SS, 7) and -14.3 ps (FF) | R12, sign-off command on 5_3_fill.odb |
+| Insertion delay and skew per clock | 350 ps, 80 ps | core_clk 336.0 ps and **89.6 ps (miss)**, far_clk 282.0 ps and 48.5 ps, extracted from the first-pass route | R12, make clock_report |
+| Regional gate arrival from the core_clk port | 120 ps | 43.8 to 44.1 ps, extracted | R12, make clock_report |
+| Idle to full standard-cell power | 15% | 4.80% (1.429 of 29.762 mW), placement parasitics | R12, make idle_power on 5_3_fill.odb |
+| core_clk flops behind a gate | at least 90% | 99.88% (23,513 of 23,541) | R12, make design_figures |
+| SLVT share of cells | at most 32% | 6.04% (5,886 of 97,389) | R12, make design_figures |
+| Static IR drop per rail | 3% | VDD 1.94%, VSS 1.81% | R12, sign-off command |
+| Scan shift through every chain | all 32 chains shift | pass, 32 chains in 1,586 shifts | R12, make scan_final on 5_3_fill.odb |
+| No control output unknown after reset | none | pass | R12, make four_state on 5_3_fill.odb |
+| Testbench, coverage, mutants | pass, 90% lines and branches, 26 of 30 and 14 of 20 | pass, 98.9% and 98.8%, 28 of 30 and 19 of 20 | R12, sign-off command |
 
 The SRAM views are typical only, so every timing figure that passes through
 an SRAM is an estimate.
