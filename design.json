@@ -41,7 +41,7 @@
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=ordering", "+test=landing", "+test=core_reset", "+test=far_reset",
                  "+test=stalls", "+test=tables", "+test=errors", "+test=random +seed=1", "+test=random +seed=2 +resets=1",
-                 "+test=random +seed=3 +hot=2 +commands=25 +resets=1"]
+                 "+test=random +seed=3 +hot=2 +commands=25 +resets=1", "+test=random +seed=7 +resets=1"]
   },
   "spec": "doc/spec.rst",
   "model": "tb/reference_model.sv",

@@ -217,11 +217,12 @@ covering test or run.
      - passes
 
 The runs named above belong to the top-level testbench: workload, ordering,
-landing, core_reset, far_reset, stalls, tables, errors, and three random runs
-with their own seeds, two of them with resets. All of them pass on the current
+landing, core_reset, far_reset, stalls, tables, errors, and four random runs
+with their own seeds, three of them with resets. All of them pass on the current
 RTL. The workload run gives hit_burst_cycles 1,024, page_move_far_cycles 128,
 lookup_cycles 7 and wakeup_cycles 8, and its idle window has every region
-gated. Under the sign-off bench check all 16 items pass, coverage is 98.9% of
-lines and 98.8% of branches, and the testbench catches 27 of 30 mutants over all
-modules and 17 of 20 in control logic. Both protocol models pass, and their
+gated. Under the sign-off bench check all 17 items pass (run on the bench with
+the seed 7 run added, coverage and mutants not run again). Before that run was
+added, coverage was 98.9% of lines and 98.8% of branches, and the testbench
+caught 27 of 30 mutants over all modules and 17 of 20 in control logic. Both protocol models pass, and their
 results are in *Protocol models*.

@@ -1108,9 +1108,10 @@ open tracker just before each stream open. The testbench cases S2 and R2 of
 *Design review* cover the RTL form, which the model does not check.
 
 The self-checking testbench is written from this specification and
-*Lugano-MIG interface*. Its eleven runs are listed in *Design review* with the
-faults they cover, and all of them pass on the current RTL. The workload run
-prints these figures.
+*Lugano-MIG interface*. It has twelve runs. Eleven are listed in *Design
+review* with the faults they cover, and the twelfth is the random run with seed
+7 and resets described under `Known weaknesses`_. All of them pass on the
+current RTL. The workload run prints these figures.
 
 .. list-table::
    :header-rows: 1
@@ -1195,13 +1196,25 @@ Known weaknesses
 
 These were found by probes outside the listed runs.
 
-* With +test=random +seed=7 +resets=1, which is not one of the bench's runs,
-  the bench failed on the far-tier model: a far write was accepted 7 far
-  cycles after core_rst_n fell, and the model allowed 6. The write had entered
-  the far port's holding registers before the far side saw the reset, so the
-  far port must finish it (case S4), and the far tier may take it later
-  still. The model now accepts the request that was on the port when its
-  window ended and one held write, offered back to back. Seeds 1 to 30 pass.
+* The random run with seed 7 and resets (+test=random +seed=7 +resets=1)
+  failed on an earlier far-tier model, which took requests as issued before a
+  core reset only for 6 far cycles after core_rst_n fell. It saw the two beats
+  of a far write accepted 7 and 8 cycles after. In that run a read waited on
+  far_req with far_req_ready low, and both beats of the next write were
+  already in the far port's holding registers when the core reset came. The
+  far port must finish that write (case S4 of *Design review*), and the far
+  tier can take it any number of cycles later.
+
+  The model now counts as issued before the reset every request taken in the
+  first 6 far cycles after core_rst_n falls. After that window it also counts
+  the request on far_req when the window ends and one write directly behind
+  it, for as long as far_req_valid stays high. A read can only be the first of
+  these, because behind the request on far_req the far port has nothing left
+  to offer but a held write. Any other request taken while reads from before
+  the reset are still outstanding is an error. The case is now a listed run of
+  the bench. We ran random seeds 1 to 30 with +resets=1 on this model and all
+  of them pass. Seed 7 is the only one of them in which the far tier takes a
+  request after the window.
 * A CfgRd sent while near_req_ready is held low can show a slot free while
   its last one or two line writes still wait in the near port. The interface
   allows this, because the near port keeps order for one address.

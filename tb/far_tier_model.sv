@@ -86,11 +86,12 @@ module far_tier_model (
   localparam int SYNC_CYCLES = 6;
   longint reset_cycle = -100;
 
-  // Requests taken in those cycles stay offered for as long as far_req_ready holds them, so one
-  // of them can be accepted later. That is the request on the port at the end of the window and
-  // then one write whose two beats are already in the far port, offered back to back.
+  // The request on the port when that window ends stays offered until far_req_ready takes it,
+  // and one write whose two beats were already in the far port's holding registers may follow
+  // it back to back. Both belong to the old epoch however late they are taken. A read can only
+  // be the first of them, and the chain ends at the first cycle without far_req_valid.
   bit held_chain = 0;
-  bit held_read = 0;
+  bit held_first = 0;
   bit held_write = 0;
   logic [33:0] held_addr = '0;
 
@@ -98,7 +99,7 @@ module far_tier_model (
     epoch++;
     reset_cycle = cycle;
     held_chain = 1;
-    held_read = 0;
+    held_first = 1;
     held_write = 0;
     reissue_pending.delete();
     reissue_order.delete();
@@ -203,14 +204,14 @@ module far_tier_model (
     bit in_window = cycle - reset_cycle <= SYNC_CYCLES;
     bit held = 0;
     bit carried;
-    if (!in_window && held_chain && !(far_req_write && far_req_last)) begin
-      if (far_req_write && !held_write) begin
+    if (!in_window && held_chain) begin
+      if (held_first && !far_req_write && far_req_addr == held_addr) begin
+        held = 1;
+      end else if (far_req_write && !far_req_last && !held_write) begin
         held = 1;
         held_write = 1;
-      end else if (!far_req_write && !held_read && !held_write && far_req_addr == held_addr) begin
-        held = 1;
-        held_read = 1;
       end
+      held_first = 0;
     end
     carried = (carry_valid && far_req_addr == carry_addr) || in_window || held;
     if (carry_valid && far_req_addr == carry_addr)

@@ -26,7 +26,9 @@ signoff/pending with its figure.
 The RTL was frozen at commit 99d884b, when the four-state simulation's
 findings were fixed. The function checks of the sign-off command pass on it:
 testbench 11 of 11 runs, coverage 98.9% of lines and 98.8% of branches,
-mutants 28 of 30 and 19 of 20 (run of commit 6a8f050). A later change to
+mutants 28 of 30 and 19 of 20 (run of commit 6a8f050). A twelfth run, the
+random run with seed 7 and resets, was added later with a stricter far-tier
+model, and the bench check passes all 12 runs. A later change to
 rtl/ needs a reason from a report, a review or a failing test, and is
 recorded in runs/.
 
