@@ -208,6 +208,13 @@ clock_report: views
 	CLOCK_REPORT_DB=$(FINAL_DB) CLOCK_REPORT_SPEF=$(BUILD)/views/$(DESIGN)_ss.spef \
 	    $(OPENROAD) -log $(BUILD)/clock_report.log scripts/clock_report.tcl
 
+# abstract against the GDS
+.PHONY: check_lef
+check_lef: $(VIEWS)/$(DESIGN).lef $(BUILD)/$(FINAL).gds
+	$(PYTHON) scripts/check_lef.py --lef $(VIEWS)/$(DESIGN).lef --gds $(BUILD)/$(FINAL).gds \
+	    --tech $(KIT)/KLayout/asap7.lyt > $(BUILD)/check_lef.log 2>&1; \
+	    status=$$?; cat $(BUILD)/check_lef.log; exit $$status
+
 # The chains are reordered after the clock tree, so they are traced again
 # in the final database before the shift.
 SCAN_FINAL_DB ?= $(FINAL_DB)
@@ -223,7 +230,7 @@ scan_final: $(SCAN_FINAL_DB)
 # measure. The own checks run one after another beside the command, whose
 # timing audit takes most of its time. Every part runs after a failure too,
 # and the target fails if any part failed.
-OWN_CHECKS := clock_report design_figures idle_power four_state scan_final
+OWN_CHECKS := clock_report design_figures idle_power four_state scan_final check_lef
 
 signoff: $(FINAL_DB) gds views
 	status=0; \

@@ -3,104 +3,256 @@ Integration notes
 =================
 
 Lugano-MIG is delivered as one hard block, lugano_mig, of 223.668 x 160.380 um
-in ASAP7. It has 2,983 signal pins on M4 to M7 along the four edges and its
-supply pins on M8 and M9. These notes give what the chip needs in order to
-place, connect and time the block. Function, ports and timing budgets are in
-*Lugano-MIG specification* and *Lugano-MIG interface*.
+in ASAP7 (run R12). It has 2,983 signal pins on M4 and M5 along the four edges,
+and its supply pins are the VDD and VSS straps on M8 and M9. The block runs on
+core_clk at 1.0 GHz and far_clk at 800 MHz, with scan_clk for scan shift.
+Function and the behaviour at the ports are given in *Lugano-MIG
+specification* and *Lugano-MIG interface*. These notes give what the chip
+needs in order to place, connect, supply and time the block.
 
-The block is not signed off yet. The open items stand in signoff/pending with
-their figures, and the README says which run produced each figure. Until the
-route converges, the views are written from the best routed database, which
-still holds router violations.
+The block is not signed off. Every measured figure below comes from run R12,
+whose filled database was routed by the router's first pass only and still
+holds 41,360 router violations. Its timing, clock and drop figures will move
+once the route converges. The SRAM views of the kit are typical only, so every
+figure that depends on an SRAM's timing or power is an estimate.
+
+Ports and budgets
+=================
+
+Every port budget counts from the mean clock arrival at the block's registers,
+not from the clock pin. The Liberty views carry that latency in their arcs, so
+a chip that times the block with them needs no further allowance. The
+constraints time every input with a BUFx4_ASAP7_75t_L driver and every output
+into 4 fF. Data and control ports are buffered at the pin inside the block, so
+a larger load changes only the port's own path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 9 11 18 18
+
+   * - Interface
+     - Ports
+     - Edge
+     - Clock
+     - Inputs, max and min (ps)
+     - Outputs, max and min (ps)
+   * - Host M2S
+     - m2s_*
+     - south
+     - core_clk
+     - 450, 0
+     - 450, 0 (m2s_ready)
+   * - Host S2M
+     - s2m_*
+     - south
+     - core_clk
+     - 450, 0 (s2m_ready)
+     - 450, 0
+   * - Near tier
+     - near_req_*, near_rsp_*
+     - north
+     - core_clk
+     - 500, 0
+     - 500, 0
+   * - Far tier
+     - far_req_*, far_rsp_*
+     - east
+     - far_clk
+     - 600, 0
+     - 600, 0
+   * - Scan, chains 0 to 29
+     - scan_mode, scan_en, scan_in[29:0], scan_out[29:0]
+     - west
+     - core_clk
+     - 250, 0
+     - 250, 0
+   * - Scan, chains 30 and 31
+     - scan_in[31:30], scan_out[31:30]
+     - west
+     - far_clk
+     - 312.5, 0
+     - 312.5, 0
+
+The scan rows hold in the functional mode. In shift every port has 2,500 ps
+outside the block against scan_clk. The resets are asynchronous inputs and
+are described below.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 18 54
+
+   * - Clock
+     - Frequency
+     - Pin
+     - Clocks
+   * - core_clk
+     - 1.0 GHz
+     - south, middle
+     - host path, directory, slots and parking, mover and landing, each behind
+       one regional gate, and the always-on cluster
+   * - far_clk
+     - 800 MHz
+     - east, middle
+     - far port, far halves of the crossing FIFOs, landing buffer writes
+   * - scan_clk
+     - 100 MHz
+     - south, beside core_clk
+     - every register in shift, through the root multiplexer of each domain
+
+core_clk and far_clk are asynchronous, and the block synchronizes every
+crossing itself, so the chip must not time paths between them. On R12's
+database core_clk reached its registers and SRAM clock pins at 246.4 to 336.0
+ps and far_clk at up to 282.0 ps with 48.5 ps of skew. The four regional gates
+see core_clk 43.8 to 44.1 ps after the pin.
+
+Resets
+======
+
+core_rst_n (south, beside core_clk) and far_rst_n (east, beside far_clk) are
+active low. Either may be asserted at any time, alone or with the other, and
+released in either order. Assertion is asynchronous, and release passes
+through a two-flop synchronizer inside the block, so the chip needs no timing
+of either reset against a clock. The constraints bound the path from each
+reset pin to its synchronizer by one core period.
+
+While a reset is asserted its domain's ports accept nothing. After core_rst_n
+rises the directory is swept for 256 cycles, and m2s_ready first rises about
+260 core cycles after the release. After either reset the far requests wait
+until both halves of the crossing FIFOs are out of reset. What each reset
+alone does to requests in flight is given under *Lugano-MIG specification*,
+section Resets.
+
+Scan
+====
+
+The block has 32 scan chains between scan_in[31:0] and scan_out[31:0]. In
+shift mode scan_mode and scan_en are both 1, scan_clk clocks every register,
+and every clock gate is held open. Both resets must stay released for the
+whole shift. The netlist of R12's filled database shifted a pattern through
+all 32 chains in 1,586 shifts. No capture mode (scan_mode 1, scan_en 0) is
+constrained or signed off. Outside test the chip must tie scan_mode and
+scan_en low.
+
+Supplies and IR drop
+====================
+
+VDD and VSS are straps of 1.6 um on M8 (horizontal) and M9 (vertical) at a
+pitch of 21.6 um, and every strap is a pin. The block draws nothing else on
+M8 and M9, so the abstract leaves those layers open between the straps. The
+chip grid should connect at every strap that it crosses.
+
+The specification allows a static drop of 3% per rail. Within the block R12
+read 1.94% on VDD and 1.81% on VSS, with every M9 strap fed at the nominal
+supply, the cells at the typical corner with the workload's activity, and the
+SRAMs at the specification's 4, 3 and 2 mW. The chip's own drop from the
+supply to the straps adds to the block's, so the parent grid must stay within
+1.06% on VDD and 1.19% on VSS at the block.
 
 Views
 =====
 
-``make views`` writes the hand-off views from the final database to
-build/lugano_mig/views/. ``make gds`` streams the GDS beside the database.
+``make views`` writes the views of the final database into the build
+folder's views/, and its GDS (6_final.gds) beside the database. ``make
+check_lef`` compares the abstract with the GDS (die size, every pin with its
+layer and edge, and the obstructions).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - File
+     - Contents
+   * - 6_final.gds
+     - layout, with the SRAMs as empty cells of their kit names
+   * - lugano_mig.lef
+     - abstract with every pin, and M1 to M7 obstructed over the whole die
+   * - lugano_mig.v
+     - netlist of standard cells and SRAMs, without fill, taps or supplies
+   * - lugano_mig_physical.v
+     - the same with fill and tap cells and the supply connections, for LVS at
+       the chip
+   * - lugano_mig_ss.spef, _tt.spef, _ff.spef
+     - extracted parasitics, the same in all three because the kit's rules hold
+       one RC model
+   * - lugano_mig_ss.lib, _tt.lib, _ff.lib
+     - timing models of the functional mode
+   * - sdc/constraints/
+     - func.sdc and shift.sdc with every file that they source
+
+.. list-table:: Views by mode and corner
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Mode and corner
+     - Liberty
+     - Parasitics
+     - Constraints
+   * - func at SS (setup)
+     - lugano_mig_ss.lib
+     - lugano_mig_ss.spef
+     - func.sdc
+   * - func at TT (power, clock slew)
+     - lugano_mig_tt.lib
+     - lugano_mig_tt.spef
+     - func.sdc
+   * - func at FF (hold)
+     - lugano_mig_ff.lib
+     - lugano_mig_ff.spef
+     - func.sdc
+   * - shift at SS and FF
+     - none, the netlist is timed flat
+     - lugano_mig_ss.spef, lugano_mig_ff.spef
+     - shift.sdc
+
+A database before detailed routing (FINAL=5_1_grt) has nothing to extract,
+so its SPEF files hold the global route's estimates, with a first comment
+line that says so. Such views serve trials only.
+
+The constraint files are read from sdc/ as the working folder. Port delays
+are set with ``at_mean_arrival`` from the sign-off command's sdc.tcl, which
+the files source from its installed place, so a flat run needs that command.
+
+Each Liberty view is written in a session with only its own corner loaded,
+from the functional constraints without their driving cells, because the
+model would otherwise count the clock driver into every arc. The models hold
+no derates and no clock uncertainty, so the chip applies its own. OpenSTA
+builds an output's table from the port buffer alone, without the wire from
+the buffer to the pin, so each output table is moved to the block's own timing
+of that port at 4 fF. The views step then checks every input and output arc
+against the port's budget and fails if the margin differs from the block's
+own slack by more than 3 ps. The models have no minimum clock-to-output
+delay, so output hold must be checked on the netlist with its parasitics.
+
+Known limits
+============
+
+The open items stand in signoff/pending with their figures. As they affect
+integration, at R12 after the router's first pass:
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
-   * - File
-     - Contents
-   * - lugano_mig.v
-     - netlist of standard cells and SRAM macros, without fill
-   * - lugano_mig_physical.v
-     - the same with fill and tap cells and the supply connections, for LVS
-       at the chip
-   * - lugano_mig.lef
-     - abstract with the pins and the occupied layers as obstructions
-   * - lugano_mig_ss.spef, lugano_mig_ff.spef
-     - extracted parasitics, one file per corner
-   * - lugano_mig_ss.lib, lugano_mig_ff.lib
-     - timing models at SS and FF, each written in a session with only its
-       own corner loaded
-   * - sdc/
-     - the block's constraints as used by the flow and the sign-off run
-
-The SRAM timing views of the kit are typical only, so every arc of the
-Liberty views that passes through an SRAM is an estimate.
-
-Supplies
-========
-
-VDD and VSS are straps of 1.6 um on M8 (horizontal) and M9 (vertical) at a
-pitch of 21.6 um, and every strap is a pin. The chip grid should connect on
-M9 at every strap that it crosses. The block's static drop, 1.92% on VDD and
-1.81% on VSS (run R08), was computed with every M9 strap fed, so the chip
-grid above it must stay within the remaining 1.1% of the 3% limit per rail.
-The block uses no routing resource above M7 except these straps.
-
-Clocks and resets
-=================
-
-core_clk enters in the middle of the south edge and far_clk in the middle of
-the east edge. scan_clk enters beside core_clk and is selected by the root
-multiplexer of each domain in shift. Registers at the ports are timed from the
-mean clock arrival inside the block, so the chip must launch and capture
-port data against that arrival. On R08's extracted database core_clk
-reached its registers at 257.5 to 356.3 ps (mean 297.3 ps) and far_clk at
-230.4 to 284.2 ps (mean 248.4 ps). The Liberty views carry these latencies
-in their port arcs.
-
-core_rst_n and far_rst_n may assert at any time. They are released through
-two-flop synchronizers inside the block, so release needs no timing against
-the clocks at the chip. Each domain keeps its ports closed while its reset
-is active, while the directory sweeps after a core reset (256 cycles), and
-while the far side drains after one. A core reset alone does not clear the
-far side's count of outstanding reads, so responses to reads issued before
-the reset are discarded and never taken as new data.
-
-Modes
-=====
-
-.. list-table::
-   :header-rows: 1
-   :widths: 12 18 70
-
-   * - Mode
-     - scan_mode, scan_en
-     - Use
-   * - func
-     - 0, 0
-     - normal operation, core_clk at 1.0 GHz and far_clk at 800 MHz
-   * - shift
-     - 1, 1
-     - scan shift at 100 MHz on scan_clk through 32 chains, every clock gate
-       open
-
-The chip must tie scan_mode and scan_en low outside test. In shift, every
-input has 25% of the scan period outside the block, and core_rst_n and
-far_rst_n must stay high (released) for the whole shift. No capture mode
-(scan_mode high, scan_en low) is constrained or signed off.
-
-Port loading
-============
-
-Every input is timed with a BUFx4_ASAP7_75t_L driver and every output into
-4 fF. Data and control ports are buffered at the pin inside the block, so a
-larger load changes only the port's own path. The budgets outside the block are 450 ps on
-the host ports, 500 ps on the near-tier port and 600 ps of far_clk on the
-far-tier port, with 0 ps of hold.
+   * - Item
+     - State at R12
+   * - route
+     - 41,360 router violations open, so DRC fails 20 rules with 1,019
+       markers and LVS traces 2,011 shorts
+   * - timing
+     - func setup -3.6 ps at SS (8 endpoints), func hold -14.3 ps at FF (5),
+       shift hold -15.5 ps at SS (7) and -14.3 ps at FF
+   * - core_clk skew
+     - 89.6 ps against the limit of 80 ps
+   * - clock slew
+     - 63.6 ps at TT on one pin against 60 ps
+   * - data slew
+     - 10 pins above 0.32 ns at SS
+   * - SRAM models
+     - typical only, so SRAM timing, power and drop are estimates
+   * - Liberty views
+     - functional mode only, and no minimum clock-to-output delay
+   * - capture mode
+     - not constrained and not timed

@@ -7,9 +7,10 @@ KIT   := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 
 gds: $(BUILD)/$(FINAL).gds
 
-views: $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).lef \
-       $(VIEWS)/$(DESIGN)_ss.spef $(VIEWS)/$(DESIGN)_ff.spef \
-       $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib \
+VIEW_CORNERS := ss tt ff
+
+views: $(BUILD)/$(FINAL).gds $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).lef \
+       $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.spef) $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.lib) \
        $(VIEWS)/sdc
 
 # stream-out
@@ -37,16 +38,14 @@ $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_physical.v $(VIEWS)/$(DESIGN).lef &: \
         $(FINAL_DB) $(SETUP) flow/views.tcl
 	VIEWS_STEP=netlist VIEWS_STAGE=$(FINAL) $(OPENROAD) -log $(BUILD)/views_netlist.log flow/views.tcl
 
-$(VIEWS)/$(DESIGN)_ss.spef $(VIEWS)/$(DESIGN)_ff.spef &: \
-        $(FINAL_DB) $(SETUP) flow/views.tcl
+$(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.spef) &: $(FINAL_DB) $(SETUP) flow/views.tcl
 	VIEWS_STEP=spef VIEWS_STAGE=$(FINAL) $(OPENROAD) -log $(BUILD)/views_spef.log flow/views.tcl
 
-# Liberty, one session per corner
+# Liberty, one session per corner, each with its port arcs set against the
+# budgets of the SDC
 $(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_%.spef $(FINAL_DB) $(SETUP) $(SDC) flow/views.tcl
 	VIEWS_STEP=liberty VIEWS_STAGE=$(FINAL) VIEWS_CORNER=$* $(OPENROAD) -log $(BUILD)/views_liberty_$*.log flow/views.tcl
 
-# constraints as they stand
-$(VIEWS)/sdc: $(SDC)
-	rm -rf $@
-	mkdir -p $@
-	cp $(SDC) $@/
+# constraints of each mode with the files that they source
+$(VIEWS)/sdc: $(SDC) flow/views.tcl
+	VIEWS_STEP=sdc $(OPENROAD) -log $(BUILD)/views_sdc.log flow/views.tcl

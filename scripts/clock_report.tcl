@@ -37,9 +37,21 @@ set_propagated_clock [all_clocks]
 set_flow_rc
 
 # parasitics
+# The views mark a SPEF that they estimated from a global route.
 if {[info exists ::env(CLOCK_REPORT_SPEF)]} {
-    read_spef $::env(CLOCK_REPORT_SPEF)
-    set parasitics "extracted ($::env(CLOCK_REPORT_SPEF))"
+    set spef $::env(CLOCK_REPORT_SPEF)
+    if {![file exists $spef]} {
+        give_up "no parasitics $spef"
+    }
+    set handle [open $spef]
+    set header [read $handle 2000]
+    close $handle
+    read_spef $spef
+    if {[string match "*estimated from the global route*" $header]} {
+        set parasitics "ESTIMATED from the global route ($spef)"
+    } else {
+        set parasitics "extracted ($spef)"
+    }
 } else {
     estimate_parasitics -placement
     set parasitics "estimated from placement"
@@ -47,6 +59,43 @@ if {[info exists ::env(CLOCK_REPORT_SPEF)]} {
 
 # Pin queries crash the timer until it has run once.
 report_worst_slack -max -digits 1
+
+# A SPEF that leaves loaded nets out would time them without wires. Drivers
+# whose net has no load, such as clock tree dummy loads and unused SRAM
+# outputs, have no wire and are left out.
+if {[info exists spef]} {
+    with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+    set lines [split [string trim $annotation] \n]
+    if {![regexp {^Found\s+\d+\s+unannotated drivers} [lindex $lines 0]]} {
+        give_up "cannot read the parasitic annotation report"
+    }
+    set unannotated {}
+    foreach line [lrange $lines 1 end] {
+        set name [string trim $line]
+        if {$name eq "" || [string match "Found *" $name]} {
+            continue
+        }
+        set pin [sta::find_pin $name]
+        if {$pin eq "" || $pin eq "NULL"} {
+            set pin [get_ports -quiet $name]
+        }
+        if {$pin eq ""} {
+            give_up "cannot find the unannotated driver $name"
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq "" || $net eq "NULL"} {
+            continue
+        }
+        set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
+                       [get_ports -quiet -of_objects $net -filter "direction == output"]]
+        if {[llength $loads]} {
+            lappend unannotated $name
+        }
+    }
+    if {[llength $unannotated]} {
+        give_up "[llength $unannotated] loaded nets have no parasitics in $spef, such as [lindex $unannotated 0]"
+    }
+}
 
 # Clock network walk
 # Every sink is reached from its clock port through buffers, inverters, the
@@ -92,7 +141,7 @@ proc walk_clock {port_name first_region gated} {
                     if {![regexp {u_([a-z]+)_gate} [$inst getName] -> next_region]} {
                         set next_region [$inst getName]
                     }
-                    lappend gates [list $next_region $iterm]
+                    lappend gates [list $next_region $iterm $depth]
                 }
             } elseif {[$master isBlock]} {
                 lappend sinks [list $iterm $depth "$region sram"]
@@ -141,18 +190,41 @@ proc summary {values} {
     return [list [lindex $sorted 0] $mean [lindex $sorted end]]
 }
 
-# per clock and branch
+# Region names as the plan gives them
+array set region_title {
+    aon {always-on cluster}
+    host {host path}
+    dir {directory}
+    slot {slots and parking}
+    mover {mover and landing}
+    far {far_clk tree}
+}
+
+proc by_plan {a b} {
+    set order {host dir slot mover aon far}
+    return [expr {[lsearch $order $a] - [lsearch $order $b]}]
+}
+
+# per clock and region
+# SRAM clock pins count with their region, and the SRAM column says how many
+# of the region's sinks they are.
 puts ""
-puts "clock tree at the slow corner, parasitics $parasitics"
-puts [format "%-9s %-11s %6s %7s %9s %9s %9s" clock branch sinks depth "min ps" "mean ps" "max ps"]
+puts "clock report at the slow corner (SS cell libraries), func constraints, clocks propagated"
+puts "parasitics: $parasitics"
+puts "The SRAMs have typical views only, so their clock pins' loads and every arrival behind them are estimates."
+puts ""
+puts [format "%-9s %-19s %6s %5s %7s %9s %9s %9s" clock region sinks SRAMs depth "min ps" "mean ps" "max ps"]
 foreach {clock port first_region gated} {core_clk core_clk aon 1 far_clk far_clk far 0} {
     lassign [walk_clock $port $first_region $gated] sinks gates
     if {![llength $sinks]} {
         give_up "$clock reaches no sink"
     }
     set all {}
+    set all_depths {}
+    set all_srams 0
     array unset times
     array unset depths
+    array unset srams
     set unmeasured {}
     foreach sink $sinks {
         lassign $sink iterm depth region
@@ -161,22 +233,35 @@ foreach {clock port first_region gated} {core_clk core_clk aon 1 far_clk far_clk
             lappend unmeasured [pin_name $iterm]
             continue
         }
+        set sram [expr {[lindex $region 1] eq "sram"}]
+        set region [lindex $region 0]
+        if {![info exists srams($region)]} {
+            set srams($region) 0
+        }
+        incr srams($region) $sram
+        incr all_srams $sram
         lappend times($region) $time
         lappend depths($region) $depth
         lappend all $time
+        lappend all_depths $depth
     }
     if {[llength $unmeasured]} {
         give_up "$clock: no arrival at [llength $unmeasured] sinks, such as [lindex $unmeasured 0]"
     }
-    foreach region [lsort [array names times]] {
+    foreach region [lsort -command by_plan [array names times]] {
         lassign [summary $times($region)] low mean high
         set depth_range [lsort -integer $depths($region)]
-        puts [format "%-9s %-11s %6d %3d-%-3d %9.1f %9.1f %9.1f" $clock $region [llength $times($region)] \
-            [lindex $depth_range 0] [lindex $depth_range end] $low $mean $high]
+        set title [expr {[info exists region_title($region)] ? $region_title($region) : $region}]
+        puts [format "%-9s %-19s %6d %5d %3d-%-3d %9.1f %9.1f %9.1f" $clock $title [llength $times($region)] \
+            $srams($region) [lindex $depth_range 0] [lindex $depth_range end] $low $mean $high]
     }
     lassign [summary $all] low mean high
+    set depth_range [lsort -integer $all_depths]
+    if {[array size times] > 1} {
+        puts [format "%-9s %-19s %6d %5d %3d-%-3d %9.1f %9.1f %9.1f" $clock all [llength $all] $all_srams \
+            [lindex $depth_range 0] [lindex $depth_range end] $low $mean $high]
+    }
     set skew [expr {$high - $low}]
-    puts [format "%-9s %-11s %6d %7s %9.1f %9.1f %9.1f" $clock all [llength $all] "" $low $mean $high]
 
     result [expr {$high <= $insertion_limit}] "${clock}_insertion" \
         [format "%.1f ps at most, limit %.0f" $high $insertion_limit]
@@ -184,13 +269,13 @@ foreach {clock port first_region gated} {core_clk core_clk aon 1 far_clk far_clk
         [format "%.1f ps across every register and SRAM clock pin, limit %.0f" $skew $skew_limit]
 
     foreach gate $gates {
-        lassign $gate region iterm
+        lassign $gate region iterm depth
         set time [arrival $iterm]
         if {$time eq ""} {
             give_up "no arrival at the $region gate [pin_name $iterm]"
         }
         result [expr {$time <= $gate_limit}] "${region}_gate_arrival" \
-            [format "%.1f ps at [pin_name $iterm], limit %.0f" $time $gate_limit]
+            [format "%.1f ps from the %s port at [pin_name $iterm], %d cells deep, limit %.0f" $time $port $depth $gate_limit]
     }
     if {$clock eq "core_clk" && [llength $gates] != 4} {
         result 0 regional_gates "[llength $gates] gates found on core_clk, 4 expected"

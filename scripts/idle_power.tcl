@@ -63,8 +63,9 @@ foreach name {idle_start_ns idle_end_ns} {
 foreach window {idle full} {
     set found 0
     foreach line [read_lines $work_dir/$window.log] {
-        if {[regexp {^POWER window (\w+) start_ns (\d+) end_ns (\d+) cycles (\d+) accepts (\d+)$} $line \
-                 -> name start($window) end($window) cycles($window) accepts($window)] && $name eq $window} {
+        if {[regexp {^POWER window (\w+) start_ns (\d+) end_ns (\d+) start_cycle (\d+) end_cycle (\d+) cycles (\d+) accepts (\d+)$} \
+                 $line -> name start($window) end($window) first($window) last($window) cycles($window) accepts($window)] &&
+                $name eq $window} {
             set found 1
         }
     }
@@ -88,8 +89,13 @@ set full_load [expr {100.0 * $accepts(full) / max($cycles(full), 1)}]
 if {$full_load < $load_floor} {
     give_up [format "the full-load window accepts on %.1f%% of cycles, below %.0f%%" $full_load $load_floor]
 }
-puts "idle window $start(idle) to $end(idle) ns, full-load window $start(full) to $end(full) ns\
-      ($accepts(full) accepts in $cycles(full) cycles)"
+set windows [list \
+    "idle window: core cycles $first(idle) to $last(idle) ($start(idle) to $end(idle) ns), after the mixed traffic\
+     has drained, with no M2S message and every region gated" \
+    "full-load window: core cycles $first(full) to $last(full) ($start(full) to $end(full) ns), from the 64th cycle\
+     of the hit burst (1,024 hits on arrived lines of four migrated pages, reads and writes alternating),\
+     $accepts(full) M2S accepts in $cycles(full) cycles"]
+puts [join $windows \n]
 
 # Design at the typical corner
 if {![file exists $database]} {
@@ -99,12 +105,24 @@ read_db $database
 read_sdc constraints/func.sdc
 set_flow_rc
 
-if {[info exists ::env(POWER_SPEF)]} {
-    if {![file exists $::env(POWER_SPEF)]} {
-        give_up "no parasitics $::env(POWER_SPEF)"
+# Parasitics
+# A SPEF must belong to the database, so every net with a driver and a load
+# must be annotated from it. The views mark a SPEF that they estimated from a
+# global route.
+if {[info exists ::env(POWER_SPEF)] && $::env(POWER_SPEF) ne ""} {
+    set spef $::env(POWER_SPEF)
+    if {![file exists $spef]} {
+        give_up "no parasitics $spef"
     }
-    read_spef $::env(POWER_SPEF)
-    set parasitics "extracted"
+    set handle [open $spef]
+    set header [read $handle 2000]
+    close $handle
+    read_spef $spef
+    if {[string match "*estimated from the global route*" $header]} {
+        set parasitics "ESTIMATED from the global route ($spef)"
+    } else {
+        set parasitics "extracted ($spef)"
+    }
 } else {
     estimate_parasitics -placement
     set parasitics "estimated from placement"
@@ -112,6 +130,43 @@ if {[info exists ::env(POWER_SPEF)]} {
 
 # Pin queries crash the timer until it has run once.
 report_worst_slack -max -digits 1
+
+# Drivers whose net has no load, such as clock tree dummy loads and unused
+# SRAM outputs, have no wire and are left out of the annotation check.
+if {[info exists spef]} {
+    with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+    set lines [split [string trim $annotation] \n]
+    if {![regexp {^Found\s+\d+\s+unannotated drivers} [lindex $lines 0]]} {
+        give_up "cannot read the parasitic annotation report"
+    }
+
+    set unannotated {}
+    foreach line [lrange $lines 1 end] {
+        set name [string trim $line]
+        if {$name eq "" || [string match "Found *" $name]} {
+            continue
+        }
+        set pin [sta::find_pin $name]
+        if {$pin eq "" || $pin eq "NULL"} {
+            set pin [get_ports -quiet $name]
+        }
+        if {$pin eq ""} {
+            give_up "cannot find the unannotated driver $name"
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq "" || $net eq "NULL"} {
+            continue
+        }
+        set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
+                       [get_ports -quiet -of_objects $net -filter "direction == output"]]
+        if {[llength $loads]} {
+            lappend unannotated $name
+        }
+    }
+    if {[llength $unannotated]} {
+        give_up "[llength $unannotated] loaded nets of $database have no parasitics in $spef, such as [lindex $unannotated 0]"
+    }
+}
 
 # Regional gates
 set gates [get_cells -quiet u_clock_control.u_*_gate.u_icg]
@@ -187,9 +242,12 @@ if {$cell_power(full) <= 0.0} {
     give_up "no standard-cell power in the full-load window"
 }
 set ratio [expr {100.0 * $cell_power(idle) / $cell_power(full)}]
-set setting "standard cells at the typical corner, parasitics $parasitics, clocks [expr {$tree ? {propagated} : {ideal}}]"
-puts $setting
-lappend report_lines "idle window $start(idle) to $end(idle) ns, full-load window $start(full) to $end(full) ns" $setting
+set setting [list \
+    "power at the typical corner (TT cell libraries), clocks [expr {$tree ? {propagated} : {ideal}}]" \
+    "parasitics $parasitics" \
+    "The SRAMs have typical views only, so their power is an estimate. The ratio counts standard cells alone."]
+puts [join $setting \n]
+lappend report_lines {*}$windows {*}$setting
 figure idle_power_mw [format %.3f $cell_power(idle)]
 figure full_power_mw [format %.3f $cell_power(full)]
 figure idle_power_ratio_pct [format %.2f $ratio]

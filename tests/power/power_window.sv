@@ -5,6 +5,7 @@ module power_window (
   input logic   core_clk,
   input logic   m2s_valid,
   input logic   m2s_ready,
+  input longint core_cycle,
   input longint burst_first
 );
 
@@ -64,6 +65,7 @@ module power_window (
     longint idle_end_ns;
     longint start_ns;
     longint length_ns;
+    longint start_cycle;
 
     if ($value$plusargs("power_window=%s", window)) begin
       if (!$value$plusargs("power_figures=%s", figures) || !$value$plusargs("power_vcd=%s", vcd))
@@ -86,10 +88,11 @@ module power_window (
       $dumpfile(vcd);
       $dumpvars(0, lugano_mig_tb.dut);
       dumping = 1;
+      start_cycle = core_cycle;
       #(length_ns);
       $dumpflush;
-      $display("POWER window %s start_ns %0d end_ns %0d cycles %0d accepts %0d",
-               window, start_ns, start_ns + length_ns, window_cycles, window_accepts);
+      $display("POWER window %s start_ns %0d end_ns %0d start_cycle %0d end_cycle %0d cycles %0d accepts %0d",
+               window, start_ns, start_ns + length_ns, start_cycle, core_cycle, window_cycles, window_accepts);
       $finish;
     end
   end
@@ -100,5 +103,6 @@ bind lugano_mig_tb power_window u_power_window (
   .core_clk    (core_clk),
   .m2s_valid   (m2s_valid),
   .m2s_ready   (m2s_ready),
+  .core_cycle  (core_cycle),
   .burst_first (burst_first)
 );
