@@ -72,8 +72,8 @@ $(eval $(call stage_inputs,floorplan,$(BUILD)/2_scan.odb $(SETUP) flow/floorplan
 $(eval $(call stage_inputs,pdn,$(BUILD)/2_floorplan.odb $(SETUP) flow/pdn.tcl))
 $(eval $(call stage_inputs,global_place,$(BUILD)/2_pdn.odb $(SETUP) $(SDC) flow/global_place.tcl flow/scan_stitch.tcl))
 $(eval $(call stage_inputs,place,$(BUILD)/3_gpl.odb $(SETUP) $(SDC) flow/place.tcl))
-$(eval $(call stage_inputs,cts,$(BUILD)/3_place.odb $(SETUP) $(SDC) flow/cts.tcl flow/clock_trunk.tcl))
-$(eval $(call stage_inputs,cts_repair,$(BUILD)/4_1_tree.odb $(SETUP) $(SDC) flow/cts_repair.tcl flow/scan_restitch.tcl flow/shift_hold.tcl))
+$(eval $(call stage_inputs,cts,$(BUILD)/3_place.odb $(SETUP) $(SDC) flow/cts.tcl flow/clock_trunk.tcl flow/clock_helpers.tcl))
+$(eval $(call stage_inputs,cts_repair,$(BUILD)/4_1_tree.odb $(SETUP) $(SDC) flow/cts_repair.tcl flow/scan_restitch.tcl flow/shift_hold.tcl flow/clock_helpers.tcl))
 $(eval $(call stage_inputs,global_route,$(BUILD)/4_cts.odb $(SETUP) $(SDC) flow/global_route.tcl))
 $(eval $(call stage_inputs,detail_route,$(BUILD)/5_1_grt.odb $(BUILD)/route.settings $(SETUP) flow/detail_route.tcl))
 $(eval $(call stage_inputs,finish,$(BUILD)/5_2_route.odb $(SETUP) flow/finish.tcl))
@@ -118,9 +118,11 @@ $(BUILD)/5_1_grt.odb: $(BUILD)/global_route.inputs
 	$(OPENROAD) -log $(BUILD)/5_1_grt.log flow/global_route.tcl
 
 # Detailed routing is most of the flow's time, so it gets more threads. The
-# count is fixed, since the router's result depends on it. The router holds
-# about 36 GB at this size in its first pass and 40 GB in its second, so it
-# must run with nothing beside it.
+# count is fixed, although the first pass gave the same result at 8 and 12
+# threads (R14). The router holds about 35 GB at this size in its first pass
+# at either count and 40 GB in its second, so it must run with nothing
+# beside it. It cannot resume from a routed database (R15), so a route is
+# finished in one run.
 # The router numbers its first pass 0, so ROUTE_LAST_ITERATION=1 stops after
 # two passes and leaves their violations, which serves a sign-off run while
 # a full route would take hours.

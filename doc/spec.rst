@@ -1001,6 +1001,15 @@ registers through the clock mux at the root of each domain, and the clock gates
 are open through their test enables. A shift simulation passes a pattern
 through each chain of the netlist.
 
+scan_clk enters beside core_clk, so it reaches the far root mux at the east
+edge through about 200 um of wire, while the core root mux sits beside the
+pin. Without correction the far registers would clock 80 to 130 ps after the
+core registers in shift, and every path from a core register to a far
+register (the pointer synchronizers among them) would need hold repair in
+shift alone. The flow therefore puts delay stages in front of the core mux's
+scan input until both sets of registers clock together in shift. These
+stages carry scan_clk only, so the functional tree is unchanged.
+
 
 Resets
 ======

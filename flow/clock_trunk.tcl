@@ -1,65 +1,6 @@
 # Planned core_clk tree: root cluster, regional trunks to taps, always-on delay trunk
 
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-
-proc um {value} {
-    return [expr {$value / double($::dbu)}]
-}
-
-proc dbu {value} {
-    return [expr {round($value * $::dbu)}]
-}
-
-proc pin_of {iterm} {
-    return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-}
-
-proc clock_output {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-            return [$iterm getNet]
-        }
-    }
-    return NULL
-}
-
-proc input_loads {net} {
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend loads $iterm
-        }
-    }
-    return $loads
-}
-
-proc is_clock_gate {inst} {
-    return [string match ICG* [[$inst getMaster] getName]]
-}
-
-# Registers and SRAM clock pins behind a net, through buffers and clock gates
-proc sinks_behind {net} {
-    set sinks {}
-    foreach iterm [input_loads $net] {
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        if {[$master isBlock] || ([$master isSequential] && ![is_clock_gate $inst])} {
-            lappend sinks $iterm
-        } elseif {![is_clock_gate $inst] || [[$iterm getMTerm] getName] eq "CLK"} {
-            set output [clock_output $inst]
-            if {$output ne "NULL"} {
-                lappend sinks {*}[sinks_behind $output]
-            }
-        }
-    }
-    return $sinks
-}
-
-proc iterm_centre {iterm} {
-    set box [$iterm getBBox]
-    return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
-}
+source flow/clock_helpers.tcl
 
 # clock roots
 set core_port [$block findBTerm core_clk]
@@ -265,21 +206,6 @@ set tap_cell BUFx24_ASAP7_75t_SL
 set delay_cell BUFx2_ASAP7_75t_L
 set trunk_step 70.0
 
-proc insert_stage {net iterms cell x y name} {
-    set pins {}
-    foreach iterm $iterms {
-        lappend pins [pin_of $iterm]
-    }
-    set buffer [insert_buffer -net [$net getName] -load_pins $pins -buffer_cell $cell \
-        -location [list $x $y] -buffer_name $name -net_name $name]
-    set buffer [$::block findInst [get_full_name $buffer]]
-
-    # The tree builder skips a net whose driver came from the resizer, which
-    # would leave the taps without leaf trees.
-    $buffer setSourceType NETLIST
-    return $buffer
-}
-
 foreach region $regions {
     set gate_net [clock_output $gate($region)]
     set rise [expr {$tap_y($region) - $gate_y($region)}]
@@ -314,6 +240,7 @@ foreach region $regions {
 # trees. Gates with more than a hundred registers hang on the tap itself,
 # since theirs are the widest trees, and the rest hang in groups on drivers
 # behind the tap.
+set gate_reach 0.1
 set wide_gate_sinks 100
 set gates_per_driver 16
 set gate_driver_cell BUFx12f_ASAP7_75t_SL
@@ -335,7 +262,7 @@ foreach region $regions {
             set dx [expr {$sum_x / [llength $sinks] - $tap_x($region)}]
             set dy [expr {$sum_y / [llength $sinks] - $tap_y($region)}]
             $inst swapMaster $moved_gate_cell
-            $inst setLocation [dbu [expr {$tap_x($region) + 0.1 * $dx}]] [dbu [expr {$tap_y($region) + 0.1 * $dy}]]
+            $inst setLocation [dbu [expr {$tap_x($region) + $gate_reach * $dx}]] [dbu [expr {$tap_y($region) + $gate_reach * $dy}]]
             if {[llength $sinks] <= $wide_gate_sinks} {
                 lappend fine [list [expr {atan2($dy, $dx)}] $iterm]
             }

@@ -324,13 +324,13 @@ foreach inst $cluster_cells {
     $inst setPlacementStatus PLACED
 }
 set cluster_held 0
-set_placement_padding -global -left 0 -right 0
+set_placement_padding -global -left 1 -right 1
 
 # The mover's fine-grained gates and the delay stages in front of them stood
 # packed west of the landing buffer, where R08's first routing pass left the
 # densest DRC markers (84 gates and 251 stages in 15 x 35 um). Every group
-# delay stage and fine-grained gate gets a site on each side, so that the
-# legalizer spreads them out.
+# delay stage and fine-grained gate gets two sites on each side, one more
+# than every other cell, so that the legalizer spreads them out.
 set clock_cells {}
 foreach inst [$block getInsts] {
     if {[string match clock_group_delay* [$inst getName]] ||
@@ -339,7 +339,7 @@ foreach inst [$block getInsts] {
     }
 }
 puts "clock tree: [llength $clock_cells] gates and delay stages padded"
-set_placement_padding -instances $clock_cells -left 1 -right 1
+set_placement_padding -instances $clock_cells -left 2 -right 2
 detailed_placement
 
 # Group trim

@@ -41,6 +41,7 @@ set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 10
 set_dont_use $delay_cells
+set_placement_padding -global -left 1 -right 1
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -35,11 +35,13 @@ set_global_routing_layer_adjustment M2-M7 0.25
 buffer_ports
 
 # global placement
-# Timing-driven at the slow corner with the derates of the SDC. The target
-# density matches the local density that the regions were sized for. The
+# Timing-driven at the slow corner with the derates of the SDC. Every cell
+# is padded by a site on each side, as at every legalization after this, so
+# the target density of 0.70 with padding spreads the cells as 0.60 did
+# without it, the local density that the regions were sized for. The
 # routability mode is left off, because global routing of this placement
 # shows no overflow without it, and the mode adds about five minutes.
-global_placement -timing_driven -density 0.60
+global_placement -timing_driven -density 0.70 -pad_left 1 -pad_right 1
 
 # scan chains
 # Chains are stitched by location as soon as cells have places, so that the

@@ -65,6 +65,7 @@ set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 12
 set_dont_use $delay_cells
+set_placement_padding -global -left 1 -right 1
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_repair.rpt

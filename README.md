@@ -75,10 +75,11 @@ rumur (Debian package `rumur`) and a C compiler.
 | `make place` | repair and legalization, 3_place.odb |
 | `make cts` | planned clock trees (4_1_tree.odb), then scan chains ordered by leaf clock net, timing repair in func and hold repair in shift, 4_cts.odb |
 | `make global_route` | global route and repair on its parasitics, 5_1_grt.odb |
-| `make route` | detailed route, 5_2_route.odb (`ROUTE_LAST_ITERATION=1` stops after the router's iterations 0 and 1) |
+| `make route` | detailed route, 5_2_route.odb (`ROUTE_LAST_ITERATION=1` stops after the router's iterations 0 and 1). The router needs about 35 GB and must run alone, and it cannot resume from a routed database (R15) |
 | `make final` | fill (5_3_fill.odb), its extraction in a session of its own, and the ECO on those parasitics, 6_final.odb |
 | `make gds` | GDS of the final database, streamed with KLayout |
-| `make views` | hand-off netlist, LEF abstract, SPEF and Liberty per corner, constraints |
+| `make views` | hand-off netlist, LEF abstract, SPEF and Liberty at SS, TT and FF, constraints by mode |
+| `make check_lef` | the LEF abstract's size, pins and sides against the GDS |
 | `make signoff` | everything above, the sign-off command and the project's own checks below |
 | `make clock_report` | insertion, gate depth and skew per region and clock, regional gate arrival |
 | `make design_figures` | gated flop share, SLVT share, utilization and outline |
