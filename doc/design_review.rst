@@ -5,9 +5,9 @@ Design review
 The plan was reviewed before any design work by working concrete cases through
 it and recomputing its budgets. Each row below is a fault shown with a failing
 case, together with the fix now in *Lugano-MIG specification* and the test or
-run that covers it. Rows R1 to R12 come from the first review and rows S1 to S6
-from a second pass over the plan. The result column records the outcome of the
-covering test or run.
+run that covers it. Rows R1 to R12 come from the first review, rows S1 to S6
+from a second pass over the plan, and rows I1 and I2 from the layout runs.
+The result column records the outcome of the covering test or run.
 
 .. list-table::
    :header-rows: 1
@@ -215,6 +215,31 @@ covering test or run.
      - run stalls (near_req_ready low for 110 cycles after a lone write and
        a lone read)
      - passes
+   * - I1
+     - In shift, scan_clk reaches the far root mux at the east edge through
+       about 200 um of wire and repair buffers, so the far registers clock 81
+       ps (estimate) to 127 ps (extracted) after the core registers. Every
+       core-to-far path then misses hold in shift, the synchronizer inputs
+       first.
+     - high
+     - The core mux's scan input gets delay stages until both sets of
+       registers clock together in shift, and the flow's shift session times
+       hold with scan_en free.
+     - shift stage of run R15 (estimates); sign-off in shift on a routed
+       database is still to run
+     - open: 455.0 ps far against 470.5 ps core in R15, 668 shift hold
+       buffers
+   * - I2
+     - The router's first pass leaves about 40,000 violations, most on M2 to
+       M4, and the route has never converged. The densest markers sit where
+       the trunk script gathers a region's fine-grained clock gates and their
+       delay stages beside its tap.
+     - high
+     - Every cell keeps a free site on each side (R15: 5% fewer violations).
+       The gates stand farther out towards their registers, and the global
+       route keeps more of M2 to M4 in reserve.
+     - first routing passes of runs R14, R15 and R16
+     - open: 41,360, 39,253 and 31,529 violations after the first pass
 
 The runs named above belong to the top-level testbench: workload, ordering,
 landing, core_reset, far_reset, stalls, tables, errors, and four random runs

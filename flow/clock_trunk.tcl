@@ -235,12 +235,15 @@ foreach region $regions {
 # Fine-grained gates beside the taps
 # Behind a tap, the registers of a fine-grained gate would otherwise wait
 # for the tap's tree, the gate and then a tree of their own, each as wide as
-# the region. The gates move next to the tap instead, a tenth of the way
-# towards their registers, and are sized up to drive the wire out to their
-# trees. Gates with more than a hundred registers hang on the tap itself,
-# since theirs are the widest trees, and the rest hang in groups on drivers
-# behind the tap.
-set gate_reach 0.1
+# the region. The gates move towards the tap instead, to 40% of the way
+# from the tap to their registers, and are sized up to drive the wire out to
+# their trees. Gates with more than a hundred registers hang on the tap
+# itself, since theirs are the widest trees, and the rest hang in groups on
+# drivers behind the tap.
+# At a tenth of the way, the mover's 160 gates and their delay stages stood
+# in one 20 um bin, which left 1,549 router markers there (R14), since every
+# clock pin stacks vias from M1 up to the clock layers.
+set gate_reach 0.4
 set wide_gate_sinks 100
 set gates_per_driver 16
 set gate_driver_cell BUFx12f_ASAP7_75t_SL

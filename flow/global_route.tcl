@@ -33,10 +33,13 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # M2 and M3 hold the cell pins' access. With a quarter held back on M2 to M4,
 # the guides filled M2 and M3 to 47% and M7 to 6% (R08), and the detailed
 # router's first pass left 36,369 of its 51,111 violations on M2 and M3.
-# More of M2 and M3 is now held back, so the guides move to M4 and up.
-set_global_routing_layer_adjustment M2 0.50
-set_global_routing_layer_adjustment M3 0.40
-set_global_routing_layer_adjustment M4 0.30
+# More of M2 and M3 was then held back (R09), and the first pass still left
+# 18,000 of its 41,360 violations on M2 and 8,700 on M3, with the guides at
+# about half of what the adjustments leave on M2 to M4 and 11% on M7 (R14).
+# M2 to M4 now keep more in reserve again, and the guides move up further.
+set_global_routing_layer_adjustment M2 0.65
+set_global_routing_layer_adjustment M3 0.55
+set_global_routing_layer_adjustment M4 0.45
 set_global_routing_layer_adjustment M5-M7 0.10
 
 # The router stops with an error if overflow remains, so a stage database

@@ -141,3 +141,33 @@ RTL, and a run that changes it says why in its record.
      - 41,360 after the first pass
      - 21,266 with SRAM
      - 97,389
+   * - R14 the router's first pass read by layer, type, cell and bin
+     - 870de47
+     - first routing pass at 8 threads
+     - +13.5 (global route, after repair)
+     - 0
+     - +9.3 (FF, global route)
+     - 0 after 7 iterations
+     - 41,360 after the first pass
+     - 21,266 with SRAM
+     - 97,389
+   * - R15 a free site beside every cell, shift clock balance
+     - dc172ac
+     - first routing pass at 12 threads
+     - -4.9 (global route, after repair)
+     - -13.5
+     - +6.2 (FF, global route)
+     - 0
+     - 39,253 after the first pass
+     - 21,198 with SRAM
+     - 96,755
+   * - R16 clock gates out of the tap clusters, guides off M2 to M4
+     - NEXT
+     - first routing pass at 12 threads
+     - +16.2 (global route, after repair)
+     - 0
+     - +9.8 (FF, global route)
+     - 0
+     - 31,529 after the first pass
+     - 21,242 with SRAM
+     - 97,214

@@ -150,6 +150,6 @@ that need. The tree scripts do not do that yet.
 What followed
 -------------
 
-Commit NEXT pads every cell by a site on each side at global placement and
+Commit dc172ac pads every cell by a site on each side at global placement and
 at every legalization, balances scan_clk at the two root muxes in shift,
 and times shift with scan_en free. R15 is its trial.

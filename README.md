@@ -15,11 +15,15 @@ shift mode.
 took the design through global routing, the router's first pass, fill, GDS
 and the views, and ran the sign-off command and the project's checks on that
 filled database in 2 h 08 min (SIGNOFF FAIL, on one pending row no longer
-needed). Run R12 rebuilt the current scripts the same way and ended in
-SIGNOFF OPEN, with no check failed. The route has not converged (41,360
+needed). Run R12 rebuilt the scripts of its commit the same way and ended
+in SIGNOFF OPEN, with no check failed. The route has not converged (41,360
 router violations open after the first pass), and timing, clock slew and
 skew, data slew, DRC and LVS miss on it. Every open item is listed in
-signoff/pending with its figure.
+signoff/pending with its figure. Since R12 the flow pads every cell, spreads
+the fine-grained clock gates, keeps more of M2 to M4 in reserve at global
+route and balances scan_clk in shift. The router's first pass on the
+current scripts leaves 31,529 violations (R16). No sign-off run has judged
+these scripts yet, so the figures below are still R12's.
 
 ## RTL freeze
 
