@@ -162,7 +162,7 @@ RTL, and a run that changes it says why in its record.
      - 21,198 with SRAM
      - 96,755
    * - R16 clock gates out of the tap clusters, guides off M2 to M4
-     - NEXT
+     - 16cc425
      - first routing pass at 12 threads
      - +16.2 (global route, after repair)
      - 0
