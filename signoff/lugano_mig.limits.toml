@@ -96,3 +96,15 @@ max = 8
 [[goal]]
 figure = "bench_wakeup_cycles"
 max = 12
+
+# outline at RTL freeze: 53% starting utilization in a 1.4:1 rectangle
+# (core 221.51 x 158.22 um, die 223.67 x 160.38 um)
+[[goal]]
+figure = "die_area_um2"
+max = 35900
+
+[[goal]]
+figure = "core_aspect"
+value = "core_width_um / core_height_um"
+min = 1.39
+max = 1.41
