@@ -6,10 +6,11 @@ Lugano-MIG has one host port pair on the south edge (M2S in, S2M out), a
 near-tier port on the north edge and a far-tier port on the east edge. The host
 and near ports run on core_clk (1.0 GHz) and the far port on far_clk (800 MHz,
 asynchronous to core_clk). Configuration and migration commands travel in band
-on M2S, and status is read back the same way. The engine works as described in
-*Lugano-MIG specification*. This document gives what is seen at the ports.
+on M2S, and status is read back the same way. How the engine works inside is
+described in *Lugano-MIG specification*, and here we give only what can be seen
+at the ports.
 
-All valid/ready pairs transfer on a rising clock edge where both are 1. The
+A valid/ready pair transfers on each rising clock edge where both are 1. The
 sender holds valid and the payload steady until the transfer, and ready may be
 low for any number of cycles. A reset is the one exception. A port whose domain
 goes into reset drops its valid and ready at once, and a transfer offered at
@@ -63,13 +64,14 @@ Host M2S (south edge, core_clk)
      - 512
      - MemWr data. CfgWr command word in [63:0]. Ignored otherwise.
 
-m2s_ready is low during a core reset and after it until the lookup first shows
-ready, which is when the directory sweep ends. It is low while the host region
-is asleep. It is high only if at least two write buffer entries were free in the cycle
-before, whatever the next message is, counting a MemWr then in the ingress
-register as having taken its entry. It may be low whenever the engine is not ready for the next
-message, for example while the ingress register and its skid are both full
-behind a PROMOTE or UNMAP that holds the lookup. It never rises while
+m2s_ready is low during a core reset and stays low after it until the lookup
+first shows ready, which is when the directory sweep ends. It is also low while
+the host region is asleep (see `Clock gating at the ports`_). It is high only
+if at least two write buffer entries were free in the cycle before, whatever
+the next message is. A MemWr then in the ingress register counts as having
+taken its entry. m2s_ready may be low whenever the engine is not ready for the
+next message, for example while the ingress register and its skid are both
+full behind a PROMOTE or UNMAP that holds the lookup. It does not rise while
 core_rst_n is low.
 
 Host S2M (south edge, core_clk)
@@ -459,19 +461,20 @@ The counters are 32 bits wide and wrap. CLEAR_STATUS clears bits [103:96],
 levels synchronized into the core domain and follow the far side a few cycles
 late. A PROMOTE takes the lowest-numbered free slot.
 
-A MemRd or MemWr that follows a CfgRd or CfgWr on M2S is not looked up until
-that message's response has been queued, and the MemRd and MemWr counts go up
-at the lookup. A status line therefore counts exactly the MemRd and MemWr
-messages before its CfgRd on M2S, and a CLEAR_STATUS clears exactly those
+The MemRd and MemWr counts go up at the lookup, which a later memory request
+reaches only after the response to the CfgRd or CfgWr has been queued (see
+`CfgWr commands`_). A status line therefore counts the MemRd and MemWr messages
+before its CfgRd on M2S and no others, and a CLEAR_STATUS clears exactly those
 before it. The other fields are sampled in the cycle after the command unit
 takes the CfgRd. A park, demand fetch or completion caused by a message before
 the CfgRd (or the CLEAR_STATUS) may fall on either side of it. An event in the
 cycle in which a CLEAR_STATUS clears the counters is not lost, and counts after
 the clear.
 
-A slot is shown free, and its migration counted, once the engine's near port
-has accepted the line write of the page's last line. The write may leave on
-near_req a few cycles later, or later still while near_req_ready is low.
+A slot is shown free, and its migration counted, once the near port of the
+engine has accepted the line write of the last line of the page. The write may
+leave on near_req a few cycles later, or later still while near_req_ready is
+low.
 
 
 Memory requests
@@ -507,10 +510,10 @@ happens at the memory ports and when the response leaves.
 
 When a line of a migrating page lands, the requests parked on it are answered
 first. Then the merged line is written to the near tier with byte_en all ones
-and tag 0. The line counts as arrived once the engine's near port has accepted
-that write, and every later near request of the engine leaves on near_req after
-it. Each line of a migrating page is written to the near tier once by the
-mover, and the page's slot frees after its 64th line.
+and tag 0. The line counts as arrived once the near port of the engine has
+accepted that write, and all later near requests of the engine leave on
+near_req after it. The mover writes each line of a migrating page to the near
+tier once, and the slot of the page frees after its 64th line.
 
 Near tier protocol
 ------------------
@@ -605,8 +608,8 @@ One line
    * - Case
      - Outcome
    * - reads and writes to one line
-     - Effects follow M2S order. A read returns the line with every write
-       accepted before it applied under its byte enables, and none accepted
+     - Effects follow M2S order. A read returns the line with all writes
+       accepted before it applied under their byte enables, and none accepted
        after it. Response order is free.
    * - MemRd to an unmapped line whose far read is open
      - attaches to it, gets the same landed data, and its MemData leaves after
@@ -672,7 +675,8 @@ Commands against traffic
 Shared resources
 ----------------
 
-None of these cases drops or reorders a request. Each one only delays.
+Apart from the PROMOTE errors in the first two rows, none of these cases drops
+or reorders a request. The others only delay it.
 
 .. list-table::
    :header-rows: 1
@@ -686,7 +690,7 @@ None of these cases drops or reorders a request. Each one only delays.
      - PROMOTE gets Err 4
    * - trackers and landing lines (32)
      - a request that needs a new one waits in the lookup. The stream uses only
-       lines 0 to 23 and never the one the lookup holds in reserve, so at least
+       lines 0 to 23 and not the one the lookup holds in reserve, so at least
        8 come free for demand fetches and unmapped reads.
    * - park entries (256, in two SRAMs of 128)
      - a request that must park waits in the lookup, also while free entries
@@ -694,8 +698,8 @@ None of these cases drops or reorders a request. Each one only delays.
    * - lookup far requests (16)
      - a request that needs a far read or a far write waits in the lookup
    * - write buffer (16 entries)
-     - m2s_ready goes low for every message (see `Host M2S (south edge,
-       core_clk)`_)
+     - m2s_ready goes low for all messages
+       (see `Host M2S (south edge, core_clk)`_)
    * - hit-write Cmp queue (4)
      - a write hit waits in the lookup
    * - parked and far writes (8 entries)
@@ -743,8 +747,8 @@ Resets at the ports
      - for up to about five far cycles after assertion, requests already in the
        request FIFO can still be taken and issued. A write whose beat 0 has
        been taken is finished with beat 1, and a write whose beat 1 was still
-       in the FIFO is dropped. Then no new request until every read issued
-       before the reset, or in those cycles, has been answered.
+       in the FIFO is dropped. No new request follows until all reads issued
+       before the reset, or in those cycles, have been answered.
      - low from assertion. After release, the far writes not yet accepted are
        sent again in their order, then the reads that had not landed, in
        landing line order with their old tags, then new requests.
@@ -769,10 +773,9 @@ lines cannot receive stale data.
 Clock gating at the ports
 =========================
 
-When the host region is asleep, m2s_ready is low. The host region gets its
-first clock edge on the third edge after m2s_valid rises, and a message that
-wakes it is accepted on that edge at the earliest. The host region sleeps only
-after 16 cycles with no work left, including no response waiting for
-s2m_ready, so gating does not stall a response. The directory region sleeps
-only with no lookup in flight, no near request waiting for near_req_ready and
-no near read outstanding.
+The host region gets its first clock edge on the third edge after m2s_valid
+rises, and a message that wakes it is accepted on that edge at the earliest.
+The host region sleeps only after 16 cycles with no work left, including no
+response waiting for s2m_ready, so gating does not stall a response. The
+directory region sleeps only with no lookup in flight, no near request waiting
+for near_req_ready and no near read outstanding.

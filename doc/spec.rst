@@ -12,8 +12,7 @@ background.
 
 The block is built flat in ASAP7 at 1.0 GHz, with about 50,000 instances and 11
 SRAMs. Ports, message encodings and the outcome wherever two requests meet are
-given in *Lugano-MIG interface*. Here we describe how the engine works and
-derive its sizes and margins.
+given in *Lugano-MIG interface*.
 
 .. list-table:: Units, by clock region (instances are first estimates at 64 slots)
    :header-rows: 1
@@ -76,8 +75,8 @@ derive its sizes and margins.
 The estimates add up to about 53,000 against the 50,000 planned. The number of
 migration slots (SLOTS) is therefore set between 32 and 64 after the first
 synthesis, at the value that lands nearest 50,000. The first synthesis gave
-86,141 cells at 64 slots and 77,137 at 32, so SLOTS is 32. The SRAMs keep their
-sizes whatever SLOTS is.
+86,141 cells at 64 slots and 77,329 at 32, so SLOTS is 32. The SRAM sizes do
+not depend on SLOTS.
 
 
 Function
@@ -95,8 +94,8 @@ page[7:0] and the stored tag is page[27:8]. An entry is 64 bits wide,
 {valid[63], tag[62:43], frame[42:19]}, with the low 19 bits zero. The directory
 only says where a page lives. Whether a page is migrating is decided by the slot
 CAM, which holds for each active slot the page (28 bits), the near frame (24
-bits), a state and the count of arrived lines. Each slot also owns one 64-bit
-word of the arrival bitmap, one bit per line.
+bits), a state and the count of arrived lines. Each slot also has one 64-bit
+word of the arrival bitmap, with one bit per line.
 
 Lookup
 ------
@@ -119,7 +118,7 @@ under `Lookup budget`_.
      - no way holds the page
      - far read through a tracker and its landing line, MemData when the line
        has landed. A read to a line whose tracker is open attaches to it.
-     - far write, Cmp when the far port has accepted beat 1. The write waits in
+     - far write, Cmp when the far tier has accepted beat 1. The write waits in
        D4 while the line has an open tracker.
    * - resident
      - a way holds the page, no CAM hit
@@ -140,25 +139,25 @@ under `Lookup budget`_.
        open
      - parks like a read, merged into the line when it lands
 
-A far read in flight always owns a line tracker. There are 32 trackers, and
+A far read in flight always holds a line tracker. There are 32 trackers, and
 tracker t owns landing line t, whose number is also the far read tag. A tracker
 holds the line address, its slot, and the head and tail of the requests parked
 on it. A tracker opened for an unmapped page is a plain tracker and belongs to
 no slot. At most one tracker opens per cycle.
 
-The mover stream takes only trackers 0 to 23, so trackers 24 to 31 are always
-left for demand fetches and plain misses. The lookup may take any free tracker.
-It always holds one free tracker in reserve for its next open, and the stream
-never takes that one. The reserve is the highest-numbered free tracker, and when
-it lies among 0 to 23 it moves up as soon as one of 24 to 31 frees. When a
-lookup open and a stream open fall in the same cycle, the lookup wins and the
-stream tries again in the next cycle. The reserve can stay on one of trackers 0
-to 23, and a page then streams with at most 23 lines in flight. This affects
+The mover stream takes only trackers 0 to 23, which leaves trackers 24 to 31
+for demand fetches and plain misses. The lookup may take any free tracker. It
+keeps one free tracker in reserve for its next open, and the stream does not
+take that one. The reserve is the highest-numbered free tracker, and when it
+lies among 0 to 23 it moves up as soon as one of 24 to 31 frees. When a lookup
+open and a stream open fall in the same cycle, the lookup wins and the stream
+tries again in the next cycle. The reserve can stay on one of trackers 0 to 23,
+and a page then streams with at most 23 lines in flight. This affects
 throughput only.
 
 The lookup is in order, so a request that waits in D4 holds the whole pipeline
 behind it. A stage that waits keeps its SRAM result in a register (the way
-compare in D1, the arrival bit in D3), and D2 repeats its bitmap read in every
+compare in D1, the arrival bit in D3), and D2 repeats its bitmap read in each
 cycle it waits. D4 routes a request as follows.
 
 .. list-table:: Routing in D4
@@ -189,25 +188,26 @@ cycle it waits. D4 routes a request as follows.
      - far write
      - a tracker is open on its line, or the mover's queue is full
 
-A write that would park or go to the far tier also waits while 8 write buffer
-entries are held by parked and far writes (see `Write buffer`_). The 256 park
-entries are split over two SRAMs of 128 words. A new entry always comes from
-the SRAM that does not hold the tail of its tracker's list, so that the entry
-and the tail's link are written in the same cycle. A park can therefore wait
-while entries are free in the other SRAM only.
+A write that would park or go to the far tier also waits while parked and far
+writes hold as many write buffer entries as the cap allows
+(see `Write buffer`_). The 256 park entries are split over two SRAMs of 128
+words. A new entry is taken from the SRAM that does not hold the tail of the
+tracker list, so that the entry and the link in the tail are written in the
+same cycle. A park can therefore wait even though entries are free, when all
+of them are in the SRAM that holds the tail.
 
 A request can wait in D3 and D4 for many cycles while the mover serves lines,
-so D4 must never route on an old copy of the tables. D3 takes the arrival bit
+so D4 must not route on a stale copy of the tables. D3 takes the arrival bit
 from the bitmap word, together with a bit set on the same edge as its bitmap
 read, which the word does not show yet. D4 keeps the bit and a 32-bit vector of
-the trackers that match its line, and updates both on every edge while it
+the trackers that match its line, and updates both on each edge while it
 waits. A tracker close clears that tracker from the vector, a stream open of the
 request's slot and line adds the new tracker, and an arrival bit set for the
 line sets the bit. When D4 opens a tracker and the request moving up behind it
 is to the same line, the new tracker is added to that request's vector. D3 ORs
 in bit sets in the same way while it waits, and D4 reads the landed marks
-directly. A request therefore never parks on a tracker whose list the mover has
-read, and never opens a second tracker for a line.
+directly. As a result a request does not park on a tracker whose list the mover
+has already read, and does not open a second tracker for a line.
 
 Migration commands
 ------------------
@@ -261,7 +261,7 @@ the time the mover reaches it is skipped.
 
 When the mover starts a page it reads the slot's arrival bitmap word into a
 64-bit page vector, in a cycle when D2 does not use the bitmap read port. From
-then on it ORs in every arrival bit set and every lookup open for the slot.
+then on it ORs in each arrival bit set and each lookup open for the slot.
 Before each stream open it asks the park queue whether an open tracker already
 covers that slot and line. It skips a line that is set in the vector or has such
 a tracker, and opens at most one line every two cycles, with up to 24 lines in
@@ -299,7 +299,7 @@ before the near write of the page's last line has left on near_req.
 
 The mover keeps the far requests of the lookup (plain miss reads, demand
 fetches and far writes) in one queue in arrival order and issues them through
-the request FIFO ahead of the stream's fetches. A MemWr to an unmapped page goes
+the request FIFO ahead of the stream fetches. A MemWr to an unmapped page goes
 to the far tier as two 256-bit beats. The write keeps its buffer entry until
 its write-accepted event comes back from the far side. The event also sends the
 Cmp, and after a far reset the kept entry is what lets the write be sent again.
@@ -312,17 +312,17 @@ entries in its first cycle in stage I, and only the 4-bit index travels through
 the lookup. An entry is freed once the near port, the mover merge or a
 write-accepted event is done with it. Parked writes and far writes together may
 hold at most 8 entries (WBUF_CAP), and a write that would exceed the cap waits
-in D4. m2s_ready is decided a cycle ahead, so it stays high only while at least
-two entries are free, where a MemWr in stage I counts as having taken its
+in D4. Because m2s_ready is decided a cycle ahead, it stays high only while at
+least two entries are free. A MemWr in stage I counts as having taken its
 entry.
 
 The entries are read through one port shared by two users. Port 0 serves hit
 writes and has priority. It reads the entry in the cycle before D4, so that the
 data is in the output register when D4 hands the write to the near port. Port 1
-serves the mover's merges and far writes. When the mover has waited three cycles
-for port 1 under a run of write hits, it asks the lookup for a one-cycle gap. It
-asks for a gap in the same way when it needs the bitmap read port, which D2
-uses first. The sizing is derived under `Write buffer sizing`_.
+serves the merges and far writes of the mover. When the mover has waited three
+cycles for port 1 under a run of write hits, it asks the lookup for a one-cycle
+gap. It asks for a gap in the same way when it needs the bitmap read port,
+which D2 uses first. The sizing is derived under `Write buffer sizing`_.
 
 Responses
 ---------
@@ -344,16 +344,16 @@ Where requests meet, lists their outcomes case by case.
    M2S. A read returns the line with the earlier writes to it applied and none
    of the later ones. An UNMAP between them is the exception, because UNMAP
    copies nothing back.
-2. A line is fetched from the far tier at most once per migration. Every fetch
-   in flight owns a tracker, a miss attaches to the line's open tracker, the
-   tracker stays open until the arrival bit is set, and the stream skips lines
-   that are set in its page vector or already have a tracker.
+2. A line is fetched from the far tier at most once per migration. Each fetch
+   in flight holds a tracker, and a miss attaches to the open tracker of its
+   line. The tracker stays open until the arrival bit is set, and the stream
+   skips lines that are set in its page vector or already have a tracker.
 3. The arrival bit of a line is set only after the near port has accepted the
    merged line write. The near port passes its requests on in order and the
    near tier keeps order for one address, so a hit that follows the bit reads
    the merged line.
 4. A far write waits in D4 while its line has an open tracker, so a write
-   never leaves while a read of its line is in flight. The mover issues the
+   does not leave while a read of its line is in flight. The mover issues the
    far requests of the lookup in arrival order and ahead of the stream, so
    neither a demand fetch nor a stream fetch overtakes a far write handed to
    the mover before it. The far tier keeps order for one address. A far reset
@@ -451,8 +451,8 @@ Sizes and margins
 Lookup budget
 -------------
 
-The specification's limit is 8 core cycles from the M2S handshake to the near
-request handshake, for a read of an arrived line with the regions awake and no
+A read of an arrived line must take at most 8 core cycles from the M2S
+handshake to the near request handshake, with the regions awake and no
 contention. The pipeline takes 7, of which 6 run from the lookup handshake
 between ingress and D0 to the near handshake.
 
@@ -532,20 +532,21 @@ Hits to arrived lines sustain one lookup per core cycle, reads and writes
 mixed. Each stage takes a new request per cycle, the banks and the bitmap are
 read once per request, and a MemWr uses one write and one read of the write
 buffer. A gap that the mover asks for (see `Write buffer`_) takes one lookup
-cycle, so hits run at one per cycle only while the mover needs neither the
-write buffer's second reader nor the bitmap port.
+cycle, so hits run at one per cycle only while the mover needs neither port 1
+of the write buffer nor the bitmap port.
 
 A page is 64 lines of two 256-bit beats, so it moves in 128 far cycles (160 ns
 at 800 MHz) with the far response bus busy every cycle. The stream opens a line
 every two core cycles, 64 lines in 128 ns, which keeps ahead of the bus. It
 keeps up to 24 lines in flight, and a landing line is reused only when its
 tracker closes. The bus therefore stays busy as long as a landing line comes
-back within 24 x 2 = 48 far cycles (60 ns) of its request. The engine's part of
-that round trip (both FIFO crossings, the landing write, the tracker and landing
-reads, the near write and the bit set) is roughly 15 to 20 far cycles. That
-leaves the far tier about 30 far cycles (37 ns) from a read request to its
-first beat. The workload run measures 128 far cycles with a far tier that
-answers in 6 far cycles, so the 30-cycle allowance is still an estimate.
+back within 24 x 2 = 48 far cycles (60 ns) of its request. The part of that
+round trip spent in the engine (both FIFO crossings, the landing write, the
+tracker and landing reads, the near write and the bit set) is roughly 15 to 20
+far cycles. That leaves the far tier about 30 far cycles (37 ns) from a read
+request to its first beat. The workload run measures 128 far cycles with a far
+tier that answers in 6 far cycles, so the 30-cycle allowance is still an
+estimate.
 
 Write buffer sizing
 -------------------
@@ -644,21 +645,21 @@ clock_control combines them into one wake term per region.
    * - mover
      - dir_busy, slot_busy, mover_busy, a far reset
 
-m2s_wake is an always-on register that samples m2s_valid. Each region's enable
-is an always-on register next to its gate. It is set by the wake term and held
-for 16 cycles after the term falls. A far reset also wakes the mover region.
-The core halves of the async FIFOs sit there and must clear on a far reset,
-even a short one that comes while the region sleeps and no far request is
-outstanding. Otherwise a core half keeps its old pointer, and the far half sees
-phantom entries once the region wakes. While core_rst_n is asserted all four
-gates are forced open, so that the synchronous resets see edges. In shift mode
-the gates are open through their test enables.
+m2s_wake is an always-on register that samples m2s_valid. The enable of each
+region is an always-on register next to its gate. It is set by the wake term
+and held for 16 cycles after the term falls. The mover region is woken by a far
+reset because the core halves of the async FIFOs sit there and must clear on
+it, even on a short reset that comes while the region sleeps and no far request
+is outstanding. Otherwise a core half keeps its old pointer, and the far half
+sees phantom entries once the region wakes. While core_rst_n is asserted all
+four gates are forced open, so that the synchronous resets see edges. In shift
+mode the gates are open through their test enables.
 
 The pending terms keep a region clocked while work behind it is outstanding. A
 lone read to a resident page keeps the directory region open while its near
-read is out and the host region open until its MemData has left, and a near
-write held by near_req_ready keeps the directory region open however long the
-stall. A region then closes 16 cycles after its last term falls.
+read is out and the host region open until its MemData has left. A near write
+held by near_req_ready keeps the directory region open however long the stall
+lasts.
 
 en_host_q and en_dir_q also qualify m2s_ready and near_rsp_ready, so neither
 port accepts while its region sleeps. Waking from idle works like this. If
@@ -724,12 +725,13 @@ therefore measured at the floorplan with the scan flops already swapped in.
 At 53% the core needs 15,000 / 0.53 = 28,302 um2. In a 1.4:1 rectangle that is
 a width of sqrt(1.4 x 28,302) = 199.1 um and a height of 199.1 / 1.4 = 142.2
 um, which we round to 200 x 143 um (52.4% at the estimate). The die is the core
-plus the floorplan's boundary margin.
+plus the boundary margin of the floorplan.
 
-The outline follows the first synthesis. Its cell area replaces the estimate
-below, and each region's rectangle is then sized from its own synthesized area
-at about 60% local density before the tree and repair, with room in the macro
-channels for about five hold buffers per SRAM input.
+The outline follows the first synthesis. Its cell area replaces the estimate,
+as the table below shows, and the rectangle of each region is sized from the
+synthesized area of that region at about 60% local density before the tree and
+repair, with room in the macro channels for about five hold buffers per SRAM
+input.
 
 .. list-table::
    :header-rows: 1
@@ -790,11 +792,11 @@ has 16 entries of 576 bits, about 4,900 um2 with its scan flops and ingress,
 which needs about 75 um of height at 60% local density instead of the plan's
 45 um. The directory column (2 x 42 = 84 um) therefore sits flush with the
 north edge on top of that band, and the near request registers move east of
-it. The bitmap and park column is 28 + 2 x 33.6 = 95.2
-um tall and fits above either part of the host band (140.2 or 125.2 um). The
-landing buffer is 2 x 28 = 56 um tall. A single column of four landing macros
-would be 112 um tall and would leave no room for its halos above the 30 um
-band.
+it. The bitmap and park column is 28 + 2 x 33.6 = 95.2 um tall and stands in
+the centre from 64.1 um up to the north edge, above the east part of the host
+band. The landing buffer is
+2 x 28 = 56 um tall. A single column of four landing macros would be 112 um
+tall and would leave no room for its halos above the 30 um band.
 
 The 512-bit response mux and the directory compares would crowd the clock root,
 so the compares sit in the directory channel and the response mux under the
@@ -815,35 +817,35 @@ edges on the horizontal ones (M4 at 0.048 um, M6 at 0.064 um).
    * - Edge
      - Pins
      - Count
-     - Room on one layer, every second track
+     - Room on one layer along the die edge, every second track
    * - south
      - m2s_* (631) west of centre, except m2s_valid and m2s_ready, which sit
        in the middle with core_clk, scan_clk and core_rst_n. s2m_* (532) east
        of centre.
      - 1,166
-     - 2,083 on M5
+     - 2,329 on M5
    * - north
      - near_req_* west and centre (625), near_rsp_* centre and east (530)
      - 1,155
-     - 2,083 on M5
+     - 2,329 on M5
    * - east
      - far_req_* (331), far_rsp_* (263), far_clk and far_rst_n at the middle
      - 596
-     - 1,489 on M4
+     - 1,670 on M4
    * - west
      - scan_mode, scan_en, scan_in[31:0], scan_out[31:0]
      - 66
-     - 1,489 on M4
+     - 1,670 on M4
 
 Power grid
 ----------
 
 The grid has M1 rails, M2 and M5 to M7 straps, and M8 and M9 straps that carry
-only power. The M8 and M9 pins are the block's supply pins. Macro power pins on
-M4 are reached by M5 straps over each macro. The limit is a static drop of 3%
-per rail. The SRAMs draw 4 x 4 + 2 x 3 + 5 x 2 = 32 mW (4 mW per 256x64, 3 mW
-per 128x64, 2 mW per 64x64). The cell flavour is LVT, with SLVT only where
-timing needs it and at most 32% of cells.
+only power. The M8 and M9 pins are the supply pins of the block. Macro power
+pins on M4 are reached by M5 straps over each macro. The limit is a static drop
+of 3% per rail. The SRAMs draw 4 x 4 + 2 x 3 + 5 x 2 = 32 mW (4 mW per 256x64,
+3 mW per 128x64, 2 mW per 64x64). Cells are LVT, with SLVT only where timing
+needs it and on at most 32% of cells.
 
 
 Clocking
@@ -894,12 +896,12 @@ This matters for the m2s_valid register, which must clock within 30 ps of the
 mean arrival like any port register. far_clk gets a small separate tree from
 the east pin.
 
-Every clock cell is SLVT except the small delay stages that balance the
-groups. In LVT the latest registers clocked near 365 ps, beyond the limit.
-The always-on cluster holds the wake, enable and reset registers, with one
-exception: the registered core reset reaches every control register on the
-die, so it stays at the centre of its loads and is clocked from the
-always-on leaf tree there.
+Clock cells are SLVT, except for the small delay stages that balance the
+groups, because in LVT the latest registers clocked near 365 ps, beyond the
+limit. The registered core reset is the one always-on register kept outside
+the always-on cluster. It reaches all control registers on the die, so it is
+placed at the centre of its loads and clocked from the always-on leaf tree
+there.
 
 .. list-table::
    :header-rows: 1
@@ -984,8 +986,8 @@ The reset synchronizers use asynchronous-reset flops, which have no scan
 version, and stay off the chains. Everywhere else control registers reset
 synchronously and datapath registers have no reset, so all other flops can
 be scan flops. In the RTL scan_out is tied low and scan_in is unread. Each
-scan_out port is driven by a buffer of its own beside the port, because the
-last flop of a chain may also feed logic.
+scan_out port is driven by a separate buffer beside the port, because the last
+flop of a chain may also feed logic.
 
 Once the clock trees stand, each chain is reordered by leaf clock net, with
 the same flops and ports. Chain neighbours that stitching by location put on
@@ -993,7 +995,7 @@ different leaf buffers can clock up to 70 ps apart, and the direct path from
 one flop's QN to the next SI then misses hold. The reorder walks from leaf
 group to leaf group nearest first, and a hop to a group that clocks later
 counts as 20 um longer, so such hops are taken only where no earlier group is
-near. The reorder then checks that every input pin other than a scan input
+near. The reorder then checks that each input pin other than a scan input
 keeps its driver.
 
 In shift mode scan_mode and scan_en are both 1. scan_clk then drives all
@@ -1004,9 +1006,9 @@ through each chain of the netlist.
 scan_clk enters beside core_clk, so it reaches the far root mux at the east
 edge through about 200 um of wire, while the core root mux sits beside the
 pin. Without correction the far registers would clock 80 to 130 ps after the
-core registers in shift, and every path from a core register to a far
-register (the pointer synchronizers among them) would need hold repair in
-shift alone. The flow therefore puts delay stages in front of the core mux's
+core registers in shift, and all paths from core registers to far registers
+(the pointer synchronizers among them) would need hold repair in shift
+alone. The flow therefore puts delay stages in front of the core mux's
 scan input until both sets of registers clock together in shift. These
 stages carry scan_clk only, so the functional tree is unchanged.
 
@@ -1023,14 +1025,15 @@ valid and ready signals of the domain's ports, so a port stops accepting in the
 cycle the reset asserts. Control registers reset synchronously from a registered
 copy of the synchronizer output, and datapath registers have no reset.
 
-Either reset clears both halves of both async FIFOs. Each half is cleared by its
-own reset and by a synchronized copy of the other side's reset, which it takes
-with an asynchronous assertion so that the clear holds even while its clock is
-gated. After either reset each half waits 15 cycles of its own clock once both
-halves are out of reset, and only then pushes or pops. By then the other half
-has cleared its pointer and the cleared pointer has crossed back. Each memory
-tier's controller shares the reset of the domain it is attached to. A controller
-in reset loses its outstanding requests and returns nothing for them.
+Either reset clears both halves of both async FIFOs. Each half is cleared by
+the reset of its domain and by a synchronized copy of the reset of the other
+side, which it takes with an asynchronous assertion so that the clear holds
+even while its clock is gated. After either reset each half waits 15 cycles of
+its clock once both halves are out of reset, and only then pushes or pops. By
+then the other half has cleared its pointer and the cleared pointer has crossed
+back. The controller of each memory tier shares the reset of the domain it is
+attached to. A controller in reset loses its outstanding requests and returns
+nothing for them.
 
 Core reset alone
 ----------------
@@ -1059,7 +1062,7 @@ Core reset alone
 
 The host port does not wait for the drain. The mover issues no far request
 while the far side drains, so requests made after the sweep wait in the mover,
-and a late response can never land in a landing line that a new request owns.
+and a late response cannot land in a landing line that a new request owns.
 
 Far reset alone
 ---------------
@@ -1071,14 +1074,15 @@ Far reset alone
    clear too (see `Clock regions and gating`_).
 3. The core side holds new far requests. Its far writes that have no
    write-accepted event yet are rewound to the oldest of them, and their data
-   is still in their buffer entries. Every read pushed to the request FIFO
+   is still in their buffer entries. Each read pushed to the request FIFO
    whose landing has not come back, or picked for the FIFO and not yet pushed,
    is marked for reissue.
 4. When both FIFO halves are ready again, the mover sends the rewound writes
    first, in their order, then the marked reads in tracker order with their
-   old tags, then the queued far requests of the lookup, then the stream. A
-   write never leaves while a read of its line is in flight, so the order on
-   each line holds although reads are no longer in their first order.
+   old tags, then the queued far requests of the lookup, then the stream.
+   Because a write does not leave while a read of its line is in flight (rule
+   4 under `Ordering`_), the order on each line holds although the reads are
+   no longer in their first order.
 5. Parked requests and host hits go on throughout, and no host message is lost.
    far_in_reset (status bit 105) is high during the reset.
 
@@ -1097,13 +1101,13 @@ are out of reset, whichever reset ends last.
 Verification
 ============
 
-The ordering rules are model-checked in Murphi with make model. The message model has two
-pages of two lines each, with reads, writes, PROMOTE, UNMAP, background copy,
-demand fetch, landing, completion and slot reuse, and lets one promoted page
-wait in the mover queue while the other streams. The pipeline model follows the
-lookup cycle by cycle with the directory, slot CAM, bitmap, landed marks and
-tracker tables, the D4 stall and recheck, the PROMOTE drain and the bitmap
-bypass. Both pass, and each of their fourteen broken variants fails.
+The ordering rules are model-checked in Murphi (make model). The message model
+has two pages of two lines each, with reads, writes, PROMOTE, UNMAP, background
+copy, demand fetch, landing, completion and slot reuse, and lets one promoted
+page wait in the mover queue while the other streams. The pipeline model
+follows the lookup cycle by cycle with the directory, slot CAM, bitmap, landed
+marks and tracker tables, the D4 stall and recheck, the PROMOTE drain and the
+bitmap bypass. Both pass, and each of their fourteen broken variants fails.
 *Protocol models* gives their sizes and run times and what each leaves out.
 
 The pipeline model found one fault in the rules as first written. A bit set on
@@ -1151,11 +1155,11 @@ current RTL. The workload run prints these figures.
      - 12
      - 8
 
-Three simulations of our own run on the netlist of a database, with cell
-models that Yosys makes from the kit's Liberty. Every register in them updates
-10 ps after its clock edge, because the clock tree's buffers have no delay in
-simulation and a register clocked through more of them would otherwise take
-its neighbour's new data.
+We also run three simulations on the netlist of a database, with cell models
+that Yosys makes from the Liberty files of the PDK. In them all registers
+update 10 ps after the clock edge. The clock tree buffers have no delay in
+simulation, and without the offset a register clocked through more of them
+would take the new data of its neighbour.
 
 * make four_state runs about 420 core cycles in Icarus after both resets,
   with a CfgRd and a MemRd served by the far tier, and fails on the first
@@ -1175,15 +1179,15 @@ Mutants
 The mutant check of the sign-off command catches 28 of 30 mutants over all
 modules and 19 of 20 in control logic, on the frozen RTL. The draw changed
 with the last RTL edit, and one survivor of the new draw (egress round robin
-giving one channel priority twice) led to a test in the stalls run: five hit
-writes and five hit reads wait behind s2m_ready, and their responses must
+giving one channel priority twice) led to a test in the stalls run. In it five
+hit writes and five hit reads wait behind s2m_ready, and their responses must
 alternate once it rises. The survivors below, from this draw and earlier
 ones, change nothing that the ports can show, and no test is written for them:
 
-* The mover gate held open. The mover region's enable only saves power. The
+* The mover gate held open. The enable of the mover region only saves power. The
   region stays clocked through its wake terms while it has work, and no port
   is qualified by its enable. The power figures of the idle window would show
-  it, the function checks cannot.
+  it, but the function checks cannot.
 * A different first choice in the stream's search for a missing line. The
   specification fixes that the stream skips arrived lines and lines with an
   open fetch and that each line is fetched once, but not the order in which
@@ -1214,8 +1218,8 @@ These were found by probes outside the listed runs.
   far port must finish that write (case S4 of *Design review*), and the far
   tier can take it any number of cycles later.
 
-  The model now counts as issued before the reset every request taken in the
-  first 6 far cycles after core_rst_n falls. After that window it also counts
+  The model now counts all requests taken in the first 6 far cycles after
+  core_rst_n falls as issued before the reset. After that window it also counts
   the request on far_req when the window ends and one write directly behind
   it, for as long as far_req_valid stays high. A read can only be the first of
   these, because behind the request on far_req the far port has nothing left
@@ -1228,8 +1232,8 @@ These were found by probes outside the listed runs.
   its last one or two line writes still wait in the near port. The interface
   allows this, because the near port keeps order for one address.
 * The stream may run with 23 lines in flight instead of 24 while the tracker
-  reserved for lookups sits among lines 0 to 23. This costs throughput only,
-  and the page move still measures 128 far cycles.
+  reserved for lookups sits among lines 0 to 23 (see `Lookup`_). The page move
+  still measures 128 far cycles.
 
 The workload also has an idle window with all regions gated, from which the
 idle-to-full power ratio is taken. The figures are counted in RTL simulation
