@@ -143,8 +143,9 @@ $(BUILD)/5_3_fill.odb: $(BUILD)/finish.inputs
 $(BUILD)/5_3_fill.spef: $(BUILD)/extract.inputs
 	EXTRACT_STAGE=5_3_fill $(OPENROAD) -log $(BUILD)/5_3_fill_extract.log flow/extract.tcl
 
+# The ECO's own detailed route takes the router's thread count.
 $(BUILD)/6_final.odb: $(BUILD)/eco.inputs
-	$(OPENROAD) -log $(BUILD)/6_final.log flow/eco.tcl
+	openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) -log $(BUILD)/6_final.log flow/eco.tcl
 
 # project checks and pictures
 check_floorplan: $(BUILD)/3_place.odb

@@ -138,7 +138,8 @@ foreach port [$block getBTerms] {
 }
 
 # Fill and supplies
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# The same fillers as the fill stage, SLVT ones beside SLVT cells.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 global_connect
 report_design_area
