@@ -120,12 +120,11 @@ $(BUILD)/5_1_grt.odb: $(BUILD)/global_route.inputs
 # Detailed routing is most of the flow's time, so it gets more threads. The
 # count is fixed, although the first pass gave the same result at 8 and 12
 # threads (R14). The router holds about 35 GB at this size in its first pass
-# at either count and 40 GB in its second, so it must run with nothing
-# beside it. It cannot resume from a routed database (R15), so a route is
-# finished in one run.
+# and 39 GB in its second, so it must run with nothing beside it. A full
+# route took 2 h 37 min (R17). The router cannot resume from a routed
+# database (R15), so a route is finished in one run.
 # The router numbers its first pass 0, so ROUTE_LAST_ITERATION=1 stops after
-# two passes and leaves their violations, which serves a sign-off run while
-# a full route would take hours.
+# two passes and leaves their violations.
 $(BUILD)/5_2_route.odb: $(BUILD)/detail_route.inputs
 	ROUTE_LAST_ITERATION=$(ROUTE_LAST_ITERATION) openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) \
 	    -log $(BUILD)/5_2_route.log flow/detail_route.tcl

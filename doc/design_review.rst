@@ -225,10 +225,11 @@ The result column records the outcome of the covering test or run.
      - The core mux's scan input gets delay stages until both sets of
        registers clock together in shift, and the flow's shift session times
        hold with scan_en free.
-     - shift stage of run R15 (estimates); sign-off in shift on a routed
-       database is still to run
-     - open: 455.0 ps far against 470.5 ps core in R15, 668 shift hold
-       buffers
+     - shift stage of run R15 (estimates); sign-off in shift on R17's
+       routed database
+     - open: shift hold passes at SS and misses by 7.1 ps at FF on 4
+       synchronizer inputs in the mover region, which clock 77 ps after
+       the far registers at FF (R17)
    * - I2
      - The router's first pass leaves about 40,000 violations, most on M2 to
        M4, and the route has never converged. The densest markers sit where
@@ -238,8 +239,10 @@ The result column records the outcome of the covering test or run.
      - Every cell keeps a free site on each side (R15: 5% fewer violations).
        The gates stand farther out towards their registers, and the global
        route keeps more of M2 to M4 in reserve.
-     - first routing passes of runs R14, R15 and R16
-     - open: 41,360, 39,253 and 31,529 violations after the first pass
+     - first routing passes of runs R14, R15 and R16; full route of R17
+     - closed: 31,529 violations after the first pass, 0 after eight passes
+       in 2 h 37 min, and the sign-off routing, DRC and LVS checks pass
+       (R17)
 
 The runs named above belong to the top-level testbench: workload, ordering,
 landing, core_reset, far_reset, stalls, tables, errors, and four random runs

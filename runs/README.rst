@@ -171,3 +171,13 @@ RTL, and a run that changes it says why in its record.
      - 31,529 after the first pass
      - 21,242 with SRAM
      - 97,214
+   * - R17 full route of R16's global route, ECO repair, sign-off on the filled database
+     - 16cc425 scripts, built at 3f88322
+     - full route, fill, ECO repair (its route stopped), GDS, views, sign-off run and own checks: SIGNOFF FAIL on four stale pending rows
+     - -1.8 (signoff, routed and extracted)
+     - -5.4
+     - -7.1 (shift, FF)
+     - 0
+     - 0 after 8 passes; sign-off routing, DRC and LVS pass
+     - 21,242 with SRAM
+     - 97,214

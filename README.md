@@ -9,21 +9,21 @@ It is one flat block in ASAP7 at 1.0 GHz with 11 SRAMs, a planned core_clk
 trunk with four regional clock gates, a far_clk domain at 800 MHz and a scan
 shift mode.
 
-![Filled database after the router's first pass, cells coloured by unit (run R12)](runs/r12_hold_margins.png)
+![Routed database, cells coloured by unit (run R17)](runs/r17_full_route.png)
 
-**Status: not signed off.** Run R10, a `make signoff` from a clean checkout,
-took the design through global routing, the router's first pass, fill, GDS
-and the views, and ran the sign-off command and the project's checks on that
-filled database in 2 h 08 min (SIGNOFF FAIL, on one pending row no longer
-needed). Run R12 rebuilt the scripts of its commit the same way and ended
-in SIGNOFF OPEN, with no check failed. The route has not converged (41,360
-router violations open after the first pass), and timing, clock slew and
-skew, data slew, DRC and LVS miss on it. Every open item is listed in
-signoff/pending with its figure. Since R12 the flow pads every cell, spreads
-the fine-grained clock gates, keeps more of M2 to M4 in reserve at global
-route and balances scan_clk in shift. The router's first pass on the
-current scripts leaves 31,529 violations (R16). No sign-off run has judged
-these scripts yet, so the figures below are still R12's.
+**Status: not signed off.** Run R17 routed the design to the end for the
+first time: the router converged to zero violations in 2 h 37 min at 12
+threads (39 GB peak). The sign-off command then judged the filled database
+(`make signoff FINAL=5_3_fill`). Routing, DRC, LVS, clocks, IR drop, power
+and the function checks pass. Func setup misses by 1.8 ps at SS (4
+endpoints), func hold by 0.7 ps at FF (1), shift hold by 7.1 ps at FF (4),
+and 38 pins are over the slew limit. The verdict was SIGNOFF FAIL, because
+four pending rows had become unnecessary (they are removed). Of the project's
+own checks, core_clk insertion (370.6 ps) and skew (108.4 ps) miss. The ECO
+stage repairs the timing and slew misses on the extracted database, but its
+route reruns the router's first pass over the whole die, and it has not yet
+finished a final database. Every open item is listed in signoff/pending with
+its figure.
 
 ## RTL freeze
 
@@ -44,18 +44,18 @@ recorded in runs/.
 | Page move | 128 far cycles | 128 | bench workload, commit 6a8f050 |
 | Lookup, M2S to near request | 8 core cycles | 7 | bench workload, commit 6a8f050 |
 | Wakeup, landing to first S2M beat | 12 core cycles | 8 | bench workload, commit 6a8f050 |
-| Starting utilization | 53% in a 1.4:1 rectangle | 53.35% at the floorplan, core 221.51 x 158.22 um (1.400); 60.68% on the filled database | R12, make design_figures |
-| Cells (specification's ceiling) | 100,000 | 77,237 synthesized (72,379 without buffers and ties); 97,389 placed on the filled database | R12, sign-off command |
-| Setup and hold at SS and FF with parasitics, both modes | 0 ps | **miss** after the router's first pass only: func setup -3.6 ps (SS, 8 endpoints), hold -14.3 ps (FF, 5); shift hold -15.5 ps (SS, 7) and -14.3 ps (FF) | R12, sign-off command on 5_3_fill.odb |
-| Insertion delay and skew per clock | 350 ps, 80 ps | core_clk 336.0 ps and **89.6 ps (miss)**, far_clk 282.0 ps and 48.5 ps, extracted from the first-pass route | R12, make clock_report |
-| Regional gate arrival from the core_clk port | 120 ps | 43.8 to 44.1 ps, extracted | R12, make clock_report |
-| Idle to full standard-cell power | 15% | 4.80% (1.429 of 29.762 mW), placement parasitics | R12, make idle_power on 5_3_fill.odb |
-| core_clk flops behind a gate | at least 90% | 99.88% (23,513 of 23,541) | R12, make design_figures |
-| SLVT share of cells | at most 32% | 6.04% (5,886 of 97,389) | R12, make design_figures |
-| Static IR drop per rail | 3% | VDD 1.94%, VSS 1.81% | R12, sign-off command |
-| Scan shift through every chain | all 32 chains shift | pass, 32 chains in 1,586 shifts | R12, make scan_final on 5_3_fill.odb |
-| No control output unknown after reset | none | pass | R12, make four_state on 5_3_fill.odb |
-| Testbench, coverage, mutants | pass, 90% lines and branches, 26 of 30 and 14 of 20 | pass, 98.9% and 98.8%, 28 of 30 and 19 of 20 | R12, sign-off command |
+| Starting utilization | 53% in a 1.4:1 rectangle | 53.35% at the floorplan, core 221.51 x 158.22 um (1.400); 60.61% on the filled database | R17, make design_figures |
+| Cells (specification's ceiling) | 100,000 | 77,237 synthesized (72,379 without buffers and ties); 97,214 on the filled database | R17, sign-off command and make design_figures |
+| Setup and hold at SS and FF with parasitics, both modes | 0 ps | **miss**: func setup -1.8 ps (SS, 4 endpoints), func hold -0.7 ps (FF, 1); shift hold passes at SS, -7.1 ps at FF (4) | R17, sign-off command on 5_3_fill.odb |
+| Insertion delay and skew per clock | 350 ps, 80 ps | core_clk **370.6 ps and 108.4 ps (miss)**, far_clk 270.6 ps and 44.0 ps, extracted | R17, make clock_report |
+| Regional gate arrival from the core_clk port | 120 ps | 43.9 to 44.4 ps, extracted | R17, make clock_report |
+| Idle to full standard-cell power | 15% | 4.62% (1.508 of 32.631 mW), TT, extracted parasitics | R17, make idle_power on 5_3_fill.odb |
+| core_clk flops behind a gate | at least 90% | 99.88% (23,513 of 23,541) | R17, make design_figures |
+| SLVT share of cells | at most 32% | 5.99% (5,819 of 97,214) | R17, make design_figures |
+| Static IR drop per rail | 3% | VDD 1.92%, VSS 1.81% | R17, sign-off command |
+| Scan shift through every chain | all 32 chains shift | pass, 32 chains in 1,586 shifts | R17, make scan_final on 5_3_fill.odb |
+| No control output unknown after reset | none | pass | R17, make four_state on 5_3_fill.odb |
+| Testbench, coverage, mutants | pass, 90% lines and branches, 26 of 30 and 14 of 20 | pass, 98.9% and 98.8%, 28 of 30 and 19 of 20 | R12 (coverage and mutants), R17 (bench 17 of 17 items, coverage and mutants pass), sign-off command |
 
 The SRAM views are typical only, so every timing figure that passes through
 an SRAM is an estimate.
@@ -79,8 +79,8 @@ rumur (Debian package `rumur`) and a C compiler.
 | `make place` | repair and legalization, 3_place.odb |
 | `make cts` | planned clock trees (4_1_tree.odb), then scan chains ordered by leaf clock net, timing repair in func and hold repair in shift, 4_cts.odb |
 | `make global_route` | global route and repair on its parasitics, 5_1_grt.odb |
-| `make route` | detailed route, 5_2_route.odb (`ROUTE_LAST_ITERATION=1` stops after the router's iterations 0 and 1). The router needs about 35 GB and must run alone, and it cannot resume from a routed database (R15) |
-| `make final` | fill (5_3_fill.odb), its extraction in a session of its own, and the ECO on those parasitics, 6_final.odb |
+| `make route` | detailed route, 5_2_route.odb. At 12 threads it converges in about 2 h 40 min with a 39 GB peak (R17), so it must run alone, and it cannot resume from a routed database (R15) |
+| `make final` | fill (5_3_fill.odb), its extraction in a session of its own, and the ECO on those parasitics, 6_final.odb. The ECO's route reruns the router's first pass over the whole die (R17) |
 | `make gds` | GDS of the final database, streamed with KLayout |
 | `make views` | hand-off netlist, LEF abstract, SPEF and Liberty at SS, TT and FF, constraints by mode |
 | `make check_lef` | the LEF abstract's size, pins and sides against the GDS |
