@@ -3,17 +3,18 @@ Integration notes
 =================
 
 Lugano-MIG is delivered as one hard block, lugano_mig, of 223.668 x 160.380 um
-in ASAP7 (run R12). It has 2,983 signal pins on M4 and M5 along the four edges,
+in ASAP7 (run R17). It has 2,983 signal pins on M4 and M5 along the four edges,
 and its supply pins are the VDD and VSS straps on M8 and M9. The block runs on
 core_clk at 1.0 GHz and far_clk at 800 MHz, with scan_clk for scan shift.
 Function and the behaviour at the ports are given in *Lugano-MIG
 specification* and *Lugano-MIG interface*. These notes give what the chip
 needs in order to place, connect, supply and time the block.
 
-The block is not signed off. Every measured figure below comes from run R12,
-whose filled database was routed by the router's first pass only and still
-holds 41,360 router violations. Its timing, clock and drop figures will move
-once the route converges. The SRAM views of the kit are typical only, so every
+The block is not signed off. Every measured figure below comes from run R17,
+whose filled database was routed to zero router violations and passes the
+sign-off routing, DRC and LVS checks. Its ECO stage, which repairs the last
+timing and slew misses, has not yet produced a final database, so the figures
+will still move a little. The SRAM views of the kit are typical only, so every
 figure that depends on an SRAM's timing or power is an estimate.
 
 Ports and budgets
@@ -103,10 +104,45 @@ Clocks
      - every register in shift, through the root multiplexer of each domain
 
 core_clk and far_clk are asynchronous, and the block synchronizes every
-crossing itself, so the chip must not time paths between them. On R12's
-database core_clk reached its registers and SRAM clock pins at 246.4 to 336.0
-ps and far_clk at up to 282.0 ps with 48.5 ps of skew. The four regional gates
-see core_clk 43.8 to 44.1 ps after the pin.
+crossing itself, so the chip must not time paths between them. The clock
+report (``make clock_report``) reads R17's filled database with extracted
+parasitics at SS. Depth counts the cells from the clock pin to the register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock and region
+     - Clock pins
+     - Depth
+     - Min, mean, max (ps)
+   * - core_clk, host path
+     - 12,085
+     - 9 to 11
+     - 269.0, 314.3, 341.7
+   * - core_clk, directory
+     - 2,508 (4 SRAMs)
+     - 10 to 11
+     - 262.2, 295.9, 341.7
+   * - core_clk, slots and parking
+     - 4,106 (6 SRAMs)
+     - 11
+     - 263.5, 292.8, 308.6
+   * - core_clk, mover and landing
+     - 4,828 (4 SRAMs)
+     - 10 to 13
+     - 271.3, 316.9, 370.6
+   * - core_clk, always-on cluster
+     - 28
+     - 15
+     - 307.0, 308.8, 315.1
+   * - far_clk
+     - 1,375 (4 SRAMs)
+     - 8 to 12
+     - 226.6, 248.0, 270.6
+
+core_clk therefore has 370.6 ps of insertion and 108.4 ps of skew, above the
+specification's 350 and 80 ps (see `Known limits`_). The four regional gates
+see core_clk 43.9 to 44.4 ps after the pin, two cells deep.
 
 Resets
 ======
@@ -131,7 +167,7 @@ Scan
 The block has 32 scan chains between scan_in[31:0] and scan_out[31:0]. In
 shift mode scan_mode and scan_en are both 1, scan_clk clocks every register,
 and every clock gate is held open. Both resets must stay released for the
-whole shift. The netlist of R12's filled database shifted a pattern through
+whole shift. The netlist of R17's filled database shifted a pattern through
 all 32 chains in 1,586 shifts. No capture mode (scan_mode 1, scan_en 0) is
 constrained or signed off. Outside test the chip must tie scan_mode and
 scan_en low.
@@ -144,12 +180,42 @@ pitch of 21.6 um, and every strap is a pin. The block draws nothing else on
 M8 and M9, so the abstract leaves those layers open between the straps. The
 chip grid should connect at every strap that it crosses.
 
-The specification allows a static drop of 3% per rail. Within the block R12
-read 1.94% on VDD and 1.81% on VSS, with every M9 strap fed at the nominal
+The specification allows a static drop of 3% per rail. Within the block R17
+read 1.92% on VDD and 1.81% on VSS, with every M9 strap fed at the nominal
 supply, the cells at the typical corner with the workload's activity, and the
 SRAMs at the specification's 4, 3 and 2 mW. The chip's own drop from the
 supply to the straps adds to the block's, so the parent grid must stay within
-1.06% on VDD and 1.19% on VSS at the block.
+1.08% on VDD and 1.19% on VSS at the block.
+
+Power
+=====
+
+``make idle_power`` simulates the netlist of the judged database under
+Verilator with the testbench's workload run and reads two windows of 600
+core cycles in OpenROAD at TT, with the parasitics extracted for the views.
+On R17's filled database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - Core cycles
+     - Traffic
+     - Standard cells (mW)
+     - SRAMs (mW, estimate)
+   * - full load
+     - 1,105 to 1,705
+     - the hit burst from its 64th cycle, 600 M2S accepts in 600 cycles
+     - 32.631
+     - 47.686
+   * - idle
+     - 3,610 to 4,210
+     - none, after the mixed traffic has drained, every region gated
+     - 1.508
+     - 10.026
+
+Idle standard-cell power is therefore 4.62% of full load, against the
+specification's 15%. The SRAM figures come from their typical views only.
 
 Views
 =====
@@ -230,26 +296,21 @@ Known limits
 ============
 
 The open items stand in signoff/pending with their figures. As they affect
-integration, at R12 after the router's first pass:
+integration, at R17 on the filled database:
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - Item
-     - State at R12
-   * - route
-     - 41,360 router violations open, so DRC fails 20 rules with 1,019
-       markers and LVS traces 2,011 shorts
+     - State at R17
    * - timing
-     - func setup -3.6 ps at SS (8 endpoints), func hold -14.3 ps at FF (5),
-       shift hold -15.5 ps at SS (7) and -14.3 ps at FF
-   * - core_clk skew
-     - 89.6 ps against the limit of 80 ps
-   * - clock slew
-     - 63.6 ps at TT on one pin against 60 ps
-   * - data slew
-     - 10 pins above 0.32 ns at SS
+     - func setup -1.8 ps at SS (4 endpoints), func hold -0.7 ps at FF (1),
+       shift hold -7.1 ps at FF (4 synchronizer inputs)
+   * - core_clk insertion and skew
+     - 370.6 ps and 108.4 ps against the limits of 350 and 80 ps
+   * - data slew and capacitance
+     - 38 pins above 0.32 ns at SS, and one output at 23.4 fF against 23.04
    * - SRAM models
      - typical only, so SRAM timing, power and drop are estimates
    * - Liberty views
