@@ -182,9 +182,11 @@ Clock insertion and skew. Per region at SS, the registers of the host path
 clock from 269.0 to 341.7 ps, the directory 262.2 to 341.7, slots and
 parking 263.5 to 308.6, and mover and landing 271.3 to 370.6 ps. The
 latest registers are the request FIFO's storage[5] words. Their gate
-stands at 40% of the way out to its registers (R16), but the two group
-delay stages in front of it stayed at the tap, so the second BUFx2 drives
-14 um of wire into the gate's clock pin and takes 55 ps::
+stands at 40% of the way out to its registers (R16), which puts it in the
+channel between the two landing SRAM columns, on the soft blockage beside
+the west column's east edge. Its two group delay stages end 14 um away, west
+of the landing SRAM, so the second BUFx2 drives 14 um of wire into the
+gate's clock pin and takes 55 ps::
 
     mover_clock_tap14190 (BUFx24)      166.0, 68.0 um   157 ps
     clock_group_delay14635 (BUFx2)     167.3, 59.9 um   187 ps
@@ -194,9 +196,17 @@ delay stages in front of it stayed at the tap, so the second BUFx2 drives
 
 These arrivals come from a separate timing session on the filled database
 and the flow's own SPEF. They read about 25 ps above the clock report, which
-reads the SPEF of the views, and only their differences matter here. The fix is in the tree script: group delay stages
-stand beside the gate that they feed, so that the strong tap buffer drives
-the long wire, or the last stage is sized for it.
+reads the SPEF of the views, and only their differences matter here.
+
+The tree script already inserts group stages at their gate's location. A
+trial that also set that location explicitly after each insertion (a build
+folder of its own, tree stage only) gave exactly R17's stage counts and the
+same positions, so the stages are moved after their insertion, most likely
+by the legalization that follows. Why no site nearer the gate was taken was
+not checked. That change was not kept. The fix still to
+make is in the placement of the moved gates: keep a moved gate out of the
+macro channels and their halos, so that its stages can stand beside it, or
+size the last stage for the wire it drives.
 
 Shift hold. At FF the event FIFO's write-pointer synchronizer, which sits in
 the mover region, clocks 77 ps after the far registers that launch into it
