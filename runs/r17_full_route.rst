@@ -88,9 +88,18 @@ pass over the whole die again, reported 653 violations at 30% of that pass
 after 11 min 35 s, and held 39.4 GB at 40%. It was stopped there, after
 15 minutes, because at that rate the ECO's route would have taken most of
 the time left for the sign-off run, and both need most of the machine's
-memory. The ECO's route therefore costs about as much as the later passes
-of a full route. The repair and its figures above are real, but the stage
-has still not produced a final database.
+memory.
+
+After the sign-off run the stage ran again, alone, with the same repair and
+the same 54 nets. Its first routing pass over the whole die took 34 min 26 s,
+left 1,849 violations and peaked at 42.6 GB, above the full route's 39.0 GB::
+
+    [INFO DRT-0199]   Number of violations = 1849.
+    [INFO DRT-0267] cpu time = 06:30:10, elapsed time = 00:34:26, memory = 38948.56 (MB), peak = 42634.54 (MB)
+
+The later passes were still running when this record was written. An ECO
+round therefore costs about as much as the first passes of a full route,
+and leaves the machine less than 5 GB beside it.
 
 Sign-off on the filled database
 -------------------------------
