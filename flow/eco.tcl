@@ -63,7 +63,9 @@ global_route -start_incremental
 # hides their nets from the repair, and the shift mode needs their slew.
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports scan_mode]
-repair_design
+# The timing repairs below can push a repaired pin back over the limit
+# (R17: two pins 3 and 4 ps over), so slew keeps a small margin.
+repair_design -slew_margin 5 -cap_margin 5
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
 repair_timing -setup -setup_margin 0
@@ -120,9 +122,14 @@ foreach name [array names changed_net] {
 }
 puts "eco: [llength [array names changed_net]] nets to reroute"
 
+# The router reruns its first pass over the whole die even for a few nets
+# (R17: 34 min and 1,849 violations for 54 nets), so it runs only when the
+# repair changed something.
 global_route -end_incremental -congestion_report_file $build_dir/6_eco_congestion.rpt
-detailed_route \
-    -output_drc $build_dir/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
+if {[array size changed_net]} {
+    detailed_route \
+        -output_drc $build_dir/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
+}
 if {![design_is_routed]} {
     utl::error FLW 401 "nets are left unrouted after the ECO route"
 }
