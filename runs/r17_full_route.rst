@@ -97,9 +97,18 @@ left 1,849 violations and peaked at 42.6 GB, above the full route's 39.0 GB::
     [INFO DRT-0199]   Number of violations = 1849.
     [INFO DRT-0267] cpu time = 06:30:10, elapsed time = 00:34:26, memory = 38948.56 (MB), peak = 42634.54 (MB)
 
-The later passes were still running when this record was written. An ECO
-round therefore costs about as much as the first passes of a full route,
-and leaves the machine less than 5 GB beside it.
+The second pass left 1,376 violations after 32 min 45 s (peak 43.4 GB).
+The third pass then stopped the stage at half way, on a pin whose net the
+ECO had not touched::
+
+    [ERROR DRT-1231] Pin u_park_queue.t_slot\[7\]\[4\]_reg/SE does not have access point
+    Error: eco.tcl, 125 DRT-1231
+
+An ECO round therefore costs about as much as the first passes of a full
+route, leaves the machine less than 5 GB beside it, and can still stop on a
+pin that the old wires have left without an access point. Taking the wires
+of such a pin's net off as well, and routing again, is the next thing to
+try. The stage has not produced a final database.
 
 Sign-off on the filled database
 -------------------------------
