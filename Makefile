@@ -78,7 +78,7 @@ $(eval $(call stage_inputs,global_route,$(BUILD)/4_cts.odb $(SETUP) $(SDC) flow/
 $(eval $(call stage_inputs,detail_route,$(BUILD)/5_1_grt.odb $(BUILD)/route.settings $(SETUP) flow/detail_route.tcl))
 $(eval $(call stage_inputs,finish,$(BUILD)/5_2_route.odb $(SETUP) flow/finish.tcl))
 $(eval $(call stage_inputs,extract,$(BUILD)/5_3_fill.odb $(SETUP) flow/extract.tcl))
-$(eval $(call stage_inputs,eco,$(BUILD)/5_3_fill.odb $(BUILD)/5_3_fill.spef $(SETUP) $(SDC) flow/eco.tcl))
+$(eval $(call stage_inputs,eco,$(BUILD)/5_3_fill.odb $(BUILD)/5_3_fill.spef $(SETUP) $(SDC) flow/eco.tcl flow/eco_shift.tcl flow/eco_route.tcl))
 
 # synthesis
 $(BUILD)/1_synth.v: $(BUILD)/synth.inputs
@@ -142,9 +142,13 @@ $(BUILD)/5_3_fill.odb: $(BUILD)/finish.inputs
 $(BUILD)/5_3_fill.spef: $(BUILD)/extract.inputs
 	EXTRACT_STAGE=5_3_fill $(OPENROAD) -log $(BUILD)/5_3_fill_extract.log flow/extract.tcl
 
-# The ECO's own detailed route takes the router's thread count.
+# The ECO repairs in the functional mode, then in the shift mode, each in a
+# session of its own, and routes the changed nets with the router's thread
+# count.
 $(BUILD)/6_final.odb: $(BUILD)/eco.inputs
-	openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) -log $(BUILD)/6_final.log flow/eco.tcl
+	$(OPENROAD) -log $(BUILD)/6_1_eco.log flow/eco.tcl
+	$(OPENROAD) -log $(BUILD)/6_2_eco_shift.log flow/eco_shift.tcl
+	openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) -log $(BUILD)/6_final.log flow/eco_route.tcl
 
 # project checks and pictures
 check_floorplan: $(BUILD)/3_place.odb

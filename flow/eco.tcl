@@ -1,4 +1,9 @@
-# Timing and electrical ECO on the routed lugano_mig
+# Timing and electrical ECO on the routed lugano_mig, functional mode
+#
+# The ECO runs in three sessions: this repair in the functional mode, a hold
+# repair in the scan shift mode (flow/eco_shift.tcl), and the routing of the
+# changed nets (flow/eco_route.tcl). OpenSTA holds one mode's constraints in
+# a session, and reading the shift constraints into it ended in a crash.
 
 source flow/setup.tcl
 read_db $build_dir/5_3_fill.odb
@@ -76,78 +81,29 @@ set_dont_use $delay_cells
 report_figures "after repair"
 
 # Cells that were added or changed keep their new place, the rest stay.
+set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]} {
+    if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
+        lappend locked $inst
     }
 }
 set_placement_padding -global -left 1 -right 1
 detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus PLACED
-    }
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
 }
 
-# Nets to reroute
-# Every net whose pins changed, and every net on a new, resized or moved
-# cell, loses its wires, so that the router connects the new pins.
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    set name [$net getName]
-    if {![info exists net_before($name)] || $net_before($name) ne [net_pins $net]} {
-        set changed_net($name) $net
-    }
-}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    if {![info exists before($name)] || $before($name) ne $now} {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                set changed_net([$net getName]) $net
-            }
-        }
-    }
-}
-foreach name [array names changed_net] {
-    set wire [$changed_net($name) getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-puts "eco: [llength [array names changed_net]] nets to reroute"
+global_route -end_incremental -congestion_report_file $build_dir/6_1_eco_congestion.rpt
 
-# The router reruns its first pass over the whole die even for a few nets
-# (R17: 34 min and 1,849 violations for 54 nets), so it runs only when the
-# repair changed something.
-global_route -end_incremental -congestion_report_file $build_dir/6_eco_congestion.rpt
-if {[array size changed_net]} {
-    detailed_route \
-        -output_drc $build_dir/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
-}
-if {![design_is_routed]} {
-    utl::error FLW 401 "nets are left unrouted after the ECO route"
-}
+# The routed state goes to the routing session of the ECO, which compares the
+# repaired design with it after the shift-mode repair has run too.
+set reference [open $build_dir/6_eco_reference.tcl w]
+puts $reference "# Cells and nets of 5_3_fill.odb, written by flow/eco.tcl"
+puts $reference [list array set before [array get before]]
+puts $reference [list array set net_before [array get net_before]]
+close $reference
 
-# A net that carries a port's name but not the port would share the name
-# with the port in the written netlist.
-foreach port [$block getBTerms] {
-    set net [$block findNet [$port getName]]
-    if {$net ne "NULL" && $net ne [$port getNet]} {
-        puts "eco: net [$net getName] renamed, it is not on its port"
-        $net rename "[$net getName]_internal"
-    }
-}
-
-# Fill and supplies
-# The same fillers as the fill stage, SLVT ones beside SLVT cells.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-check_placement -verbose
-global_connect
-report_design_area
-write_db $build_dir/6_final.odb
+write_db $build_dir/6_1_eco.odb
