@@ -85,6 +85,46 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [array size changed_net] nets to reroute, with the nets of $neighbours cells beside the changed ones"
 
+# Scan enable nets
+# R18's route attempts stopped three times in the router's third pass on a
+# scan flop's SE pin without an access point, on nets that the repair had
+# not touched, each time on another pin. Every net that reaches an SE pin
+# is therefore routed again from its guides. These nets carry the scan
+# enable, which has a quarter of the scan period in shift and is constant
+# in the functional mode.
+set scan_enable_nets 0
+foreach net [$block getNets] {
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SE"} {
+            if {![info exists changed_net([$net getName])]} {
+                set changed_net([$net getName]) $net
+                incr scan_enable_nets
+            }
+            break
+        }
+    }
+}
+puts "eco: $scan_enable_nets scan enable nets routed again as well"
+
+# Pins that stopped an earlier ECO route for want of an access point
+proc pin_net {pin} {
+    set slash [string last / $pin]
+    set inst [$::block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+        utl::error FLW 403 "no cell for pin $pin"
+    }
+    return [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+}
+set pins [open flow/eco_access_pins.txt]
+foreach line [split [read $pins] \n] {
+    if {[string trim $line] ne "" && ![string match #* $line]} {
+        set net [pin_net [string trim $line]]
+        set changed_net([$net getName]) $net
+        puts "eco: [$net getName] is routed again, for pin $line"
+    }
+}
+close $pins
+
 foreach name [array names changed_net] {
     set net $changed_net($name)
     if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
@@ -123,10 +163,7 @@ if {[array size changed_net]} {
             || ![regexp {Pin (\S+) does not have access point} $text -> pin]} {
             error $message
         }
-        set pin [string map {\\ {}} $pin]
-        set slash [string last / $pin]
-        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-        set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+        set net [pin_net $pin]
         puts "eco: route attempt $attempt stopped on $pin, net [$net getName] loses its wires"
         set wire [$net getWire]
         if {$wire ne "NULL"} {
