@@ -226,10 +226,12 @@ The result column records the outcome of the covering test or run.
        registers clock together in shift, and the flow's shift session times
        hold with scan_en free.
      - shift stage of run R15 (estimates); sign-off in shift on R17's
-       routed database
+       routed database; the ECO's shift session of run R18
      - open: shift hold passes at SS and misses by 7.1 ps at FF on 4
        synchronizer inputs in the mover region, which clock 77 ps after
-       the far registers at FF (R17)
+       the far registers at FF (R17). The ECO's shift session reads the
+       same 4 misses and repairs them with 4 hold buffers (R18, the flow's
+       extraction); no sign-off run has judged that yet
    * - I2
      - The router's first pass leaves about 40,000 violations, most on M2 to
        M4, and the route has never converged. The densest markers sit where

@@ -1,0 +1,159 @@
+R18: the ECO in three sessions, and its route
+=============================================
+
+R18 runs the ECO stage on R17's filled database (5_3_fill.odb) and its
+extracted parasitics, in the main build folder, with the scripts of commits
+3a57eea and later::
+
+    make final            # ECO only: the fill and its extraction are R17's
+
+The stage now runs three sessions one after another:
+
+- flow/eco.tcl repairs slew, capacitance, setup and hold in the functional
+  mode, legalizes the new and resized cells with every other cell locked,
+  notes the routed cells and nets and writes 6_1_eco.odb;
+- flow/eco_shift.tcl repairs hold in the scan shift mode and writes
+  6_2_eco.odb;
+- flow/eco_route.tcl takes the wires off every changed net and routes, then
+  fills and writes 6_final.odb.
+
+OpenSTA holds one mode's constraints in a session. A trial that read the
+shift constraints into the functional session as a second mode
+(`read_sdc -mode shift`) stopped on the shift SDC's first port budget,
+which the functional budget of the same port blocked, and the slack query
+after it crashed OpenROAD (an assertion in
+worst_slack_scene), so each mode has a session of its own.
+
+Functional repair
+-----------------
+
+The repair found what R17's ECO attempt found::
+
+    before eco ss: setup WNS -1.8 ps, TNS -5.4 ps; hold WNS 9.7 ps, TNS 0.0 ps
+    before eco ff: setup WNS 214.9 ps, TNS 0.0 ps; hold WNS -0.7 ps, TNS -0.7 ps
+    [INFO RSZ-0051] Resized 1 instances: 0 up, 0 up match, 0 down, 1 VT
+    [INFO RSZ-0032] Inserted 8 hold buffers.
+    after repair ss: setup WNS 0.3 ps, TNS 0.0 ps; hold WNS 9.7 ps, TNS 0.0 ps
+    after repair ff: setup WNS 214.9 ps, TNS 0.0 ps; hold WNS 4.0 ps, TNS 0.0 ps
+
+Its figures before the repair equal the sign-off command's on R17 to the
+tenth of a picosecond (func setup -1.794 ps at SS, func hold -0.707 ps at
+FF), so the flow's extraction and the sign-off command's agree on these
+paths. After the repair two pins stay over the slew limit on the repair's
+own estimate (u_mover.g8134/A1 at 324.2 ps and u_mover.g7610/A at 323.0 ps,
+against 320), although repair_design now keeps a 5% margin.
+
+Shift-mode repair
+-----------------
+
+The first version of the shift session left scan_en free, as the tree
+stage's shift session does, so that OpenSTA times the registers behind the
+clock gates. It then read 132 hold misses at FF, down to -23.7 ps, where
+the sign-off command had found 4 (R17). The worst of them ran from the port
+scan_in[2]::
+
+    0.0  210.7 ^ u_event_fifo.u_read_ptr_sync.sync_stage1[3]_reg/CLK (SDFHx1_ASAP7_75t_L)
+    0.0  210.7 v input external delay
+    ...
+          -23.7   slack (VIOLATED)
+
+The shift constraints hold scan_en at 1 while they are read, and OpenSTA
+passes no clock edge through a clock gate whose SE pin is held, so the mean
+clock arrival that the port budgets refer to is taken over the registers
+outside the gates only: 210.7 ps here, while the gated registers, most of
+the design, clock later (the two capture registers read here at 281.2 and
+285.6 ps). Freed afterwards, scan_en brings the gated registers back, but
+the port budgets keep the early reference, so port paths into gated
+registers read up to about 75 ps too early. This session was stopped before its route, at 5 min into
+the router's first pass.
+
+With scan_en held at 1 the session found no miss at all (hold WNS +9.9 ps
+at FF), because the synchronizer registers that fail are behind the
+mover's gate and go untimed. The session now frees scan_en and leaves the
+port paths to the sign-off command (`set_false_path -hold -from
+[all_inputs]` in this session only). It then reads exactly the sign-off
+command's misses, and repairs them with 4 hold buffers::
+
+    before shift repair ff: shift setup WNS 6918.3 ps; hold WNS -7.1 ps, TNS -13.2 ps
+    [INFO RSZ-0046] Found 4 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 4 hold buffers.
+    after shift repair ff: shift setup WNS 6918.3 ps; hold WNS 4.0 ps, TNS 0.0 ps
+
+The path, as read in this session at FF before the repair: the far
+register d[1]_reg clocks at 209.0 ps through the far root mux and six group
+delay stages, the core synchronizer at 285.6 ps through the mover's gate,
+tap and leaf tree, and the data arrives 7.1 ps before the hold bound.
+
+The tree stage's shift session (flow/shift_hold.tcl) reads the same
+constraints in the same way, so its hold repair also sees the port paths
+about 80 ps early, and the hold buffers that it adds on port inputs in
+shift are likely more than the sign-off command needs. That stage has not
+been changed in this run.
+
+Route attempts
+--------------
+
+The cells and nets to route, in every attempt::
+
+    eco: 50 new or changed cells, 99 nets on them
+    eco: 509 nets to reroute, with the nets of 175 cells beside the changed ones
+
+The nets of every cell within 1 um of a changed cell in the same row were
+added after R17, whose route had stopped on a pin without an access point.
+As in R17, the router does not route only those nets: its first passes
+work over the whole die again, about 33 min each at 12 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Nets taken off
+     - Pass 0
+     - Pass 1
+     - Pass 2
+   * - 1 (scan_en free in the shift session)
+     - 509
+     - stopped at 5 min
+     -
+     -
+   * - 2
+     - 509
+     - 4,160 violations, 33 min 39 s, 39.1 GB
+     - 1,483, 32 min 30 s, 40.5 GB
+     - stopped: DRT-1231 on u_park_queue.t_slot[7][4]_reg/SE
+   * - 3 (that pin's net added)
+     - 510
+     - 4,177, 32 min 15 s, 39.1 GB
+     - 1,485, 32 min 58 s, 40.5 GB
+     - stopped: DRT-1231 on u_remap_directory.sweep_set[4]_reg/SE
+   * - 4 (every scan enable net added)
+     - 510 and 626 scan enable nets
+     - running when this record was written
+     -
+     -
+
+The pin that stopped attempt 2 is the one that stopped R17's ECO route, in
+the same pass, and neither net had been touched by a repair. Both pins are
+the SE pins of SDFHx1 scan flops on the scan enable tree::
+
+    [ERROR DRT-1231] Pin u_park_queue.t_slot\[7\]\[4\]_reg/SE does not have access point
+    [ERROR DRT-1231] Pin u_remap_directory.sweep_set\[4\]_reg/SE does not have access point
+
+The stage retries in the same session after such a stop. Attempt 3's retry
+started with 25.6 GB still held by the stopped route (2.1 GB at the start of
+a fresh session) and reached 40.7 GB within 9 min of its first pass. It was
+stopped by hand, since a second route of about 2 h would have left no time
+for a sign-off run, and the leaked memory could have exhausted the
+machine's 47 GB in the second pass. A retry in a fresh session would be
+safer; the stage has not been changed for that yet.
+
+Attempt 4 takes the wires off all 626 nets that reach an SE pin, so that
+the router connects every scan enable pin again from its guides. The
+attempts' two pins are listed in flow/eco_access_pins.txt, whose nets are
+routed again too.
+
+State
+-----
+
+No final database exists yet, and no sign-off run has judged an ECO result.
+The figures of R17's sign-off run stand in signoff/pending.

@@ -19,11 +19,17 @@ and the function checks pass. Func setup misses by 1.8 ps at SS (4
 endpoints), func hold by 0.7 ps at FF (1), shift hold by 7.1 ps at FF (4),
 and 38 pins are over the slew limit. The verdict was SIGNOFF FAIL, because
 four pending rows had become unnecessary (they are removed). Of the project's
-own checks, core_clk insertion (370.6 ps) and skew (108.4 ps) miss. The ECO
-stage repairs the timing and slew misses on the extracted database, but its
-route reruns the router's first pass over the whole die, and it has not yet
-finished a final database. Every open item is listed in signoff/pending with
-its figure.
+own checks, core_clk insertion (370.6 ps) and skew (108.4 ps) miss.
+
+Run R18 split the ECO into a functional repair, a shift-mode hold repair and
+the route of the changed nets. On the flow's extraction its repairs close
+func setup (+0.3 ps), func hold and shift hold (+4.0 ps at FF). Its route
+reruns the router's first passes over the whole die (about 33 min each), and
+twice stopped in the third pass on a scan flop's SE pin without an access
+point (DRT-1231). A third attempt, with every scan enable net routed again,
+was running when this was written. No final database exists yet, so no
+sign-off run has judged an ECO result. Every open item is listed in
+signoff/pending with its figure.
 
 ## RTL freeze
 
@@ -46,7 +52,7 @@ recorded in runs/.
 | Wakeup, landing to first S2M beat | 12 core cycles | 8 | bench workload, commit 6a8f050 |
 | Starting utilization | 53% in a 1.4:1 rectangle | 53.35% at the floorplan, core 221.51 x 158.22 um (1.400); 60.61% on the filled database | R17, make design_figures |
 | Cells (specification's ceiling) | 100,000 | 77,237 synthesized (72,379 without buffers and ties); 97,214 on the filled database | R17, sign-off command and make design_figures |
-| Setup and hold at SS and FF with parasitics, both modes | 0 ps | **miss**: func setup -1.8 ps (SS, 4 endpoints), func hold -0.7 ps (FF, 1); shift hold passes at SS, -7.1 ps at FF (4) | R17, sign-off command on 5_3_fill.odb |
+| Setup and hold at SS and FF with parasitics, both modes | 0 ps | **miss**: func setup -1.8 ps (SS, 4 endpoints), func hold -0.7 ps (FF, 1); shift hold passes at SS, -7.1 ps at FF (4). The ECO's repair reaches +0.3 ps, +4.0 ps and +4.0 ps on the flow's extraction, before its route | R17, sign-off command on 5_3_fill.odb; R18, ECO repair |
 | Insertion delay and skew per clock | 350 ps, 80 ps | core_clk **370.6 ps and 108.4 ps (miss)**, far_clk 270.6 ps and 44.0 ps, extracted | R17, make clock_report |
 | Regional gate arrival from the core_clk port | 120 ps | 43.9 to 44.4 ps, extracted | R17, make clock_report |
 | Idle to full standard-cell power | 15% | 4.62% (1.508 of 32.631 mW), TT, extracted parasitics | R17, make idle_power on 5_3_fill.odb |
@@ -80,7 +86,7 @@ rumur (Debian package `rumur`) and a C compiler.
 | `make cts` | planned clock trees (4_1_tree.odb), then scan chains ordered by leaf clock net, timing repair in func and hold repair in shift, 4_cts.odb |
 | `make global_route` | global route and repair on its parasitics, 5_1_grt.odb |
 | `make route` | detailed route, 5_2_route.odb. At 12 threads it converges in about 2 h 40 min with a 39 GB peak (R17), so it must run alone, and it cannot resume from a routed database (R15) |
-| `make final` | fill (5_3_fill.odb), its extraction in a session of its own, and the ECO on those parasitics, 6_final.odb. The ECO's route reruns the router's first pass over the whole die (R17) |
+| `make final` | fill (5_3_fill.odb), its extraction in a session of its own, and the ECO on those parasitics in three sessions: functional repair (6_1_eco.odb), shift-mode hold repair (6_2_eco.odb), and the route of the changed nets, the scan enable nets and their neighbours' nets, then fill (6_final.odb). The ECO's route reruns the router's first passes over the whole die, about 33 min each (R18) |
 | `make gds` | GDS of the final database, streamed with KLayout |
 | `make views` | hand-off netlist, LEF abstract, SPEF and Liberty at SS, TT and FF, constraints by mode |
 | `make check_lef` | the LEF abstract's size, pins and sides against the GDS |
