@@ -86,10 +86,10 @@ foreach inst [$block getInsts] {
 puts "eco: [array size changed_net] nets to reroute, with the nets of $neighbours cells beside the changed ones"
 
 # Scan enable nets
-# R18's route attempts stopped three times in the router's third pass on a
-# scan flop's SE pin without an access point, on nets that the repair had
-# not touched, each time on another pin. Every net that reaches an SE pin
-# is therefore routed again from its guides. These nets carry the scan
+# The ECO route stopped three times in the router's third pass on a scan
+# flop's SE pin without an access point, on nets that the repair had not
+# touched (R17 once, R18 twice, on two different pins). Every net that
+# reaches an SE pin is therefore routed again from its guides. These nets carry the scan
 # enable, which has a quarter of the scan period in shift and is constant
 # in the functional mode.
 set scan_enable_nets 0

@@ -183,7 +183,7 @@ RTL, and a run that changes it says why in its record.
      - 97,214
    * - R18 the ECO in three sessions (functional, shift, route) on R17's filled database
      - 3a57eea to 81f1528
-     - ECO repair in both modes; its route stopped twice on DRT-1231 at scan enable pins, a third attempt was running at this row's commit
+     - ECO repair in both modes; its route stopped twice on DRT-1231 at scan enable pins, a further attempt was running at this row's commit
      - +0.3 (ECO repair, extracted)
      - 0
      - +4.0 (func and shift, FF, ECO repair)

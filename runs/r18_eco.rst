@@ -147,6 +147,11 @@ for a sign-off run, and the leaked memory could have exhausted the
 machine's 47 GB in the second pass. A retry in a fresh session would be
 safer; the stage has not been changed for that yet.
 
+While attempt 4 ran, a comment in flow/eco_route.tcl was corrected (the
+stops are R17's one and R18's two, on two different pins); the script's
+commands are unchanged, and the stage's record of its inputs was renewed to
+match, so that the corrected comment does not rerun the stage.
+
 Attempt 4 takes the wires off all 626 nets that reach an SE pin, so that
 the router connects every scan enable pin again from its guides. The
 attempts' two pins are listed in flow/eco_access_pins.txt, whose nets are

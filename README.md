@@ -26,7 +26,7 @@ the route of the changed nets. On the flow's extraction its repairs close
 func setup (+0.3 ps), func hold and shift hold (+4.0 ps at FF). Its route
 reruns the router's first passes over the whole die (about 33 min each), and
 twice stopped in the third pass on a scan flop's SE pin without an access
-point (DRT-1231). A third attempt, with every scan enable net routed again,
+point (DRT-1231). A further attempt, with every scan enable net routed again,
 was running when this was written. No final database exists yet, so no
 sign-off run has judged an ECO result. Every open item is listed in
 signoff/pending with its figure.
