@@ -182,12 +182,12 @@ RTL, and a run that changes it says why in its record.
      - 21,242 with SRAM
      - 97,214
    * - R18 the ECO in three sessions (functional, shift, route) on R17's filled database
-     - 3a57eea to 81f1528
-     - ECO repair in both modes; its route stopped twice on DRT-1231 at scan enable pins, a further attempt was running at this row's commit
+     - 3a57eea to 0ecbece
+     - ECO repair in both modes; its route stopped three times on DRT-1231 at scan flop pins (two SE, one SI), the last with every scan enable net rerouted; no final database
      - +0.3 (ECO repair, extracted)
      - 0
      - +4.0 (func and shift, FF, ECO repair)
      - 0
-     - 1,483 after the second pass, then stopped
+     - 2,518 after the second pass (attempt 4), then stopped
      - not measured
      - 97,214 and 12 hold buffers

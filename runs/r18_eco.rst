@@ -128,9 +128,9 @@ work over the whole die again, about 33 min each at 12 threads.
      - stopped: DRT-1231 on u_remap_directory.sweep_set[4]_reg/SE
    * - 4 (every scan enable net added)
      - 510 and 626 scan enable nets
-     - running when this record was written
-     -
-     -
+     - 12,567, 35 min 18 s, 40.0 GB
+     - 2,518, 36 min 27 s, 41.0 GB
+     - stopped at 90% (20 min): DRT-1231 on u_mover.wq_addr[0][27]_reg/SI
 
 The pin that stopped attempt 2 is the one that stopped R17's ECO route, in
 the same pass, and neither net had been touched by a repair. Both pins are
@@ -157,8 +157,31 @@ the router connects every scan enable pin again from its guides. The
 attempts' two pins are listed in flow/eco_access_pins.txt, whose nets are
 routed again too.
 
+Attempt 4 passed the points where attempts 2 and 3 had stopped, and then
+stopped on a scan input pin instead::
+
+    [ERROR DRT-1231] Pin u_mover.wq_addr\[0\]\[27\]_reg/SI does not have access point
+    eco: route attempt 1 stopped on u_mover.wq_addr\[0\]\[27\]_reg/SI, net _09490_ loses its wires
+
+Its retry in the same session began with 30.3 GB still held and was stopped
+by hand: it could not have ended inside the session.
+
 State
 -----
 
-No final database exists yet, and no sign-off run has judged an ECO result.
+No final database exists, and no sign-off run has judged an ECO result.
 The figures of R17's sign-off run stand in signoff/pending.
+
+Three stops on three different scan flop pins, none of them on a net that
+the repair had touched, show that the router's third pass on a routed
+database can leave any pin without an access point; taking the wires off
+the nets of one class of pins only moves the stop. Two ways remain, and
+neither has been run:
+
+- route the ECO from guides with every wire taken off, which is a full route
+  (2 h 37 min in R17, which met no DRT-1231) and costs the ECO's saving;
+- avoid the post-route repair: R17's misses after the full route were small
+  (1.8 ps setup, 0.7 ps hold, 7.1 ps shift hold at FF, 38 slew pins), so the
+  repairs at global route can keep margins that cover them, including the
+  ECO's shift-mode hold repair at FF, and the ECO then finds nothing to
+  change and skips its route (the stage routes only when a net changed).

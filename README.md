@@ -24,11 +24,12 @@ own checks, core_clk insertion (370.6 ps) and skew (108.4 ps) miss.
 Run R18 split the ECO into a functional repair, a shift-mode hold repair and
 the route of the changed nets. On the flow's extraction its repairs close
 func setup (+0.3 ps), func hold and shift hold (+4.0 ps at FF). Its route
-reruns the router's first passes over the whole die (about 33 min each), and
-twice stopped in the third pass on a scan flop's SE pin without an access
-point (DRT-1231). A further attempt, with every scan enable net routed again,
-was running when this was written. No final database exists yet, so no
-sign-off run has judged an ECO result. Every open item is listed in
+reruns the router's first passes over the whole die (about 35 min each), and
+it stopped three times in the third pass on a scan flop pin without an
+access point (DRT-1231): twice on SE pins, and once on an SI pin after every
+scan enable net had been routed again. No final database exists, so no
+sign-off run has judged an ECO result. The next step is to keep enough
+margin at global route that the ECO has nothing to route (runs/r18_eco.rst). Every open item is listed in
 signoff/pending with its figure.
 
 ## RTL freeze
