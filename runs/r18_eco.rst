@@ -185,3 +185,31 @@ neither has been run:
   repairs at global route can keep margins that cover them, including the
   ECO's shift-mode hold repair at FF, and the ECO then finds nothing to
   change and skips its route (the stage routes only when a net changed).
+
+Clock report at the tree stage
+------------------------------
+
+With the ECO route stopped, the clock report (make clock_report's script)
+ran on R16's tree database, 4_1_tree.odb in the main build folder, with
+placement estimates::
+
+    core_clk  all                  23555    14   9-15      266.0     306.8     335.3
+    pass  core_clk_insertion       335.3 ps at most, limit 350
+    pass  core_clk_skew            69.3 ps across every register and SRAM clock pin, limit 80
+
+The same tree, routed and extracted, read 370.6 ps and 108.4 ps (R17): the
+earliest register moved by 4 ps (266.0 to 262.2) and the latest by 35 ps.
+Both misses therefore come from how some branches route, not from the tree
+as built, and the estimate cannot show them. The next step is to compare
+each register's arrival, estimated and extracted, and find the nets whose
+delay grows.
+
+A tree-stage trial, not taken into the flow, kept the fine-grained gates
+off every SRAM, its halo and hold strip (4 um round the SRAM) and every
+blockage, walking each back along its line to the nearest free point. It
+moved 80 gates. The request FIFO's gate of the R17 tail found no free point
+between 0 and 80% of its reach and fell back to the mover's tap. The
+estimated figures hardly moved (334.5 ps and 68.5 ps), and the routed
+effect of moving 80 gates, which R14 and R16 showed to matter for
+congestion, is unknown.
+
