@@ -200,16 +200,33 @@ placement estimates::
 The same tree, routed and extracted, read 370.6 ps and 108.4 ps (R17): the
 earliest register moved by 4 ps (266.0 to 262.2) and the latest by 35 ps.
 Both misses therefore come from how some branches route, not from the tree
-as built, and the estimate cannot show them. The next step is to compare
-each register's arrival, estimated and extracted, and find the nets whose
-delay grows.
+as built, and the estimate cannot show them.
+
+Each register's core_clk arrival on R17's filled database, at SS, was then
+read twice in one session, first on placement estimates and then on the
+extracted SPEF. The arrivals grow by 10.8 ps on average, and by up to
+67.5 ps behind one fine-grained gate of the request FIFO (u_request_fifo.g5279,
+the R17 tail). On its clock path, the second group delay stage drives 15.1 fF
+extracted against 3.9 fF estimated, since its wire to the gate goes round the
+landing SRAM; the gate and the leaf buffer then see slow slews::
+
+    cap extracted / estimated (fF), delay extracted / estimated (ps)
+    clock_group_delay14636/Y (BUFx2)      15.1 /  3.9    47.9 / 26.2
+    u_request_fifo.g5279/GCLK (ICGx4)      2.6 /  2.8    37.6 / 21.0
+    clkbuf_2_2_0__43305_/Y (BUFx12f)      39.4 / 30.3    27.1 / 27.8
+    clkbuf_leaf_10__43305_/Y (BUFx8)       5.2 /  5.3    48.0 / 31.0
+
+The tail is therefore a group whose delay stages and gate stand on the two
+sides of an SRAM. The other late groups have not been read one by one.
 
 A tree-stage trial, not taken into the flow, kept the fine-grained gates
 off every SRAM, its halo and hold strip (4 um round the SRAM) and every
 blockage, walking each back along its line to the nearest free point. It
 moved 80 gates. The request FIFO's gate of the R17 tail found no free point
 between 0 and 80% of its reach and fell back to the mover's tap. The
-estimated figures hardly moved (334.5 ps and 68.5 ps), and the routed
-effect of moving 80 gates, which R14 and R16 showed to matter for
-congestion, is unknown.
+estimated figures hardly moved (334.5 ps and 68.5 ps), as the estimate
+does not see the detour. With its gate at the tap, that group's stages and
+gate no longer stand across the SRAM. The routed effect of moving 80 gates
+is unknown, and R14 and R16 showed that gate placement matters for
+congestion.
 
