@@ -230,3 +230,24 @@ gate no longer stand across the SRAM. The routed effect of moving 80 gates
 is unknown, and R14 and R16 showed that gate placement matters for
 congestion.
 
+
+Slew pins on extracted parasitics
+---------------------------------
+
+The same reading for R17's slew misses (filled database, SS, scan inputs
+freed as in the repairs): placement estimates find none of the 38 pins
+over, and the extracted SPEF finds them all. The worst is a two-pin net
+from the mover to the near port across the centre of the die::
+
+    Net mn_data[133]   driver u_mover.g5176/Y (INVx1) at (133, 64), load u_near_port.g1019/B at (77, 65)
+     Wire capacitance: 9.8-9.8      (placement estimate)
+     Wire capacitance: 30.7         (extracted)
+    u_near_port.g1019/B                   320.000  435.987 -115.987 (VIOLATED)
+
+Its routed wire holds three times the capacitance of its 56 um span, so it
+runs far longer than the span, and the weak driver that the repairs left on
+it (the estimate saw no miss) cannot drive it. The clock tail above shows
+the same pattern. A repair that sees the routed length (the global route's
+estimate, or the extracted SPEF in the ECO) is what catches these nets; how
+far the global route's estimate falls short of the extracted one has not
+been measured.
