@@ -251,3 +251,23 @@ the same pattern. A repair that sees the routed length (the global route's
 estimate, or the extracted SPEF in the ECO) is what catches these nets; how
 far the global route's estimate falls short of the extracted one has not
 been measured.
+
+The global route stage's own report on R16's repaired guides (5_1_grt.log,
+the database that R17 routed) already lists the worst of these pins, after
+its repair and its 15% slew margin::
+
+    after repair ss: setup WNS 16.2 ps, TNS 0.0 ps; hold WNS 17.3 ps, TNS 0.0 ps
+    after repair ff: setup WNS 214.5 ps, TNS 0.0 ps; hold WNS 9.8 ps, TNS 0.0 ps
+    u_near_port.g1019/B                   320.00  388.66  -68.66 (VIOLATED)
+    u_mover.g5176/Y                       320.00  355.76  -35.76 (VIOLATED)
+    u_mover.g1457/A                       320.00  321.55   -1.55 (VIOLATED)
+    u_mover.g230/A                        320.00  321.24   -1.24 (VIOLATED)
+
+So the stage left four slew misses that its own estimate saw; its setup
+and hold repairs run after the electrical repair, and nothing repairs slew
+again after them. It also stopped short of its setup margin (16.2 of
+20 ps) and hold margin (9.8 of 12 ps at FF), and the full route then lost
+about 18 ps of setup and 10.5 ps of hold. A global route run again in a
+session of its own on the same database (not the stage's incremental
+routes) gave 4.3 fF for the clock stage above, against 15.1 fF extracted,
+so the global route's estimate does not see that clock detour either.
