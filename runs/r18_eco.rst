@@ -271,3 +271,11 @@ about 18 ps of setup and 10.5 ps of hold. A global route run again in a
 session of its own on the same database (not the stage's incremental
 routes) gave 4.3 fF for the clock stage above, against 15.1 fF extracted,
 so the global route's estimate does not see that clock detour either.
+
+A global route trial at 8 threads, not taken into the flow, ran the
+electrical repair and the hold repair a second time inside the stage's
+incremental round. Its second electrical repair found only one slew miss
+(RSZ-0034), yet the stage's report after the round showed the same four
+pins at the same slews, and setup at SS fell from 16.2 to 10.3 ps. The
+repairs inside a round read the changed nets before the round routes them,
+so a repair that is to see their guides needs a round of its own.
