@@ -277,5 +277,7 @@ electrical repair and the hold repair a second time inside the stage's
 incremental round. Its second electrical repair found only one slew miss
 (RSZ-0034), yet the stage's report after the round showed the same four
 pins at the same slews, and setup at SS fell from 16.2 to 10.3 ps. The
-repairs inside a round read the changed nets before the round routes them,
-so a repair that is to see their guides needs a round of its own.
+repairs inside a round most likely read the changed nets before the round
+routes them, so a repair that is to see their guides would need a round of
+its own. A trial with a second round was started at the end of this run and
+has no result in this record.
