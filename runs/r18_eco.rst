@@ -279,5 +279,16 @@ incremental round. Its second electrical repair found only one slew miss
 pins at the same slews, and setup at SS fell from 16.2 to 10.3 ps. The
 repairs inside a round most likely read the changed nets before the round
 routes them, so a repair that is to see their guides would need a round of
-its own. A trial with a second round was started at the end of this run and
-has no result in this record.
+its own. A second trial (8 threads, not taken into the flow) added a round of its
+own after the first: global_route -start_incremental, repair_design with
+the same margins, detailed_placement, -end_incremental. That round found 5
+slew misses on the first round's guides and inserted 8 buffers in 5 nets,
+and the stage's report then lists no slew miss, with setup (+16.2 ps at
+SS) and hold (+9.8 ps at FF) as before::
+
+    [INFO RSZ-0034] Found 5 slew violations.
+    [INFO RSZ-0038] Inserted 8 buffers in 5 nets.
+    after repair ss: setup WNS 16.2 ps, TNS 0.0 ps; hold WNS 17.3 ps, TNS 0.0 ps
+    after repair ff: setup WNS 214.5 ps, TNS 0.0 ps; hold WNS 9.8 ps, TNS 0.0 ps
+
+Its routed effect is unknown.
