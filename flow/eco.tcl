@@ -2,7 +2,7 @@
 #
 # The ECO runs in three sessions: this repair in the functional mode, a hold
 # repair in the scan shift mode (flow/eco_shift.tcl), and the routing of the
-# changed nets (flow/eco_route.tcl). OpenSTA holds one mode's constraints in
+# design (flow/eco_route.tcl). OpenSTA holds one mode's constraints in
 # a session, and reading the shift constraints into it ended in a crash.
 
 source flow/setup.tcl
@@ -68,16 +68,90 @@ global_route -start_incremental
 # hides their nets from the repair, and the shift mode needs their slew.
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports scan_mode]
-# The timing repairs below can push a repaired pin back over the limit
-# (R17: two pins 3 and 4 ps over), so slew keeps a small margin.
 repair_design -slew_margin 5 -cap_margin 5
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
-repair_timing -setup -setup_margin 0
+
+# The route after this repair takes every net from its guides again
+# (flow/eco_route.tcl), which moved slack by up to 7 ps in the sign-off
+# command's own experience, so setup and hold keep margins of that order.
+repair_timing -setup -setup_margin 5
 set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 4
+repair_timing -hold -hold_margin 6
 set_dont_use $delay_cells
+
+# Slew once more
+# R18's repair left two pins 3 and 4 ps over the slew limit after the timing
+# repairs, on a net whose far loads the first repair had left behind an
+# INVx2 with about 45 fF of wire. The electrical repair runs again after the
+# timing repairs, with a wider margin.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports scan_mode]
+repair_design -slew_margin 10 -cap_margin 5
+
+# Drivers of the last slew misses
+# Both electrical repairs left the same two pins over the limit, on one net
+# from an INVx2 to two loads 50 um away (R19's first attempt). The driver of
+# every net that still has a pin over the limit takes the next drive
+# strength of its kind.
+proc upsize {master_name} {
+    if {![regexp {^([A-Za-z0-9]+)x(\d+)(p\d+)?_(ASAP7_75t_\w+)$} $master_name -> kind whole fraction suffix]} {
+        return ""
+    }
+    set drive [string map {p .} "$whole$fraction"]
+    set best ""
+    foreach cell [get_lib_cells ${kind}x*_$suffix] {
+        set name [get_name $cell]
+        set excluded 0
+        foreach pattern $::dont_use {
+            if {[string match $pattern $name]} {
+                set excluded 1
+            }
+        }
+        if {$excluded || ![regexp "^${kind}x(\\d+)(p\\d+)?_$suffix\$" $name -> other_whole other_fraction]} {
+            continue
+        }
+        set other [string map {p .} "$other_whole$other_fraction"]
+        if {$other > $drive && ($best eq "" || $other < $best_drive)} {
+            set best $name
+            set best_drive $other
+        }
+    }
+    return $best
+}
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set sized {}
+foreach line [split $slew_report \n] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> pin_name]} {
+        continue
+    }
+    set net [get_nets -of_objects [get_pins $pin_name]]
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} {
+        puts "eco: no single driver cell for $pin_name, left to sign-off"
+        continue
+    }
+    set inst [get_cells -of_objects $driver]
+    set inst_name [get_full_name $inst]
+    if {$inst_name in $sized} {
+        continue
+    }
+    set master_name [get_property $inst ref_name]
+    set larger [upsize $master_name]
+    if {$larger eq ""} {
+        puts "eco: no larger cell than $master_name for $inst_name ($pin_name), left to sign-off"
+        continue
+    }
+    puts "eco: $inst_name $master_name -> $larger for $pin_name"
+    replace_cell $inst_name $larger
+    lappend sized $inst_name
+}
+
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_mode]
 report_figures "after repair"
 
 # Cells that were added or changed keep their new place, the rest stay.

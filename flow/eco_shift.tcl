@@ -55,7 +55,9 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 4
+# The same hold margin as the functional repair, for the full route that
+# follows (flow/eco.tcl).
+repair_timing -hold -hold_margin 6
 set_dont_use $delay_cells
 report_shift "after shift repair"
 
