@@ -38,10 +38,9 @@ The result column records the outcome of the covering test or run.
        line counts twice towards completion.
      - high
      - A line is fetched at most once per migration. Every fetch owns a tracker
-       that stays open until the bit is set, misses attach to it, and the
-       mover's page vector and tracker check make the stream skip such
-       lines. Completion counts
-       bit sets.
+       that stays open until the bit is set, and misses attach to it. The
+       mover's page vector and tracker check make the stream skip such lines.
+       Completion counts bit sets.
      - message model. Run ordering (race sweep of a demand fetch against the
        stream).
      - passes
@@ -118,7 +117,7 @@ The result column records the outcome of the covering test or run.
        channel.
      - placement run R02 and the floorplan check (macro placement and
        orientation)
-     - passes: two facing columns in the east
+     - passes, with two facing columns in the east
    * - R10
      - Ingress and the write buffer need 93% of half the host band before tree
        and repair growth.
@@ -127,9 +126,9 @@ The result column records the outcome of the covering test or run.
        south-west. Each region is sized from its own synthesized area near 60%
        local density.
      - placement run R02 (density per region) and the floorplan check
-     - passes: host 63% local density, limit 70%. The write buffer at 16
-       entries takes about 75 um of height, so the directory moved to the north
-       edge
+     - passes, with the host region at 63% local density against a limit of
+       70%. The write buffer at 16 entries takes about 75 um of height, so the
+       directory moved to the north edge.
    * - R11
      - The ungated always-on branch has no trunk and clocks 170 to 200 ps
        early, so skew reaches about 180 ps against 80 and the m2s_valid register
@@ -139,11 +138,11 @@ The result column records the outcome of the covering test or run.
      - clock runs R04 and R05 (insertion and skew per region, always-on
        branch included), and the clock report of R10 on extracted
        parasitics
-     - passes for the always-on branch: 309.1 ps mean against 282.1 to
-       306.3 ps for the regions, extracted from R10's filled database. Skew
-       over all core_clk registers and SRAM clock pins is 84.3 ps against
-       80 there, between the earliest directory and the latest host
-       registers, and is open
+     - passes for the always-on branch, at 309.1 ps mean against 282.1 to
+       306.3 ps for the regions (run R10's filled database, extracted). Skew
+       over all core_clk registers and SRAM clock pins is 84.3 ps there
+       against 80 ps, between the earliest directory and the latest host
+       registers, and is open.
    * - R12
      - An outline sized at 53% from the area before the scan swap reads 56.6%
        once the scan flops are in.
@@ -151,7 +150,7 @@ The result column records the outcome of the covering test or run.
      - The outline is sized for 53% with scan flops in, measured at the
        floorplan.
      - floorplan check (utilization) in placement run R02
-     - passes: 53.4% at the floorplan with scan flops in
+     - passes at 53.4% on the floorplan, scan flops included
    * - S1
      - A far write gets its Cmp while an earlier miss read of the same line is
        still open. A later read attaches to that read and returns the old
@@ -225,34 +224,35 @@ The result column records the outcome of the covering test or run.
      - The core mux's scan input gets delay stages until both sets of
        registers clock together in shift, and the flow's shift session times
        hold with scan_en free.
-     - shift stage of run R15 (estimates); sign-off in shift on R17's
-       routed database; the ECO's shift session of run R18
-     - open: shift hold passes at SS and misses by 7.1 ps at FF on 4
-       synchronizer inputs in the mover region, which clock 77 ps after
-       the far registers at FF (R17). The ECO's shift session reads the
-       same 4 misses and repairs them with 4 hold buffers (R18, the flow's
-       extraction); no sign-off run has judged that yet
+     - the shift stage of run R15 (estimates), sign-off in shift on R17's
+       routed database, and the ECO's shift session of run R18
+     - open. In R17 shift hold passes at SS and misses by 7.1 ps at FF on 4
+       synchronizer inputs in the mover region, which clock 77 ps after the
+       far registers at FF. The ECO's shift session of R18 reads the same 4
+       misses on the flow's extraction and repairs them with 4 hold buffers.
+       No sign-off run has checked that repair yet.
    * - I2
      - The router's first pass leaves about 40,000 violations, most on M2 to
-       M4, and the route has never converged. The densest markers sit where
+       M4, and the route does not converge. The densest markers sit where
        the trunk script gathers a region's fine-grained clock gates and their
        delay stages beside its tap.
      - high
-     - Every cell keeps a free site on each side (R15: 5% fewer violations).
-       The gates stand farther out towards their registers, and the global
-       route keeps more of M2 to M4 in reserve.
-     - first routing passes of runs R14, R15 and R16; full route of R17
-     - closed: 31,529 violations after the first pass, 0 after eight passes
-       in 2 h 37 min, and the sign-off routing, DRC and LVS checks pass
-       (R17)
+     - Every cell keeps a free site on each side (5% fewer violations in
+       R15). The gates stand farther out towards their registers, and the
+       global route keeps more of M2 to M4 in reserve.
+     - first routing passes of runs R14, R15 and R16, and the full route of
+       R17
+     - closed. R17 has 31,529 violations after the first pass and 0 after
+       eight passes in 2 h 37 min, and the sign-off routing, DRC and LVS
+       checks pass.
 
-The runs named above belong to the top-level testbench: workload, ordering,
-landing, core_reset, far_reset, stalls, tables, errors, and four random runs
-with their own seeds, three of them with resets. All of them pass on the current
-RTL. The workload run gives hit_burst_cycles 1,024, page_move_far_cycles 128,
-lookup_cycles 7 and wakeup_cycles 8, and its idle window has every region
-gated. Under the sign-off bench check all 17 items pass (run on the bench with
-the seed 7 run added, coverage and mutants not run again). Before that run was
-added, coverage was 98.9% of lines and 98.8% of branches, and the testbench
-caught 27 of 30 mutants over all modules and 17 of 20 in control logic. Both protocol models pass, and their
-results are in *Protocol models*.
+The test runs named above belong to the top-level testbench, which has the
+runs workload, ordering, landing, core_reset, far_reset, stalls, tables and
+errors, and four random runs with their own seeds, three of them with resets.
+All of them pass on the current RTL. The workload run gives hit_burst_cycles
+1,024, page_move_far_cycles 128, lookup_cycles 7 and wakeup_cycles 8, and its
+idle window has every region gated. The sign-off bench check passes all 17 items on the testbench with the
+seed 7 run included, but coverage and mutants were not run again for it.
+Without the seed 7 run, coverage was 98.9% of lines and 98.8% of branches, and
+the testbench caught 27 of 30 mutants over all modules and 17 of 20 in control
+logic. Both protocol models pass, and their results are in *Protocol models*.

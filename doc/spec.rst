@@ -218,8 +218,8 @@ lookup until that message's response has been queued for S2M. The command unit
 takes one message at a time, so commands are carried out one at a time, in M2S
 order. PROMOTE (page, frame) runs as follows.
 
-1. New lookups are held. No MemRd or MemWr accepted after the CfgWr enters D0
-   from the cycle the command leaves ingress until the command has finished.
+1. New lookups are held. From the cycle the command leaves ingress until it
+   has finished, no MemRd or MemWr accepted after the CfgWr enters D0.
 2. The command waits until the skid in front of D0 and D0 to D4 are empty at
    the start of a cycle and no plain tracker is open. A plain open in D4
    therefore cannot fall in the same cycle.
@@ -787,16 +787,16 @@ Regions and macros
        write and read logic. far_clk logic between the macros and the east
        pins, mover core logic west of them.
 
-The first synthesis moved the outline to 221.51 x 158.22 um. The write buffer
-has 16 entries of 576 bits, about 4,900 um2 with its scan flops and ingress,
-which needs about 75 um of height at 60% local density instead of the plan's
+After the first synthesis the outline is 221.51 x 158.22 um. The write buffer
+has 16 entries of 576 bits, about 4,900 um2 with its scan flops and ingress.
+At 60% local density that needs about 75 um of height instead of the plan's
 45 um. The directory column (2 x 42 = 84 um) therefore sits flush with the
-north edge on top of that band, and the near request registers move east of
-it. The bitmap and park column is 28 + 2 x 33.6 = 95.2 um tall and stands in
-the centre from 64.1 um up to the north edge, above the east part of the host
-band. The landing buffer is
-2 x 28 = 56 um tall. A single column of four landing macros would be 112 um
-tall and would leave no room for its halos above the 30 um band.
+north edge on top of that band, and the near request registers are placed
+east of it. The bitmap and park column is 28 + 2 x 33.6 = 95.2 um tall and
+stands in the centre from 64.1 um up to the north edge, above the east part of
+the host band. The landing buffer is 2 x 28 = 56 um tall. A single column of
+four landing macros would be 112 um tall and would leave no room for its halos
+above the 30 um band.
 
 The 512-bit response mux and the directory compares would crowd the clock root,
 so the compares sit in the directory channel and the response mux under the
@@ -897,11 +897,11 @@ mean arrival like any port register. far_clk gets a small separate tree from
 the east pin.
 
 Clock cells are SLVT, except for the small delay stages that balance the
-groups, because in LVT the latest registers clocked near 365 ps, beyond the
-limit. The registered core reset is the one always-on register kept outside
-the always-on cluster. It reaches all control registers on the die, so it is
-placed at the centre of its loads and clocked from the always-on leaf tree
-there.
+groups. With LVT clock cells the latest registers clock near 365 ps, beyond
+the specification's 350 ps limit. The registered core reset is the one
+always-on register kept outside the always-on cluster. It reaches all control
+registers on the die, so it is placed at the centre of its loads and clocked
+from the always-on leaf tree there.
 
 .. list-table::
    :header-rows: 1
@@ -1110,11 +1110,11 @@ marks and tracker tables, the D4 stall and recheck, the PROMOTE drain and the
 bitmap bypass. Both pass, and each of their fourteen broken variants fails.
 *Protocol models* gives their sizes and run times and what each leaves out.
 
-The pipeline model found one fault in the rules as first written. A bit set on
-the edge of a request's bitmap read was lost while the request waited in D3,
-and the request later fetched a line that had arrived. D3 now takes that bit
-and keeps the result in its stage register (see `Lookup`_). The other rules
-that the models fixed are stated under `Function`_. The RTL differs from the
+The pipeline model found one fault in the first version of the rules. A bit
+set on the edge of a request's bitmap read was lost while the request waited
+in D3, and the request later fetched a line that had arrived. To avoid this,
+D3 takes that bit and keeps the result in its stage register (see `Lookup`_).
+The other rules that the models fixed are stated under `Function`_. The RTL differs from the
 pipeline model in one point. The model loads the slot's open trackers into the
 page vector when the page starts, whereas the mover asks the park queue for an
 open tracker just before each stream open. The testbench cases S2 and R2 of
@@ -1164,8 +1164,8 @@ would take the new data of its neighbour.
 * make four_state runs about 420 core cycles in Icarus after both resets,
   with a CfgRd and a MemRd served by the far tier, and fails on the first
   control output (or tag or address under its valid) that is X or Z at a
-  clock edge. It found near_req_write, far_req_write and far_req_last unknown
-  until the first request, and those registers now reset.
+  clock edge. near_req_write, far_req_write and far_req_last have a reset
+  because this check found them unknown until the first request.
 * make scan_final flushes a pattern through all 32 chains in shift mode.
 * make idle_power runs the workload test under Verilator, dumps the idle
   window that the testbench prints and a full-load window of the same length
@@ -1176,13 +1176,14 @@ would take the new data of its neighbour.
 Mutants
 -------
 
-The mutant check of the sign-off command catches 28 of 30 mutants over all
-modules and 19 of 20 in control logic, on the frozen RTL. The draw changed
-with the last RTL edit, and one survivor of the new draw (egress round robin
-giving one channel priority twice) led to a test in the stalls run. In it five
-hit writes and five hit reads wait behind s2m_ready, and their responses must
-alternate once it rises. The survivors below, from this draw and earlier
-ones, change nothing that the ports can show, and no test is written for them:
+On the frozen RTL the mutant check of the sign-off command catches 28 of 30
+mutants over all modules and 19 of 20 in control logic. The current draw of
+mutants dates from the last RTL edit. One survivor of this draw (egress round
+robin giving one channel priority twice) is now covered by a test in the
+stalls run, in which five hit writes and five hit reads wait behind s2m_ready
+and their responses must alternate once it rises. The survivors below, from this draw
+and earlier ones, change nothing that the ports can show, and no test is
+written for them.
 
 * The mover gate held open. The enable of the mover region only saves power. The
   region stays clocked through its wake terms while it has work, and no port
@@ -1207,26 +1208,27 @@ ones, change nothing that the ports can show, and no test is written for them:
 Known weaknesses
 ----------------
 
-These were found by probes outside the listed runs.
+We found these with runs outside the listed ones.
 
-* The random run with seed 7 and resets (+test=random +seed=7 +resets=1)
-  failed on an earlier far-tier model, which took requests as issued before a
-  core reset only for 6 far cycles after core_rst_n fell. It saw the two beats
-  of a far write accepted 7 and 8 cycles after. In that run a read waited on
-  far_req with far_req_ready low, and both beats of the next write were
-  already in the far port's holding registers when the core reset came. The
-  far port must finish that write (case S4 of *Design review*), and the far
-  tier can take it any number of cycles later.
+* In the random run with seed 7 and resets (+test=random +seed=7 +resets=1),
+  the far tier takes the two beats of a far write 7 and 8 cycles after
+  core_rst_n falls, although the write was issued before the core reset. A
+  read waits on far_req with far_req_ready low, and both beats of the next
+  write are already in the far port's holding registers when the core reset
+  comes. The far port must finish that write (case S4 of *Design review*), and
+  the far tier can take it any number of cycles later. The run failed on an
+  earlier far-tier model, which counted requests as issued before a core reset
+  only for 6 far cycles after core_rst_n fell.
 
-  The model now counts all requests taken in the first 6 far cycles after
-  core_rst_n falls as issued before the reset. After that window it also counts
-  the request on far_req when the window ends and one write directly behind
-  it, for as long as far_req_valid stays high. A read can only be the first of
-  these, because behind the request on far_req the far port has nothing left
-  to offer but a held write. Any other request taken while reads from before
-  the reset are still outstanding is an error. The case is now a listed run of
-  the bench. We ran random seeds 1 to 30 with +resets=1 on this model and all
-  of them pass. Seed 7 is the only one of them in which the far tier takes a
+  The far-tier model counts every request taken in the first 6 far cycles
+  after core_rst_n falls as issued before the reset. After that window it also
+  counts the request on far_req when the window ends and one write directly
+  behind it, for as long as far_req_valid stays high. Only the first of these
+  can be a read, because behind the request on far_req the far port has
+  nothing left to offer but a held write. Any other request taken while reads
+  from before the reset are still outstanding is an error. The case is a
+  listed run of the testbench. Random seeds 1 to 30 with +resets=1 all pass on
+  this model, and seed 7 is the only one of them in which the far tier takes a
   request after the window.
 * A CfgRd sent while near_req_ready is held low can show a slot free while
   its last one or two line writes still wait in the near port. The interface

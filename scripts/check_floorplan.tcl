@@ -54,7 +54,7 @@ set start_utilization [expr {100.0 * $used / $core_area}]
 result [expr {abs($start_utilization - 53.0) <= 1.0}] utilization \
     [format "%.1f%% of %.0f um2 at the floorplan, target 53%% within 1 point" $start_utilization $core_area]
 
-# Only the asynchronous-reset synchronizer flops have no scan twin.
+# Only the asynchronous-reset synchronizer flops have no scan version.
 result [expr {[llength $plain_flops] == 0}] scan_flops \
     "[llength $plain_flops] flops without scan at the floorplan [lrange $plain_flops 0 4]"
 
@@ -401,7 +401,8 @@ if {$problem eq ""} {
 }
 result [expr {$problem eq ""}] landing_macros [expr {$problem eq "" ? "two facing columns in the east" : $problem}]
 
-# bitmap and park entries: one R0 column near the middle, flush with the north edge
+# bitmap and park column
+# One R0 column near the middle, flush with the north edge.
 set problem ""
 if {[llength $column] != 3} {
     set problem "[llength $column] macros"

@@ -1,12 +1,12 @@
 # Clock insertion, gate depth, skew and regional gate arrival at the slow corner
-# Run as: openroad -exit scripts/clock_report.tcl (CLOCK_REPORT_DB picks the database,
-# CLOCK_REPORT_SPEF adds extracted parasitics)
 
 set corners ss
 source flow/setup.tcl
+
+# CLOCK_REPORT_DB picks the database
 set database [expr {[info exists ::env(CLOCK_REPORT_DB)] ? $::env(CLOCK_REPORT_DB) : "$build_dir/4_cts.odb"}]
 
-# limits of the specification, in ps
+# the specification's limits (ps)
 set insertion_limit 350.0
 set skew_limit 80.0
 set gate_limit 120.0
@@ -37,7 +37,8 @@ set_propagated_clock [all_clocks]
 set_flow_rc
 
 # parasitics
-# The views mark a SPEF that they estimated from a global route.
+# CLOCK_REPORT_SPEF adds extracted parasitics. The views mark a SPEF that they
+# estimated from a global route.
 if {[info exists ::env(CLOCK_REPORT_SPEF)]} {
     set spef $::env(CLOCK_REPORT_SPEF)
     if {![file exists $spef]} {
@@ -57,7 +58,7 @@ if {[info exists ::env(CLOCK_REPORT_SPEF)]} {
     set parasitics "estimated from placement"
 }
 
-# Pin queries crash the timer until it has run once.
+# Run the timer once first, because pin queries crash it before that.
 report_worst_slack -max -digits 1
 
 # A SPEF that leaves loaded nets out would time them without wires. Drivers

@@ -1,6 +1,4 @@
 # Gated flop share, SLVT share, utilization and outline of lugano_mig
-# Run as: openroad -exit scripts/design_figures.tcl (FIGURES_DB picks the database,
-# FIGURES_FLOORPLAN_DB the floorplan)
 
 # Only the names of the flow are needed, so setup.tcl runs in an interpreter
 # without the timer, where it stops before reading Liberty.
@@ -9,13 +7,14 @@ $setup eval {source flow/setup.tcl}
 set build_dir [$setup eval {set build_dir}]
 interp delete $setup
 
+# FIGURES_DB picks the database and FIGURES_FLOORPLAN_DB the floorplan
 set database [expr {[info exists ::env(FIGURES_DB)] ? $::env(FIGURES_DB) : "$build_dir/6_final.odb"}]
 set floorplan_db [expr {[info exists ::env(FIGURES_FLOORPLAN_DB)] ? $::env(FIGURES_FLOORPLAN_DB) : "$build_dir/2_pdn.odb"}]
 
-# limits of the specification
-# Utilization (53%) and outline (1.4:1) are targets, so we accept 52.0 to
-# 54.0 and 1.38 to 1.42, because the outline is rounded to the row and site
-# grid.
+# the specification's limits
+# Utilization (53%) and outline (1.4:1) are targets rather than limits. We
+# accept 52.0 to 54.0 and 1.38 to 1.42 because the outline is rounded to the
+# row and site grid.
 set gated_limit 90.0
 set slvt_limit 32.0
 set utilization_range {52.0 54.0}

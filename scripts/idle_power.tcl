@@ -6,7 +6,7 @@ set database [expr {[info exists ::env(POWER_DB)] ? $::env(POWER_DB) : "$build_d
 set work_dir [expr {[info exists ::env(POWER_WORK)] ? $::env(POWER_WORK) : "$build_dir/idle_power"}]
 set report_file $work_dir/idle_power.rpt
 
-# limits, the coverage floor and the full-load floor in percent
+# the specification's limit, and our floors for dump coverage and full load (percent)
 set ratio_limit 15.0
 set coverage_floor 90.0
 set load_floor 95.0
@@ -128,7 +128,7 @@ if {[info exists ::env(POWER_SPEF)] && $::env(POWER_SPEF) ne ""} {
     set parasitics "estimated from placement"
 }
 
-# Pin queries crash the timer until it has run once.
+# Run the timer once first, because pin queries crash it before that.
 report_worst_slack -max -digits 1
 
 # Drivers whose net has no load, such as clock tree dummy loads and unused

@@ -73,7 +73,7 @@ module far_tier_model (
     far_rsp_data = '0;
   end
 
-  // a request on the port when the core reset comes is finished as an old one
+  // request on the port at a core reset, finished as an old one
   bit carry_valid = 0;
   logic [33:0] carry_addr = '0;
   bit reissue_pending [logic [33:0]];
@@ -81,15 +81,17 @@ module far_tier_model (
   logic [33:0] reissue_order [$];
   int reissue_out_of_order = 0;
 
-  // the far side learns of a core reset through a synchronizer, so requests it takes
-  // from its FIFO in the next far cycles still belong to the old epoch
+  // window after a core reset
+  // The far port learns of a core reset through a synchronizer. Requests it takes from its FIFO
+  // in the next SYNC_CYCLES far cycles still belong to the old epoch.
   localparam int SYNC_CYCLES = 6;
   longint reset_cycle = -100;
 
-  // The request on the port when that window ends stays offered until far_req_ready takes it,
-  // and one write whose two beats were already in the far port's holding registers may follow
-  // it back to back. Both belong to the old epoch however late they are taken. A read can only
-  // be the first of them, and the chain ends at the first cycle without far_req_valid.
+  // held chain after the window
+  // The request on the port when the window ends stays offered until far_req_ready takes it.
+  // One write whose two beats were already in the far port's holding registers may follow it
+  // back to back. Both belong to the old epoch, however late they are taken. Only the first can
+  // be a read, and the chain ends at the first cycle without far_req_valid.
   bit held_chain = 0;
   bit held_first = 0;
   bit held_write = 0;
@@ -265,7 +267,8 @@ module far_tier_model (
       if (reissue_pending.exists(far_req_addr)) begin
         if (reissue_tag[far_req_addr] != far_req_tag)
           fail($sformatf("far read of %h reissued with tag %0d, first sent with tag %0d", far_req_addr, far_req_tag, reissue_tag[far_req_addr]));
-        // the order among reissued reads only matters for one line, which the data checks cover
+        // Reissued reads may leave out of their first order. Only the order on one line
+        // matters, and the data checks cover that.
         if (reissue_order.size() > 0 && reissue_order[0] != far_req_addr) begin
           reissue_out_of_order++;
           if (reissue_out_of_order == 1)

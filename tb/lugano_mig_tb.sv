@@ -148,7 +148,7 @@ module lugano_mig_tb;
 
   lugano_reference reference = new;
 
-  // clock generation; far_clk starts 0.3 ns late so that no edges meet
+  // clocks
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 1.0;
@@ -158,6 +158,7 @@ module lugano_mig_tb;
     end
   end
 
+  // far_clk starts 0.3 ns late so that none of its edges falls on a core_clk edge.
   initial begin
     #0.3;
     forever begin
@@ -318,7 +319,8 @@ module lugano_mig_tb;
       move_last = far_cycle;
     end
 
-  // no handshake while the domain's reset input is low; the first edges come before reset has acted
+  // no handshake in reset
+  // The first two edges of the run are skipped because they come before the reset has acted.
   always @(posedge core_clk)
     if (!core_rst_n && core_cycle >= 2) begin
       if (m2s_ready || s2m_valid || near_req_valid || near_rsp_ready)
@@ -353,9 +355,10 @@ module lugano_mig_tb;
   end
 
   // write buffer margin
-  // While wbuf_watch is set the test sends only far writes against a stalled far port, so no entry
-  // frees and every MemWr accepted in the window holds one. m2s_ready is decided a cycle ahead, so
-  // ready in a cycle needs two free entries in the cycle before, counting the MemWr then in stage I.
+  // While wbuf_watch is set, the test sends only far writes against a stalled far port. No entry
+  // frees then, and every MemWr accepted in the window holds one. Because m2s_ready is decided a
+  // cycle ahead, it may be high only if two entries were free in the cycle before, counting the
+  // MemWr then in stage I.
   localparam int WBUF_ENTRIES = 16;
   bit wbuf_watch = 0;
   int wbuf_held = 0;
@@ -466,7 +469,8 @@ module lugano_mig_tb;
     $finish;
   end
 
-  // test sequences, kept in a class so that the simulator compiles each as a function of its own
+  // test sequences
+  // They sit in a class so that the simulator compiles each one as a separate function.
   class lugano_tests;
 
     // ---------------------------------------------------------------------------
@@ -616,7 +620,8 @@ module lugano_mig_tb;
       end
     endtask
 
-    // the far tier holds a read of the line; later reads of it are not held
+    // wait until the far tier has a read of the line
+    // The line's hold is then lifted, so later reads of it are not held.
     task automatic wait_far_pending(logic [33:0] address, int limit = 1000);
       for (int waited = 0; waited < limit && !far_tier.is_pending(address); waited++)
         @(posedge core_clk);
@@ -775,7 +780,7 @@ module lugano_mig_tb;
         fail($sformatf("status busy mask %h has %0d bits set %s, expected %0d", status[63:0], $countones(status[63:0]), what, count));
     endfunction
 
-    // power-on: both resets, then the first access when m2s_ready rises after the sweep
+    // power-on with both resets, first access as soon as the sweep ends
     task automatic startup();
       line_t status;
       int unsigned seed = 1;
@@ -1723,8 +1728,8 @@ module lugano_mig_tb;
       promote_wait(resident, new_frame());
       wait_idle();
 
-      // far reads and writes outstanding, hits and parked requests around them;
-      // few enough that no request waits in the lookup for a tracker or a buffer entry
+      // far reads and writes outstanding, hits and parked requests around them
+      // There are few enough that no request waits in the lookup for a tracker or a buffer entry.
       void'(promote(migrating, new_frame()));
       void'(write_random({unmapped, 6'd0}));
       void'(write_random({unmapped, 6'd0}));
@@ -2106,7 +2111,7 @@ module lugano_mig_tb;
         $display("INFO write buffer entries taken by far writes behind a stalled far port, bursts of 10 to 20:%s", counts);
       end
 
-      // park queue filled: 250 reads on the 24 lines the stream has in flight, then more behind them
+      // park queue filled by 250 reads on the 24 lines the stream has in flight, then more behind them
       begin
         logic [27:0] deep = page_at(8'hB5, 10);
         logic [15:0] parked [int][$];
@@ -2377,6 +2382,7 @@ module lugano_mig_tb;
   endclass
 
   // ---------------------------------------------------------------------------
+  // test selection
 
   lugano_tests tests;
 

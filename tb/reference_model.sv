@@ -31,7 +31,8 @@ package reference_model;
       $display("ERROR further errors are counted but not printed");
   endfunction
 
-  // random numbers, own generator so that runs repeat on every simulator
+  // random numbers
+  // A local xorshift generator keeps runs identical across simulators.
   bit [63:0] rng_state = 64'h2545F4914F6CDD1D;
 
   function automatic void seed_random(int unsigned seed);
@@ -172,9 +173,10 @@ package reference_model;
     bit far_frozen = 0;
     int slots = 0;
 
-    // Each migration gets a number. Its slot follows the lowest-free rule once the
-    // slots it competed with are known to be busy or free, else it stays unknown
-    // until every slot is free again.
+    // slot tracking
+    // Each migration gets a number. Its slot is placed by the lowest-free rule once
+    // every slot it competed with is known to be busy or free. Otherwise the slot
+    // stays unknown until all slots are free again.
     localparam int FREE_MARGIN = 8;
     localparam int MASK_SLACK = 16;
     int next_migration = 0;
@@ -278,8 +280,9 @@ package reference_model;
         near_view.delete({page, 6'(line)});
     endfunction
 
-    // a migration seen finished through an empty busy mask; the near port may still hold
-    // the last mover writes for a few cycles, so their count is checked a little later
+    // migration seen finished through an empty busy mask
+    // The near port may still hold the last mover writes for a few cycles, so their
+    // count is checked 16 cycles later.
     function automatic void finish(logic [27:0] page);
       if (!migrating.exists(page))
         return;
@@ -557,7 +560,8 @@ package reference_model;
         fence = 1;
     endfunction
 
-    // response check; returns the error code (0 for Cmp, -1 otherwise)
+    // response check
+    // Returns the code of a command response (0 for Cmp), and -1 for any other response.
     function automatic int respond(logic [1:0] opcode, logic [15:0] tag, line_t data, longint cycle, output expect_t entry);
       int code = -1;
       if (!expected.exists(tag)) begin
