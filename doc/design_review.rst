@@ -230,7 +230,8 @@ The result column records the outcome of the covering test or run.
        synchronizer inputs in the mover region, which clock 77 ps after the
        far registers at FF. The ECO's shift session of R18 reads the same 4
        misses on the flow's extraction and repairs them with 4 hold buffers.
-       No sign-off run has checked that repair yet.
+       On R19's final database the sign-off command finds no shift hold miss
+       at these inputs.
    * - I2
      - The router's first pass leaves about 40,000 violations, most on M2 to
        M4, and the route does not converge. The densest markers sit where

@@ -10,11 +10,10 @@ Function and the behaviour at the ports are given in *Lugano-MIG
 specification* and *Lugano-MIG interface*. These notes give what the chip
 needs in order to place, connect, supply and time the block.
 
-The block is not signed off. Every measured figure below comes from run R17,
-whose filled database was routed to zero router violations and passes the
-sign-off routing, DRC and LVS checks. Its ECO stage, which repairs the last
-timing and slew misses, has not yet produced a final database, so the figures
-will still move a little. The SRAM views of the kit are typical only, so every
+The block is not signed off. The measured figures below come from run R17's
+filled database unless they name run R19, whose final database (6_final)
+passes the sign-off routing, DRC and LVS checks and misses core_clk
+insertion and skew. The SRAM views of the kit are typical only, so every
 figure that depends on an SRAM's timing or power is an estimate.
 
 Ports and budgets
@@ -296,21 +295,21 @@ Known limits
 ============
 
 The open items stand in signoff/pending with their figures. As they affect
-integration, at R17 on the filled database:
+integration:
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - Item
-     - State at R17
+     - State
    * - timing
-     - func setup -1.8 ps at SS (4 endpoints), func hold -0.7 ps at FF (1),
-       shift hold -7.1 ps at FF (4 synchronizer inputs)
+     - R19: func setup +1.2 ps at SS; hold -3.4 ps at FF on one scan hop
+       before the ECO's swaps, +0.67 ps after them on our own timing
    * - core_clk insertion and skew
-     - 370.6 ps and 108.4 ps against the limits of 350 and 80 ps
+     - R19: 372.6 ps and 111.4 ps against the limits of 350 and 80 ps
    * - data slew and capacitance
-     - 38 pins above 0.32 ns at SS, and one output at 23.4 fF against 23.04
+     - R19: none over the limits
    * - SRAM models
      - typical only, so SRAM timing, power and drop are estimates
    * - Liberty views

@@ -1,8 +1,9 @@
 # Timing and electrical ECO on the routed lugano_mig, functional mode
 #
-# The ECO runs in three sessions: this repair in the functional mode, a hold
-# repair in the scan shift mode (flow/eco_shift.tcl), and the routing of the
-# design (flow/eco_route.tcl). OpenSTA holds one mode's constraints in
+# The ECO runs in four sessions: this repair in the functional mode, a hold
+# repair in the scan shift mode (flow/eco_shift.tcl), the routing of the
+# design (flow/eco_route.tcl) and listed swaps of the same footprint on the
+# routed database (flow/eco_swap.tcl). OpenSTA holds one mode's constraints in
 # a session, and reading the shift constraints into it ended in a crash.
 
 source flow/setup.tcl

@@ -1,8 +1,9 @@
-# Routing of the ECO's changes, fill and final database of lugano_mig
+# Routing of the ECO's changes and fill of lugano_mig
 #
 # The third session of the ECO. It compares the repaired design with the
 # routed one that flow/eco.tcl noted and, when a net changed, routes the
-# design again from its global route guides.
+# design again from its global route guides. flow/eco_swap.tcl then makes the
+# final database.
 
 source flow/setup.tcl
 read_db $build_dir/6_2_eco.odb
@@ -107,4 +108,4 @@ filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL F
 check_placement -verbose
 global_connect
 report_design_area
-write_db $build_dir/6_final.odb
+write_db $build_dir/6_3_route.odb

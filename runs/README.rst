@@ -191,3 +191,13 @@ RTL, and a run that changes it says why in its record.
      - 2,518 after the second pass (attempt 4), then stopped
      - not measured
      - 97,214 and 12 hold buffers
+   * - R19 the ECO routed from its guides, LVT swaps, sign-off on the final database
+     - 17c7c5e; swaps at the next commit
+     - ECO repair in both modes, full route of every net to 0 violations, fill, GDS, views, sign-off run and own checks: SIGNOFF FAIL on one hold endpoint and a stale row; two LVT clock buffer swaps on the routed database, second sign-off run in the record
+     - +1.2 (signoff, routed and extracted)
+     - 0
+     - -3.4 (func and shift, FF); +0.67 after the swaps (own session)
+     - 0
+     - 0 after 7 passes; sign-off routing, DRC and LVS pass
+     - 21,249 with SRAM
+     - 97,286

@@ -9,28 +9,21 @@ It is one flat block in ASAP7 at 1.0 GHz with 11 SRAMs, a planned core_clk
 trunk with four regional clock gates, a far_clk domain at 800 MHz and a scan
 shift mode.
 
-![Routed database, cells coloured by unit (run R17)](runs/r17_full_route.png)
+![Final database, cells coloured by unit (run R19)](runs/r19_eco_full_route.png)
 
-**Status: not signed off.** Run R17 routed the design to the end for the
-first time: the router converged to zero violations in 2 h 37 min at 12
-threads (39 GB peak). The sign-off command then judged the filled database
-(`make signoff FINAL=5_3_fill`). Routing, DRC, LVS, clocks, IR drop, power
-and the function checks pass. Func setup misses by 1.8 ps at SS (4
-endpoints), func hold by 0.7 ps at FF (1), shift hold by 7.1 ps at FF (4),
-and 38 pins are over the slew limit. The verdict was SIGNOFF FAIL, because
-four pending rows had become unnecessary (they are removed). Of the project's
-own checks, core_clk insertion (370.6 ps) and skew (108.4 ps) miss.
-
-Run R18 split the ECO into a functional repair, a shift-mode hold repair and
-the route of the changed nets. On the flow's extraction its repairs close
-func setup (+0.3 ps), func hold and shift hold (+4.0 ps at FF). Its route
-reruns the router's first passes over the whole die (about 35 min each), and
-it stopped three times in the third pass on a scan flop pin without an
-access point (DRT-1231): twice on SE pins, and once on an SI pin after every
-scan enable net had been routed again. No final database exists, so no
-sign-off run has judged an ECO result. The next step is to keep enough
-margin at global route that the ECO has nothing to route (runs/r18_eco.rst). Every open item is listed in
-signoff/pending with its figure.
+**Status: not signed off.** Run R19 built the first final database
+(6_final.odb). Its ECO repaired R17's last timing and slew misses and then
+routed the whole design again from its guides to zero violations (2 h 40 min
+at 12 threads, 40.6 GB peak). The sign-off command's first run on it passed
+every check but one. Slew, capacitance and setup pass, DRC and LVS pass, and
+one scan hop in the write buffer missed hold at FF by 3.4 ps in both modes.
+Two clock buffers of that hop's launching branch were then swapped from SLVT
+to LVT masters of the same size and pins, which gives +0.67 ps on our own
+timing of the extracted database. The sign-off run on the swapped database
+is recorded in runs/r19_eco_full_route.rst. Of the project's own checks,
+core_clk insertion (372.6 ps) and skew (111.4 ps) miss, so the block is not
+signed off whatever the command's verdict. The open items stand in
+signoff/pending with their figures.
 
 ## RTL freeze
 
@@ -53,15 +46,15 @@ recorded in runs/.
 | Wakeup, landing to first S2M beat | 12 core cycles | 8 | bench workload, commit 6a8f050 |
 | Starting utilization | 53% in a 1.4:1 rectangle | 53.35% at the floorplan, core 221.51 x 158.22 um (1.400); 60.61% on the filled database | R17, make design_figures |
 | Cells (specification's ceiling) | 100,000 | 77,237 synthesized (72,379 without buffers and ties); 97,214 on the filled database | R17, sign-off command and make design_figures |
-| Setup and hold at SS and FF with parasitics, both modes | 0 ps | **miss**: func setup -1.8 ps (SS, 4 endpoints), func hold -0.7 ps (FF, 1); shift hold passes at SS, -7.1 ps at FF (4). The ECO's repair reaches +0.3 ps, +4.0 ps and +4.0 ps on the flow's extraction, before its route | R17, sign-off command on 5_3_fill.odb; R18, ECO repair |
-| Insertion delay and skew per clock | 350 ps, 80 ps | core_clk **370.6 ps and 108.4 ps (miss)**, far_clk 270.6 ps and 44.0 ps, extracted | R17, make clock_report |
-| Regional gate arrival from the core_clk port | 120 ps | 43.9 to 44.4 ps, extracted | R17, make clock_report |
-| Idle to full standard-cell power | 15% | 4.62% (1.508 of 32.631 mW), TT, extracted parasitics | R17, make idle_power on 5_3_fill.odb |
-| core_clk flops behind a gate | at least 90% | 99.88% (23,513 of 23,541) | R17, make design_figures |
-| SLVT share of cells | at most 32% | 5.99% (5,819 of 97,214) | R17, make design_figures |
+| Setup and hold at SS and FF with parasitics, both modes | 0 ps | func setup +1.2 ps (SS); hold -3.4 ps at FF in both modes (1 endpoint) before the swaps, +0.67 ps after them on our own timing | R19, sign-off command on 6_final.odb before the swaps; own OpenSTA session after |
+| Insertion delay and skew per clock | 350 ps, 80 ps | core_clk **372.6 ps and 111.4 ps (miss)**, far_clk 271.0 ps and 44.0 ps, extracted | R19, make clock_report before the swaps |
+| Regional gate arrival from the core_clk port | 120 ps | 43.9 to 44.3 ps, extracted | R19, make clock_report |
+| Idle to full standard-cell power | 15% | 4.62% (1.508 of 32.612 mW), TT, extracted parasitics | R19, make idle_power on 6_final.odb before the swaps |
+| core_clk flops behind a gate | at least 90% | 99.88% (23,513 of 23,541) | R19, make design_figures |
+| SLVT share of cells | at most 32% | 6.04% (5,875 of 97,286) before the swaps, which take 2 cells off | R19, make design_figures |
 | Static IR drop per rail | 3% | VDD 1.92%, VSS 1.81% | R17, sign-off command |
-| Scan shift through every chain | all 32 chains shift | pass, 32 chains in 1,586 shifts | R17, make scan_final on 5_3_fill.odb |
-| No control output unknown after reset | none | pass | R17, make four_state on 5_3_fill.odb |
+| Scan shift through every chain | all 32 chains shift | pass, 32 chains in 1,586 shifts | R19, make scan_final on 6_final.odb |
+| No control output unknown after reset | none | pass | R19, make four_state on 6_final.odb |
 | Testbench, coverage, mutants | pass, 90% lines and branches, 26 of 30 and 14 of 20 | pass, 98.9% and 98.8%, 28 of 30 and 19 of 20 | R12 (coverage and mutants), R17 (bench 17 of 17 items, coverage and mutants pass), sign-off command |
 
 The SRAM views are typical only, so every timing figure that passes through
@@ -87,7 +80,7 @@ rumur (Debian package `rumur`) and a C compiler.
 | `make cts` | planned clock trees (4_1_tree.odb), then scan chains ordered by leaf clock net, timing repair in func and hold repair in shift, 4_cts.odb |
 | `make global_route` | global route and repair on its parasitics, 5_1_grt.odb |
 | `make route` | detailed route, 5_2_route.odb. At 12 threads it converges in about 2 h 40 min with a 39 GB peak (R17), so it must run alone, and it cannot resume from a routed database (R15) |
-| `make final` | fill (5_3_fill.odb), its extraction in a session of its own, and the ECO on those parasitics in three sessions: functional repair (6_1_eco.odb), shift-mode hold repair (6_2_eco.odb), and the route of the changed nets, the scan enable nets and their neighbours' nets, then fill (6_final.odb). The ECO's route reruns the router's first passes over the whole die, about 33 min each (R18) |
+| `make final` | fill (5_3_fill.odb), its extraction in a session of its own, and the ECO on those parasitics in four sessions: functional repair (6_1_eco.odb), shift-mode hold repair (6_2_eco.odb), a route of every net from its guides when a net changed, then fill (6_3_route.odb, 2 h 40 min in R19), and the threshold-voltage swaps listed in flow/eco_swaps.txt (6_final.odb) |
 | `make gds` | GDS of the final database, streamed with KLayout |
 | `make views` | hand-off netlist, LEF abstract, SPEF and Liberty at SS, TT and FF, constraints by mode |
 | `make check_lef` | the LEF abstract's size, pins and sides against the GDS |
