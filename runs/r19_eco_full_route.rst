@@ -232,17 +232,26 @@ Second sign-off run
 -------------------
 
 After the swaps the pending rows for slack, electrical and the record were
-taken out, since our own timing finds no miss left, and ``make signoff``
-was started again with the sign-off command's ``--record`` option, so that
-it writes runs/signoff.csv. That run was still going when this record was
-committed, and its verdict is not in this commit. The project's own clock
-checks miss whatever the verdict, so the block stays not signed off.
+taken out, and ``make signoff`` ran again with the sign-off command's
+``--record`` option, which wrote runs/signoff.csv::
+
+    PASS  electrical   13 of 13 items passed, 466 s
+    PASS  slack        45 of 45 items passed, 469 s
+    PASS  drc          3 of 3 items passed, 1053 s
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS lugano_mig: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    FAIL  core_clk_insertion       372.6 ps at most, limit 350
+    FAIL  core_clk_skew            111.4 ps across every register and SRAM clock pin, limit 80
+
+The command's verdict is SIGNOFF PASS, but the project's own clock report
+misses core_clk insertion and skew, so the block is not signed off. The
+other own checks pass again (SLVT share 6.04%, 5,873 of 97,286 cells).
+This database was built in one build folder across R17 to R19, not from a
+clean checkout.
 
 Not checked
 -----------
 
-- The swaps were judged by our own OpenSTA sessions only, not yet by the
-  sign-off command.
 - Whether a rebuild from a clean checkout gives the same cell names, so that
   the listed swaps apply, has not been run. The swap stage stops if a name
   is missing.

@@ -19,10 +19,10 @@ every check but one. Slew, capacitance and setup pass, DRC and LVS pass, and
 one scan hop in the write buffer missed hold at FF by 3.4 ps in both modes.
 Two clock buffers of that hop's launching branch were then swapped from SLVT
 to LVT masters of the same size and pins, which gives +0.67 ps on our own
-timing of the extracted database. The sign-off run on the swapped database
-is recorded in runs/r19_eco_full_route.rst. Of the project's own checks,
-core_clk insertion (372.6 ps) and skew (111.4 ps) miss, so the block is not
-signed off whatever the command's verdict. The open items stand in
+timing of the extracted database. The sign-off command's run on the swapped
+database gave SIGNOFF PASS (runs/r19_eco_full_route.rst). Of the project's
+own checks, core_clk insertion (372.6 ps) and skew (111.4 ps) miss, so the
+block is not signed off. The open items stand in
 signoff/pending with their figures.
 
 ## RTL freeze
@@ -46,7 +46,7 @@ recorded in runs/.
 | Wakeup, landing to first S2M beat | 12 core cycles | 8 | bench workload, commit 6a8f050 |
 | Starting utilization | 53% in a 1.4:1 rectangle | 53.35% at the floorplan, core 221.51 x 158.22 um (1.400); 60.61% on the filled database | R17, make design_figures |
 | Cells (specification's ceiling) | 100,000 | 77,237 synthesized (72,379 without buffers and ties); 97,214 on the filled database | R17, sign-off command and make design_figures |
-| Setup and hold at SS and FF with parasitics, both modes | 0 ps | func setup +1.2 ps (SS); hold -3.4 ps at FF in both modes (1 endpoint) before the swaps, +0.67 ps after them on our own timing | R19, sign-off command on 6_final.odb before the swaps; own OpenSTA session after |
+| Setup and hold at SS and FF with parasitics, both modes | 0 ps | func setup +1.2 ps (SS); hold -3.4 ps at FF in both modes (1 endpoint) before the swaps; pass after them (+0.67 ps on our own timing) | R19, sign-off command on 6_final.odb before and after the swaps |
 | Insertion delay and skew per clock | 350 ps, 80 ps | core_clk **372.6 ps and 111.4 ps (miss)**, far_clk 271.0 ps and 44.0 ps, extracted | R19, make clock_report before the swaps |
 | Regional gate arrival from the core_clk port | 120 ps | 43.9 to 44.3 ps, extracted | R19, make clock_report |
 | Idle to full standard-cell power | 15% | 4.62% (1.508 of 32.612 mW), TT, extracted parasitics | R19, make idle_power on 6_final.odb before the swaps |
