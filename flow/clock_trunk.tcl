@@ -44,6 +44,81 @@ foreach region $regions {
     puts [format "clock trunk: %-6s %6d sinks, tap at (%.1f, %.1f)" $region [llength $sinks] $tap_x($region) $tap_y($region)]
 }
 
+# Keep-outs of the clock cells
+# A clock cell set down on an SRAM or its halo is legalized to whichever side
+# is nearest, so a tap, a gate and the delay stages in front of the gate can
+# end up on different sides of one SRAM, and the wire between them runs round
+# it. In R17 and R19 one such wire took 15.1 fF extracted against 3.9
+# estimated and made its registers 67.5 ps late. Taps and gates are
+# therefore set down clear of every SRAM with its halo and of every hard
+# blockage. Soft blockages stay open, since the legalizer places cells there.
+set keepout_margin 3.0
+set clock_keepouts {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend clock_keepouts [list [expr {[um [$box xMin]] - $keepout_margin}] \
+            [expr {[um [$box yMin]] - $keepout_margin}] [expr {[um [$box xMax]] + $keepout_margin}] \
+            [expr {[um [$box yMax]] + $keepout_margin}]]
+    }
+}
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+        set box [$blockage getBBox]
+        lappend clock_keepouts [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+    }
+}
+set core_box [$block getCoreArea]
+set core_limits [list [um [$core_box xMin]] [um [$core_box yMin]] [um [$core_box xMax]] [um [$core_box yMax]]]
+
+proc keepouts_at {x y} {
+    set boxes {}
+    foreach box $::clock_keepouts {
+        lassign $box x_min y_min x_max y_max
+        if {$x > $x_min && $x < $x_max && $y > $y_min && $y < $y_max} {
+            lappend boxes $box
+        }
+    }
+    return $boxes
+}
+
+proc is_clear {x y} {
+    lassign $::core_limits x_min y_min x_max y_max
+    return [expr {$x > $x_min && $x < $x_max && $y > $y_min && $y < $y_max && ![llength [keepouts_at $x $y]]}]
+}
+
+# Nearest clear point straight out of the keep-outs that hold a point
+proc nearest_clear {x y} {
+    if {[is_clear $x $y]} {
+        return [list $x $y]
+    }
+    set best ""
+    foreach box [keepouts_at $x $y] {
+        lassign $box x_min y_min x_max y_max
+        foreach point [list [list [expr {$x_min - 0.5}] $y] [list [expr {$x_max + 0.5}] $y] \
+                           [list $x [expr {$y_min - 0.5}]] [list $x [expr {$y_max + 0.5}]]] {
+            lassign $point px py
+            set distance [expr {abs($px - $x) + abs($py - $y)}]
+            if {[is_clear $px $py] && ($best eq "" || $distance < [lindex $best 0])} {
+                set best [list $distance $px $py]
+            }
+        }
+    }
+    if {$best eq ""} {
+        return [list $x $y]
+    }
+    return [lrange $best 1 2]
+}
+
+foreach region $regions {
+    lassign [nearest_clear $tap_x($region) $tap_y($region)] x y
+    if {$x != $tap_x($region) || $y != $tap_y($region)} {
+        puts [format "clock trunk: %-6s tap moved off an SRAM or blockage to (%.1f, %.1f)" $region $x $y]
+        set tap_x($region) $x
+        set tap_y($region) $y
+    }
+}
+
 # Root cluster area
 # The hard keep-out at the south centre holds the root cluster. Its free
 # sites are filled by hand, since the legalizer keeps cells out of it.
@@ -245,6 +320,13 @@ foreach region $regions {
 # clock pin stacks vias from M1 up to the clock layers.
 set gate_reach 0.4
 set wide_gate_sinks 100
+
+# A gate whose point falls in a keep-out tries points along its line, out
+# towards its registers and back towards the tap in turn, 2% of the way
+# apart.
+set reach_step 0.02
+set reach_steps 40
+set gates_moved 0
 set gates_per_driver 16
 set gate_driver_cell BUFx12f_ASAP7_75t_SL
 set moved_gate_cell [$db findMaster ICGx4_ASAP7_75t_SL]
@@ -265,7 +347,18 @@ foreach region $regions {
             set dx [expr {$sum_x / [llength $sinks] - $tap_x($region)}]
             set dy [expr {$sum_y / [llength $sinks] - $tap_y($region)}]
             $inst swapMaster $moved_gate_cell
-            $inst setLocation [dbu [expr {$tap_x($region) + $gate_reach * $dx}]] [dbu [expr {$tap_y($region) + $gate_reach * $dy}]]
+            set reach $gate_reach
+            for {set step 0} {$step <= $reach_steps} {incr step} {
+                set trial [expr {$gate_reach + ($step % 2 ? 1 : -1) * (($step + 1) / 2) * $reach_step}]
+                if {[is_clear [expr {$tap_x($region) + $trial * $dx}] [expr {$tap_y($region) + $trial * $dy}]]} {
+                    set reach $trial
+                    break
+                }
+            }
+            if {$reach != $gate_reach} {
+                incr gates_moved
+            }
+            $inst setLocation [dbu [expr {$tap_x($region) + $reach * $dx}]] [dbu [expr {$tap_y($region) + $reach * $dy}]]
             if {[llength $sinks] <= $wide_gate_sinks} {
                 lappend fine [list [expr {atan2($dy, $dx)}] $iterm]
             }
@@ -278,6 +371,10 @@ foreach region $regions {
         set angle [lindex $chunk [expr {[llength $chunk] / 2}] 0]
         set x [expr {$tap_x($region) + 2.0 * cos($angle)}]
         set y [expr {$tap_y($region) + 2.0 * sin($angle)}]
+        if {![is_clear $x $y]} {
+            set x $tap_x($region)
+            set y $tap_y($region)
+        }
         lappend gate_drivers($region) [insert_stage $tap_net [lmap item $chunk {lindex $item 1}] \
             $gate_driver_cell $x $y ${region}_clock_gates]
     }
@@ -295,6 +392,7 @@ foreach region $regions {
     set gate_nets($region) [concat [list $tap_net] [lmap driver $gate_drivers($region) {clock_output $driver}]]
     puts "clock trunk: $region, [llength $fine] fine-grained gates on [llength $gate_drivers($region)] drivers beside the tap"
 }
+puts "clock trunk: $gates_moved gates moved along their line, clear of the SRAMs and blockages"
 
 # always-on delay trunk
 set tap(aon) [insert_stage $root_net $aon_pins $trunk_cell $cluster_x $cluster_y aon_clock_tap]

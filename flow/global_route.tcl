@@ -74,6 +74,22 @@ check_placement -verbose
 global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_repair.rpt
 estimate_parasitics -global_routing
 
+# Second electrical round
+# The repairs inside the round above read the nets they change before those
+# are routed again, and nothing repairs slew after the timing repairs. A
+# round of its own on the new guides found 5 slew misses there and left
+# none, with setup and hold unchanged (R18 trial).
+global_route -start_incremental
+unset_case_analysis [get_ports scan_mode]
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 15 -cap_margin 10
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_second.rpt
+estimate_parasitics -global_routing
+
 # figures
 report_design_area
 report_figures "after repair"
