@@ -78,7 +78,7 @@ $(eval $(call stage_inputs,global_route,$(BUILD)/4_cts.odb $(SETUP) $(SDC) flow/
 $(eval $(call stage_inputs,detail_route,$(BUILD)/5_1_grt.odb $(BUILD)/route.settings $(SETUP) flow/detail_route.tcl))
 $(eval $(call stage_inputs,finish,$(BUILD)/5_2_route.odb $(SETUP) flow/finish.tcl))
 $(eval $(call stage_inputs,extract,$(BUILD)/5_3_fill.odb $(SETUP) flow/extract.tcl))
-$(eval $(call stage_inputs,eco,$(BUILD)/5_3_fill.odb $(BUILD)/5_3_fill.spef $(SETUP) $(SDC) flow/eco.tcl flow/eco_shift.tcl flow/eco_route.tcl flow/eco_swap.tcl flow/eco_swaps.txt))
+$(eval $(call stage_inputs,eco,$(BUILD)/5_3_fill.odb $(BUILD)/5_3_fill.spef $(SETUP) $(SDC) flow/eco.tcl flow/eco_shift.tcl flow/eco_route.tcl flow/extract.tcl flow/eco_clock.tcl flow/eco_swap.tcl))
 
 # synthesis
 $(BUILD)/1_synth.v: $(BUILD)/synth.inputs
@@ -144,14 +144,17 @@ $(BUILD)/5_3_fill.spef: $(BUILD)/extract.inputs
 	EXTRACT_STAGE=5_3_fill $(OPENROAD) -log $(BUILD)/5_3_fill_extract.log flow/extract.tcl
 
 # The ECO repairs in the functional mode, then in the shift mode, each in a
-# session of its own, and routes with the router's thread count. Listed
-# threshold-voltage swaps of the same size and pins then change the routed
-# database without a route.
+# session of its own, and routes with the router's thread count. The routed
+# database is extracted again, and threshold-voltage swaps of the same size
+# and pins then balance core_clk and mend hold in each mode without a route.
 $(BUILD)/6_final.odb: $(BUILD)/eco.inputs
 	$(OPENROAD) -log $(BUILD)/6_1_eco.log flow/eco.tcl
 	$(OPENROAD) -log $(BUILD)/6_2_eco_shift.log flow/eco_shift.tcl
 	openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) -log $(BUILD)/6_3_route.log flow/eco_route.tcl
-	$(OPENROAD) -log $(BUILD)/6_final.log flow/eco_swap.tcl
+	EXTRACT_STAGE=6_3_route $(OPENROAD) -log $(BUILD)/6_3_route_extract.log flow/extract.tcl
+	$(OPENROAD) -log $(BUILD)/6_4_clock.log flow/eco_clock.tcl
+	ECO_SWAP_MODE=func $(OPENROAD) -log $(BUILD)/6_5_swap.log flow/eco_swap.tcl
+	ECO_SWAP_MODE=shift $(OPENROAD) -log $(BUILD)/6_final.log flow/eco_swap.tcl
 
 # project checks and pictures
 check_floorplan: $(BUILD)/3_place.odb

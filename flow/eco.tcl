@@ -1,10 +1,11 @@
 # Timing and electrical ECO on the routed lugano_mig, functional mode
 #
-# The ECO runs in four sessions: this repair in the functional mode, a hold
-# repair in the scan shift mode (flow/eco_shift.tcl), the routing of the
-# design (flow/eco_route.tcl) and listed swaps of the same footprint on the
-# routed database (flow/eco_swap.tcl). OpenSTA holds one mode's constraints in
-# a session, and reading the shift constraints into it ended in a crash.
+# The ECO runs in sessions of its own: this repair in the functional mode, a
+# hold repair in the scan shift mode (flow/eco_shift.tcl), the routing of the
+# changes (flow/eco_route.tcl), a new extraction, the core_clk balance
+# (flow/eco_clock.tcl) and hold swaps in each mode (flow/eco_swap.tcl).
+# OpenSTA holds one mode's constraints in a session, and reading the shift
+# constraints into it ended in a crash.
 
 source flow/setup.tcl
 read_db $build_dir/5_3_fill.odb
@@ -61,117 +62,197 @@ foreach net [$block getNets] {
     }
 }
 
-remove_fillers
-global_route -start_incremental
-
-# Repair
-# The scan inputs are held by case analysis in the functional mode, which
-# hides their nets from the repair, and the shift mode needs their slew.
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports scan_mode]
-repair_design -slew_margin 5 -cap_margin 5
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports scan_mode]
-
-# The route after this repair takes every net from its guides again
-# (flow/eco_route.tcl), which moved slack by up to 7 ps in the sign-off
-# command's own experience, so setup and hold keep margins of that order.
-repair_timing -setup -setup_margin 5
-set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
-unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 6
-set_dont_use $delay_cells
-
-# Slew once more
-# R18's repair left two pins 3 and 4 ps over the slew limit after the timing
-# repairs, on a net whose far loads the first repair had left behind an
-# INVx2 with about 45 fF of wire. The electrical repair runs again after the
-# timing repairs, with a wider margin.
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports scan_mode]
-repair_design -slew_margin 10 -cap_margin 5
-
-# Drivers of the last slew misses
-# Both electrical repairs left the same two pins over the limit, on one net
-# from an INVx2 to two loads 50 um away (R19's first attempt). The driver of
-# every net that still has a pin over the limit takes the next drive
-# strength of its kind.
-proc upsize {master_name} {
-    if {![regexp {^([A-Za-z0-9]+)x(\d+)(p\d+)?_(ASAP7_75t_\w+)$} $master_name -> kind whole fraction suffix]} {
-        return ""
-    }
-    set drive [string map {p .} "$whole$fraction"]
-    set best ""
-    foreach cell [get_lib_cells ${kind}x*_$suffix] {
-        set name [get_name $cell]
-        set excluded 0
-        foreach pattern $::dont_use {
-            if {[string match $pattern $name]} {
-                set excluded 1
+# Swaps of the same size and pins
+# A route after a repair takes every net from its guides again, which costs
+# as long as the detailed route stage and moved setup by 4.5 ps and hold by
+# 9.5 ps in R19. Setup is therefore first repaired by threshold-voltage swaps
+# alone, and the driver of a net with a pin over the slew limit goes to
+# SLVT. Neither moves a wire. Buffers and new sizes follow only where the
+# swaps leave a miss.
+proc master_shape {master} {
+    set shape [list [$master getWidth] [$master getHeight]]
+    foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                lappend shape [list [$mterm getName] [[$box getTechLayer] getName] \
+                                   [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
             }
         }
-        if {$excluded || ![regexp "^${kind}x(\\d+)(p\\d+)?_$suffix\$" $name -> other_whole other_fraction]} {
+    }
+    return [lsort $shape]
+}
+
+proc slew_drivers {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set report [sta::redirect_string_end]
+    set drivers {}
+    foreach line [split $report \n] {
+        if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> pin_name]} {
             continue
         }
-        set other [string map {p .} "$other_whole$other_fraction"]
-        if {$other > $drive && ($best eq "" || $other < $best_drive)} {
-            set best $name
-            set best_drive $other
+        set net [get_nets -of_objects [get_pins $pin_name]]
+        set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+        if {[llength $driver] == 1} {
+            set name [get_full_name [get_cells -of_objects $driver]]
+            if {$name ni $drivers} {
+                lappend drivers $name
+            }
         }
     }
-    return $best
-}
-sta::redirect_string_begin
-report_check_types -max_slew -violators
-set slew_report [sta::redirect_string_end]
-set sized {}
-foreach line [split $slew_report \n] {
-    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> pin_name]} {
-        continue
-    }
-    set net [get_nets -of_objects [get_pins $pin_name]]
-    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
-    if {[llength $driver] != 1} {
-        puts "eco: no single driver cell for $pin_name, left to sign-off"
-        continue
-    }
-    set inst [get_cells -of_objects $driver]
-    set inst_name [get_full_name $inst]
-    if {$inst_name in $sized} {
-        continue
-    }
-    set master_name [get_property $inst ref_name]
-    set larger [upsize $master_name]
-    if {$larger eq ""} {
-        puts "eco: no larger cell than $master_name for $inst_name ($pin_name), left to sign-off"
-        continue
-    }
-    puts "eco: $inst_name $master_name -> $larger for $pin_name"
-    replace_cell $inst_name $larger
-    lappend sized $inst_name
+    return $drivers
 }
 
+proc electrical_misses {} {
+    return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+                  + [sta::max_fanout_violation_count]}]
+}
+
+repair_timing -setup -sequence vt_swap -setup_margin 2
+
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports scan_mode]
+set slew_swaps 0
+foreach name [slew_drivers] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![regsub {_L$} [[$inst getMaster] getName] _SL faster]} {
+        continue
+    }
+    set master [[ord::get_db] findMaster $faster]
+    if {$master ne "NULL" && [master_shape [$inst getMaster]] eq [master_shape $master]} {
+        $inst swapMaster $master
+        incr slew_swaps
+    }
+}
+puts "eco: $slew_swaps drivers of slew misses to SLVT"
+set electrical [electrical_misses]
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
-report_figures "after repair"
+report_figures "after swaps"
 
-# Cells that were added or changed keep their new place, the rest stay.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+# Hold misses of a few picoseconds are left to the hold swaps after the
+# route stage, which clock the launching register later (flow/eco_swap.tcl).
+set hold_by_swaps -6.0
+set setup_after [expr {1e12 * [sta::worst_slack_scene [sta::find_scene ss] max]}]
+set hold_after [expr {1e12 * [sta::worst_slack_scene [sta::find_scene ff] min]}]
+set repair [expr {$setup_after < 0.0 || $electrical > 0 || $hold_after < $hold_by_swaps}]
+puts [format "eco: after the swaps setup %.1f ps, hold %.1f ps, %d electrical misses, %s" $setup_after $hold_after \
+    $electrical [expr {$repair ? "repair follows" : "no repair needed"}]]
+
+if {$repair} {
+    remove_fillers
+    global_route -start_incremental
+
+    # Repair
+    # The scan inputs are held by case analysis in the functional mode, which
+    # hides their nets from the repair, and the shift mode needs their slew.
+    unset_case_analysis [get_ports scan_en]
+    unset_case_analysis [get_ports scan_mode]
+    repair_design -slew_margin 5 -cap_margin 5
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports scan_mode]
+
+    # The route after this repair takes every net from its guides again
+    # (flow/eco_route.tcl), which moved slack by up to 7 ps in the sign-off
+    # command's own experience, so setup and hold keep margins of that order.
+    repair_timing -setup -setup_margin 5
+    set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
+    unset_dont_use $delay_cells
+    repair_timing -hold -hold_margin 6
+    set_dont_use $delay_cells
+
+    # Slew once more
+    # R18's repair left two pins 3 and 4 ps over the slew limit after the timing
+    # repairs, on a net whose far loads the first repair had left behind an
+    # INVx2 with about 45 fF of wire. The electrical repair runs again after the
+    # timing repairs, with a wider margin.
+    unset_case_analysis [get_ports scan_en]
+    unset_case_analysis [get_ports scan_mode]
+    repair_design -slew_margin 10 -cap_margin 5
+
+    # Drivers of the last slew misses
+    # Both electrical repairs left the same two pins over the limit, on one net
+    # from an INVx2 to two loads 50 um away (R19's first attempt). The driver of
+    # every net that still has a pin over the limit takes the next drive
+    # strength of its kind.
+    proc upsize {master_name} {
+        if {![regexp {^([A-Za-z0-9]+)x(\d+)(p\d+)?_(ASAP7_75t_\w+)$} $master_name -> kind whole fraction suffix]} {
+            return ""
+        }
+        set drive [string map {p .} "$whole$fraction"]
+        set best ""
+        foreach cell [get_lib_cells ${kind}x*_$suffix] {
+            set name [get_name $cell]
+            set excluded 0
+            foreach pattern $::dont_use {
+                if {[string match $pattern $name]} {
+                    set excluded 1
+                }
+            }
+            if {$excluded || ![regexp "^${kind}x(\\d+)(p\\d+)?_$suffix\$" $name -> other_whole other_fraction]} {
+                continue
+            }
+            set other [string map {p .} "$other_whole$other_fraction"]
+            if {$other > $drive && ($best eq "" || $other < $best_drive)} {
+                set best $name
+                set best_drive $other
+            }
+        }
+        return $best
     }
-}
-set_placement_padding -global -left 1 -right 1
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set slew_report [sta::redirect_string_end]
+    set sized {}
+    foreach line [split $slew_report \n] {
+        if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> pin_name]} {
+            continue
+        }
+        set net [get_nets -of_objects [get_pins $pin_name]]
+        set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+        if {[llength $driver] != 1} {
+            puts "eco: no single driver cell for $pin_name, left to sign-off"
+            continue
+        }
+        set inst [get_cells -of_objects $driver]
+        set inst_name [get_full_name $inst]
+        if {$inst_name in $sized} {
+            continue
+        }
+        set master_name [get_property $inst ref_name]
+        set larger [upsize $master_name]
+        if {$larger eq ""} {
+            puts "eco: no larger cell than $master_name for $inst_name ($pin_name), left to sign-off"
+            continue
+        }
+        puts "eco: $inst_name $master_name -> $larger for $pin_name"
+        replace_cell $inst_name $larger
+        lappend sized $inst_name
+    }
 
-global_route -end_incremental -congestion_report_file $build_dir/6_1_eco_congestion.rpt
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports scan_mode]
+    report_figures "after repair"
+
+    # Cells that were added or changed in size keep their new place, the
+    # rest stay, swapped ones too.
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[info exists before($name)] && [$inst getPlacementStatus] eq "PLACED"
+            && [master_shape [[ord::get_db] findMaster [lindex $before($name) 0]]] eq [master_shape [$inst getMaster]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set_placement_padding -global -left 1 -right 1
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+
+    global_route -end_incremental -congestion_report_file $build_dir/6_1_eco_congestion.rpt
+}
 
 # The routed state goes to the routing session of the ECO, which compares the
 # repaired design with it after the shift-mode repair has run too.
@@ -179,6 +260,8 @@ set reference [open $build_dir/6_eco_reference.tcl w]
 puts $reference "# Cells and nets of 5_3_fill.odb, written by flow/eco.tcl"
 puts $reference [list array set before [array get before]]
 puts $reference [list array set net_before [array get net_before]]
+puts $reference [list set func_repair $repair]
+puts $reference [list set hold_by_swaps $hold_by_swaps]
 close $reference
 
 write_db $build_dir/6_1_eco.odb

@@ -33,9 +33,25 @@ proc signal_nets {inst} {
     return $nets
 }
 
+proc master_shape {master} {
+    set shape [list [$master getWidth] [$master getHeight]]
+    foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                lappend shape [list [$mterm getName] [[$box getTechLayer] getName] \
+                                   [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    return [lsort $shape]
+}
+
 # Changed nets
 # A net whose pins changed, or that reaches a new, resized or moved cell,
-# needs the route.
+# needs the route. A cell swapped to a master of the same size and pins, in
+# the same place, keeps its wires.
+set db [ord::get_db]
+set swapped 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
         continue
@@ -49,6 +65,11 @@ set changed_insts {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[info exists before($name)] && $before($name) ne $now && [lrange $before($name) 1 2] eq [lrange $now 1 2]
+        && [master_shape [$db findMaster [lindex $before($name) 0]]] eq [master_shape [$inst getMaster]]} {
+        incr swapped
+        continue
+    }
     if {![info exists before($name)] || $before($name) ne $now} {
         lappend changed_insts $inst
         foreach net [signal_nets $inst] {
@@ -56,7 +77,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
-puts "eco: [llength $changed_insts] new or changed cells, [array size changed_net] nets on them"
+puts "eco: $swapped cells swapped in place, [llength $changed_insts] new or changed cells, [array size changed_net] nets on them"
 
 # Route
 # The router reruns its first passes over the whole die even for a few nets

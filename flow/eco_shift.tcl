@@ -48,6 +48,17 @@ proc report_shift {stage} {
 report_shift "before shift repair"
 report_checks -path_delay min -group_path_count 5 -digits 1 -format end
 
+# Hold misses of a few picoseconds are left to the hold swaps after the
+# route stage, unless the functional session repaired and a route follows
+# anyway.
+source $build_dir/6_eco_reference.tcl
+set hold_now [expr {1e12 * [sta::worst_slack_scene [sta::find_scene ff] min]}]
+if {!$func_repair && $hold_now >= $hold_by_swaps} {
+    puts [format "eco shift: hold %.1f ps at FF, left to the hold swaps" $hold_now]
+    write_db $build_dir/6_2_eco.odb
+    exit
+}
+
 foreach inst [$block getInsts] {
     set master_before([$inst getName]) [[$inst getMaster] getName]
 }

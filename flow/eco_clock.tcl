@@ -1,0 +1,215 @@
+# core_clk balance by threshold-voltage swaps on the routed lugano_mig
+#
+# Swaps keep a cell's size and pins, so the routed wires stay as they are and
+# the extracted parasitics of 6_3_route still hold. The tree is SLVT but for
+# its balancing delay stages, so late registers are sped up by an LVT cell
+# above them going to SLVT, and early ones are slowed by an SLVT cell above
+# them going to LVT.
+
+set corners ss
+source flow/setup.tcl
+read_db $build_dir/6_3_route.odb
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+read_spef $build_dir/6_3_route.spef
+source flow/clock_helpers.tcl
+set db [ord::get_db]
+set scene [sta::find_scene ss]
+
+# The specification's limits less a margin of 3 ps. The clock report reads
+# the same extraction, so the margin only covers the sign-off command's own
+# reading.
+set insertion_target 347.0
+set skew_target 77.0
+
+proc master_shape {master} {
+    set shape [list [$master getWidth] [$master getHeight]]
+    foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                lappend shape [list [$mterm getName] [[$box getTechLayer] getName] \
+                                   [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    return [lsort $shape]
+}
+
+# The same cell in the other threshold voltage, or "" where there is none.
+# A master of another size or other pins stops the stage.
+proc other_vt {inst flavour} {
+    set name [[$inst getMaster] getName]
+    if {$flavour eq "SL"} {
+        set changed [regsub {_L$} $name _SL other]
+    } else {
+        set changed [regsub {_SL$} $name _L other]
+    }
+    if {!$changed} {
+        return ""
+    }
+    set master [$::db findMaster $other]
+    if {$master eq "NULL"} {
+        return ""
+    }
+    if {[master_shape [$inst getMaster]] ne [master_shape $master]} {
+        utl::error FLW 503 "eco clock: $other differs from $name in size or pins"
+    }
+    return $master
+}
+
+proc setup_slack {} {
+    return [expr {1e12 * [sta::worst_slack_scene $::scene max]}]
+}
+
+# Run the timer once first, because pin queries crash it before that.
+report_worst_slack -max -digits 1
+set setup_before [setup_slack]
+set setup_floor [expr {min(0.0, $setup_before)}]
+
+# core_clk sinks and the clock cells above each
+# Every register and SRAM clock pin behind the core_clk port counts, as in
+# the clock report. Each cell's sinks are listed by their index.
+set sinks [sinks_behind [[$block findBTerm core_clk] getNet]]
+
+proc clock_input {inst} {
+    if {[is_clock_gate $inst]} {
+        return [$inst findITerm CLK]
+    }
+    return [$inst findITerm A]
+}
+
+set paths {}
+set index 0
+foreach iterm $sinks {
+    set cells {}
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set inst [$driver getInst]
+        set input [clock_input $inst]
+        if {$input eq "NULL"} {
+            break
+        }
+        lappend cells $inst
+        lappend behind([$inst getName]) $index
+        set net [$input getNet]
+    }
+    lappend paths $cells
+    incr index
+}
+
+# Arrival midway between the early and late rising edge, in ps, as the clock
+# report and the sign-off command read latency
+proc measure {label} {
+    set ::times {}
+    foreach iterm $::sinks {
+        set pin [pin_of $iterm]
+        lappend ::times [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
+    }
+    set sorted [lsort -real $::times]
+    set ::earliest [lindex $sorted 0]
+    set ::latest [lindex $sorted end]
+    puts [format "eco clock: %s, core_clk sinks at %.1f to %.1f ps, skew %.1f ps, setup WNS %.1f ps" $label \
+        $::earliest $::latest [expr {$::latest - $::earliest}] [setup_slack]]
+}
+
+proc span {inst} {
+    set low 1e9
+    set high -1e9
+    foreach index $::behind([$inst getName]) {
+        set time [lindex $::times $index]
+        set low [expr {min($low, $time)}]
+        set high [expr {max($high, $time)}]
+    }
+    return [list $low $high]
+}
+
+# One round of swaps on one side. Each sink past the bound takes the nearest
+# cell above it that can swap and whose other sinks leave room for the
+# expected step, so that no swap makes a new earliest or latest sink. The
+# round is undone when setup falls below where it was, where it was short.
+proc swap_round {side bound step} {
+    set chosen {}
+    set order [lsort -real -indices $::times]
+    if {$side eq "late"} {
+        set order [lreverse $order]
+    }
+    foreach index $order {
+        set time [lindex $::times $index]
+        if {($side eq "late" && $time <= $bound) || ($side eq "early" && $time >= $bound)} {
+            break
+        }
+        foreach inst [lindex $::paths $index] {
+            set name [$inst getName]
+            if {[dict exists $chosen $name]} {
+                break
+            }
+            set master [other_vt $inst [expr {$side eq "late" ? "SL" : "L"}]]
+            if {$master eq ""} {
+                continue
+            }
+            lassign [span $inst] low high
+            if {($side eq "late" && $low - $step < $::earliest) || ($side eq "early" && $high + $step > $::latest)} {
+                continue
+            }
+            dict set chosen $name [list $inst [$inst getMaster] $master]
+            break
+        }
+    }
+    dict for {name entry} $chosen {
+        lassign $entry inst old new
+        $inst swapMaster $new
+    }
+    if {[setup_slack] < $::setup_floor} {
+        dict for {name entry} $chosen {
+            lassign $entry inst old new
+            $inst swapMaster $old
+        }
+        puts "eco clock: $side round of [dict size $chosen] swaps undone, setup fell to [format %.1f [setup_slack]] ps"
+        return 0
+    }
+    dict for {name entry} $chosen {
+        lassign $entry inst old new
+        lappend ::swaps [list $name [$old getName] [$new getName]]
+    }
+    return [dict size $chosen]
+}
+
+# Late and early side take turns, since a round on one side can move the
+# bound of the other.
+set swaps {}
+measure "before"
+foreach side {late early late early} {
+    for {set round 0} {$round < 4} {incr round} {
+        if {$side eq "late"} {
+            set bound [expr {min($insertion_target, $earliest + $skew_target)}]
+            if {$latest <= $bound} {
+                break
+            }
+        } else {
+            set bound [expr {$latest - $skew_target}]
+            if {$earliest >= $bound} {
+                break
+            }
+        }
+        set count [swap_round $side $bound 6.0]
+        measure "$side round $round, $count cells swapped"
+        if {!$count} {
+            break
+        }
+    }
+}
+
+puts "eco clock: [llength $swaps] cells swapped"
+set list [open $build_dir/6_4_clock_swaps.txt w]
+puts $list "# core_clk balance swaps on 6_3_route.odb, written by flow/eco_clock.tcl"
+foreach entry $swaps {
+    puts $list [join $entry " "]
+}
+close $list
+
+write_db $build_dir/6_4_clock.odb
