@@ -100,13 +100,20 @@ for {set round 0} {$round < 8} {incr round} {
     if {![llength $ends]} {
         break
     }
-    set swapped 0
+    # The path objects lose their meaning once a cell is swapped, so the
+    # launching registers are read first.
+    set launchers {}
     foreach end $ends {
         set start [get_property $end startpoint]
-        if {[get_property $start is_port]} {
-            continue
+        if {![get_property $start is_port]} {
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $start]]
+            if {$inst ni $launchers} {
+                lappend launchers $inst
+            }
         }
-        set inst [sta::sta_to_db_inst [get_cells -of_objects $start]]
+    }
+    set swapped 0
+    foreach inst $launchers {
         set clock_pin ""
         foreach iterm [$inst getITerms] {
             if {[[$iterm getMTerm] getName] eq "CLK"} {
