@@ -130,8 +130,7 @@ proc span {inst} {
 
 # One round of swaps on one side. Each sink past the bound takes the nearest
 # cell above it that can swap and whose other sinks leave room for the
-# expected step, so that no swap makes a new earliest or latest sink. The
-# round is undone when setup falls below where it was, where it was short.
+# expected step, so that no swap makes a new earliest or latest sink.
 proc swap_round {side bound step} {
     set chosen {}
     set order [lsort -real -indices $::times]
@@ -164,13 +163,22 @@ proc swap_round {side bound step} {
         lassign $entry inst old new
         $inst swapMaster $new
     }
+    # When setup falls below where it was, the round is undone and its swaps
+    # are tried one at a time, each kept only if setup holds.
     if {[setup_slack] < $::setup_floor} {
+        puts "eco clock: $side round of [dict size $chosen] swaps takes setup to [format %.1f [setup_slack]] ps, tried one by one"
         dict for {name entry} $chosen {
             lassign $entry inst old new
             $inst swapMaster $old
         }
-        puts "eco clock: $side round of [dict size $chosen] swaps undone, setup fell to [format %.1f [setup_slack]] ps"
-        return 0
+        dict for {name entry} $chosen {
+            lassign $entry inst old new
+            $inst swapMaster $new
+            if {[setup_slack] < $::setup_floor} {
+                $inst swapMaster $old
+                dict unset chosen $name
+            }
+        }
     }
     dict for {name entry} $chosen {
         lassign $entry inst old new
