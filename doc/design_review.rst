@@ -246,6 +246,19 @@ The result column records the outcome of the covering test or run.
      - closed. R17 has 31,529 violations after the first pass and 0 after
        eight passes in 2 h 37 min, and the sign-off routing, DRC and LVS
        checks pass.
+   * - I3
+     - core_clk meets its limits on placement estimates and misses them once
+       routed (R17: 370.6 ps insertion, 108.4 ps skew). The latest registers
+       sit behind a fine-grained gate whose delay stages were legalized on
+       the other side of the landing SRAM, and their wire runs round it
+       (15.1 fF extracted against 3.9 estimated, +67.5 ps).
+     - high
+     - Taps and moved gates are set down clear of every SRAM with its halo
+       and of hard blockages. After the ECO's route, clock cells are swapped
+       between LVT and SLVT of the same size to balance what is left.
+     - clock report on the routed databases of R17, R19 and R20
+     - open. R20 reads 354.6 ps and 92.1 ps before the ECO. The balance by
+       swaps runs on R20's ECO route.
 
 The test runs named above belong to the top-level testbench, which has the
 runs workload, ordering, landing, core_reset, far_reset, stalls, tables and

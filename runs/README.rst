@@ -201,3 +201,13 @@ RTL, and a run that changes it says why in its record.
      - 0 after 7 passes; sign-off routing, DRC and LVS pass
      - 21,249 with SRAM
      - 97,286
+   * - R20 rebuild from an empty build folder with the clock keep-outs; the ECO by swaps first
+     - b5eb47d
+     - full route to 0 violations, fill, extraction; ECO swaps (setup -25.2 to +2.8 ps), then its buffering repair and a second full route for 51 slew and capacitance misses; clock on the routed database 354.6 ps and 92.1 ps
+     - -25.2 before the ECO, +7.7 after its repair (own session, routed and extracted)
+     - -184.4 before the ECO
+     - +4.2 (func, FF), -8.0 (shift, FF) before the ECO
+     - 0
+     - 0 after 7 passes
+     - 21,258 with SRAM
+     - 97,336 before the ECO

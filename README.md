@@ -11,19 +11,18 @@ shift mode.
 
 ![Final database, cells coloured by unit (run R19)](runs/r19_eco_full_route.png)
 
-**Status: not signed off.** Run R19 built the first final database
-(6_final.odb). Its ECO repaired R17's last timing and slew misses and then
-routed the whole design again from its guides to zero violations (2 h 40 min
-at 12 threads, 40.6 GB peak). The sign-off command's first run on it passed
-every check but one. Slew, capacitance and setup pass, DRC and LVS pass, and
-one scan hop in the write buffer missed hold at FF by 3.4 ps in both modes.
-Two clock buffers of that hop's launching branch were then swapped from SLVT
-to LVT masters of the same size and pins, which gives +0.67 ps on our own
-timing of the extracted database. The sign-off command's run on the swapped
-database gave SIGNOFF PASS (runs/r19_eco_full_route.rst). Of the project's
-own checks, core_clk insertion (372.6 ps) and skew (111.4 ps) miss, so the
-block is not signed off. The open items stand in
-signoff/pending with their figures.
+**Status: not signed off.** Run R19 built the first final database and
+the sign-off command gave SIGNOFF PASS on it, but the project's own clock
+report missed core_clk insertion (372.6 ps against 350) and skew (111.4 ps
+against 80). Run R20 rebuilt the design from an empty build folder with taps
+and clock gates kept clear of the SRAMs (runs/r20_clean_rebuild.rst). Its
+route converged to zero violations in 2 h 32 min, and core_clk on the routed
+database reads 354.6 ps and 92.1 ps, still over both limits. Its ECO repairs
+setup by threshold-voltage swaps first (-25.2 to +2.8 ps without moving a
+wire), but 51 slew and capacitance misses needed buffers and so a second
+full route, and the ECO's clock balance by swaps comes after that route. The
+figures below are R19's where no later run has measured them. The open items
+stand in signoff/pending with their figures.
 
 ## RTL freeze
 
@@ -47,7 +46,7 @@ recorded in runs/.
 | Starting utilization | 53% in a 1.4:1 rectangle | 53.35% at the floorplan, core 221.51 x 158.22 um (1.400); 60.61% on the filled database | R17, make design_figures |
 | Cells (specification's ceiling) | 100,000 | 77,237 synthesized (72,379 without buffers and ties); 97,214 on the filled database | R17, sign-off command and make design_figures |
 | Setup and hold at SS and FF with parasitics, both modes | 0 ps | func setup +1.2 ps (SS); hold -3.4 ps at FF in both modes (1 endpoint) before the swaps; pass after them (+0.67 ps on our own timing) | R19, sign-off command on 6_final.odb before and after the swaps |
-| Insertion delay and skew per clock | 350 ps, 80 ps | core_clk **372.6 ps and 111.4 ps (miss)**, far_clk 271.0 ps and 44.0 ps, extracted | R19, make clock_report before the swaps |
+| Insertion delay and skew per clock | 350 ps, 80 ps | core_clk **354.6 ps and 92.1 ps (miss)**, far_clk 266.3 ps and 40.2 ps, extracted, before the ECO (R19's final database: 372.6 ps and 111.4 ps) | R20, make clock_report's script on 5_3_fill.odb |
 | Regional gate arrival from the core_clk port | 120 ps | 43.9 to 44.3 ps, extracted | R19, make clock_report |
 | Idle to full standard-cell power | 15% | 4.62% (1.508 of 32.612 mW), TT, extracted parasitics | R19, make idle_power on 6_final.odb before the swaps |
 | core_clk flops behind a gate | at least 90% | 99.88% (23,513 of 23,541) | R19, make design_figures |
