@@ -108,7 +108,77 @@ proc electrical_misses {} {
                   + [sta::max_fanout_violation_count]}]
 }
 
-repair_timing -setup -sequence vt_swap -setup_margin 2
+# Setup swaps
+# Every LVT cell on a path short of 2 ps goes to SLVT, a round at a time,
+# and a round that takes hold at FF below where it was is undone and tried
+# again one cell at a time. repair_timing -sequence vt_swap cannot serve
+# here: on the routed database its first swap crashed OpenROAD in the global
+# router's callback (GlobalRouter::addDirtyNet), which has no route loaded.
+proc slack_ps {corner type} {
+    return [expr {1e12 * [sta::worst_slack_scene [sta::find_scene $corner] $type]}]
+}
+
+proc faster_master {inst} {
+    if {![regsub {_L$} [[$inst getMaster] getName] _SL faster]} {
+        return ""
+    }
+    set master [[ord::get_db] findMaster $faster]
+    if {$master eq "NULL" || [master_shape [$inst getMaster]] ne [master_shape $master]} {
+        return ""
+    }
+    return $master
+}
+
+set hold_floor [expr {min(0.0, [slack_ps ff min])}]
+set setup_swaps 0
+for {set round 0} {$round < 20} {incr round} {
+    set ends [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 2.0]
+    if {![llength $ends]} {
+        break
+    }
+    set chosen {}
+    foreach end $ends {
+        foreach point [get_property $end points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+                continue
+            }
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+            set master [faster_master $inst]
+            if {$master ne "" && ![dict exists $chosen [$inst getName]]} {
+                dict set chosen [$inst getName] [list $inst [$inst getMaster] $master]
+            }
+        }
+    }
+    if {![dict size $chosen]} {
+        break
+    }
+    set setup_round [slack_ps ss max]
+    dict for {name entry} $chosen {
+        lassign $entry inst old new
+        $inst swapMaster $new
+    }
+    if {[slack_ps ff min] < $hold_floor} {
+        dict for {name entry} $chosen {
+            lassign $entry inst old new
+            $inst swapMaster $old
+        }
+        dict for {name entry} $chosen {
+            lassign $entry inst old new
+            $inst swapMaster $new
+            if {[slack_ps ff min] < $hold_floor} {
+                $inst swapMaster $old
+                dict unset chosen $name
+            }
+        }
+    }
+    incr setup_swaps [dict size $chosen]
+    puts [format "eco: setup swap round %d, %d cells to SLVT, setup %.1f ps" $round [dict size $chosen] [slack_ps ss max]]
+    if {![dict size $chosen] || [slack_ps ss max] <= $setup_round} {
+        break
+    }
+}
+puts "eco: $setup_swaps cells to SLVT for setup"
 
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports scan_mode]
