@@ -1,16 +1,12 @@
-# Timing and electrical ECO on the routed lugano_mig, functional mode
-#
-# The ECO runs in sessions of its own: this repair in the functional mode, a
-# hold repair in the scan shift mode (flow/eco_shift.tcl), the routing of the
-# changes (flow/eco_route.tcl), a new extraction, the core_clk balance
-# (flow/eco_clock.tcl) and hold swaps in each mode (flow/eco_swap.tcl).
-# OpenSTA holds one mode's constraints in a session, and reading the shift
-# constraints into it ended in a crash.
+# ECO of the routed lugano_mig in the functional mode
 
 source flow/setup.tcl
 read_db $build_dir/5_3_fill.odb
 set sdc [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/func.sdc"}]
 set ::clock_tree_built 1
+
+# One mode a session. Reading the shift constraints into this session as a
+# second mode ended in a crash, so the shift repair has a session of its own.
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 set_flow_rc

@@ -1,10 +1,4 @@
 # core_clk balance by threshold-voltage swaps on the routed lugano_mig
-#
-# Swaps keep a cell's size and pins, so the routed wires stay as they are and
-# the extracted parasitics of 6_3_route still hold. The tree is SLVT but for
-# its balancing delay stages, so late registers are sped up by an LVT cell
-# above them going to SLVT, and early ones are slowed by an SLVT cell above
-# them going to LVT.
 
 set corners ss
 source flow/setup.tcl
@@ -37,7 +31,11 @@ proc master_shape {master} {
 }
 
 # The same cell in the other threshold voltage, or "" where there is none.
-# A master of another size or other pins stops the stage.
+# A swap keeps the cell's size and pins, so the routed wires and the
+# extracted parasitics of 6_3_route stay valid, and a master of another size
+# or other pins stops the stage. The tree is SLVT but for its balancing delay
+# stages, so a late sink is sped up by an LVT cell above it going to SLVT,
+# and an early one is slowed by an SLVT cell above it going to LVT.
 proc other_vt {inst flavour} {
     set name [[$inst getMaster] getName]
     if {$flavour eq "SL"} {

@@ -1,9 +1,4 @@
-# Routing of the ECO's changes and fill of lugano_mig
-#
-# The third session of the ECO. It compares the repaired design with the
-# routed one that flow/eco.tcl noted and, when a net changed, routes the
-# design again from its global route guides. flow/eco_swap.tcl then makes the
-# final database.
+# Route and fill of the ECO's changes on lugano_mig
 
 source flow/setup.tcl
 read_db $build_dir/6_2_eco.odb

@@ -1,11 +1,4 @@
-# Hold repair of the ECO in the scan shift mode
-#
-# The second session of the ECO. It reads the functional repair and repairs
-# hold in the shift mode on the extracted parasitics of the routed design.
-# R17's sign-off found four shift hold misses at FF, at the event FIFO's
-# synchronizer inputs from the far write pointer, whose core registers
-# clock about 77 ps after the far ones at FF. The tree stage balances
-# scan_clk at SS, and that balance does not hold at FF.
+# ECO hold repair of lugano_mig in the scan shift mode
 
 source flow/setup.tcl
 read_db $build_dir/6_1_eco.odb
@@ -48,6 +41,10 @@ proc report_shift {stage} {
 report_shift "before shift repair"
 report_checks -path_delay min -group_path_count 5 -digits 1 -format end
 
+# R17's sign-off found four shift hold misses at FF, at the event FIFO's
+# synchronizer inputs from the far write pointer, whose core registers clock
+# about 77 ps after the far ones at FF. The tree stage balances scan_clk at
+# SS, and that balance does not hold at FF.
 # Hold misses of a few picoseconds are left to the hold swaps after the
 # route stage, unless the functional session repaired and a route follows
 # anyway.

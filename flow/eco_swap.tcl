@@ -1,13 +1,9 @@
-# Hold by threshold-voltage swaps on the routed lugano_mig, one mode a session
-#
-# A register that launches a path short of hold at FF is clocked later by
-# swapping an SLVT clock cell above it to LVT, nearest first, as long as
-# setup at SS does not get worse than it was. The swaps keep size and pins,
-# so the routed wires and the extracted parasitics stay valid. The functional
-# session reads 6_4_clock.odb and writes 6_5_swap.odb, and the shift session
-# reads that and writes 6_final.odb.
+# Hold swaps of clock cells on the routed lugano_mig, one mode a session
 
 source flow/setup.tcl
+
+# The functional session reads 6_4_clock.odb and writes 6_5_swap.odb, and the
+# shift session reads that and writes 6_final.odb.
 set mode $::env(ECO_SWAP_MODE)
 array set swap_stages {func {6_4_clock 6_5_swap} shift {6_5_swap 6_final}}
 lassign $swap_stages($mode) input output
@@ -89,6 +85,11 @@ proc clock_path {iterm} {
     return $cells
 }
 
+# Launching registers clocked later
+# A register that launches a path short of hold at FF is clocked later by an
+# SLVT clock cell above it going to LVT, nearest first, as long as setup at
+# SS does not fall below where it was. The swaps keep size and pins, so the
+# routed wires and the extracted parasitics stay valid.
 report_worst_slack -max -digits 1
 report_swap "before"
 lassign [figures] setup_before
