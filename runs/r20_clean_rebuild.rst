@@ -2,8 +2,9 @@ R20: a rebuild from an empty build folder with the clock keep-outs, and the ECO 
 =======================================================================================
 
 The build folder of R17 to R19 was gone, so R20 rebuilt the design from an
-empty build folder on this machine, with every stage input equal to commit
-b5eb47d (the flow scripts of 435d416, the ECO scripts of b5eb47d)::
+empty build folder on this machine, with the flow scripts of commit 435d416 up
+to the fill, and the ECO scripts of commit a68dd78 (4995f46 changed their
+comments only)::
 
     make place
     make build/lugano_mig/5_3_fill.spef     # tree, global route, route, fill, extraction
@@ -198,6 +199,98 @@ always-on logic (u_clock_control.g61/A and four pins beside it at 356.5 ps
 against 320) and on the mover's and park queue's wide nets. The global route
 stage's estimate left none of them over its 15% margin, so the routed wires
 are longer than their guides by more than that margin.
+
+Slew misses after the route
+---------------------------
+
+The functional constraints leave 11 nets over the slew limit on the filled
+database. Read again on the global route database with its own estimate,
+none of them was over the stage's 15% margin (272 ps), so the routed wires
+carry 25 to 60% more slew than their guides promised:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Driver
+     - Fanout
+     - Pin span (um)
+     - Global route estimate (ps)
+     - Extracted (ps)
+   * - _00001_
+     - SDFHx1 (clock control)
+     - 6
+     - 94
+     - 256.7
+     - 356.5
+   * - net9777
+     - BUFx2
+     - 3
+     - 129
+     - 271.4
+     - 356.1
+   * - _00008_
+     - SDFHx1 (clock control)
+     - 5
+     - 97
+     - 251.8
+     - 341.3
+   * - net9569
+     - BUFx2
+     - 3
+     - 104
+     - 248.8
+     - 340.3
+   * - _00019_
+     - SDFHx1 (clock control)
+     - 5
+     - 90
+     - 219.9
+     - 336.2
+   * - net9541
+     - BUFx5
+     - 3
+     - 133
+     - 252.0
+     - 333.4
+   * - net9670
+     - BUFx2
+     - 3
+     - 132
+     - 258.8
+     - 331.1
+   * - _00006_
+     - SDFHx1 (clock control)
+     - 5
+     - 97
+     - 249.7
+     - 327.0
+   * - rq_push_data[259]
+     - AO21x1
+     - 8
+     - 48
+     - 266.1
+     - 323.6
+   * - _00011_
+     - SDFHx1 (clock control)
+     - 3
+     - 90
+     - 200.1
+     - 322.8
+   * - u_mover.wb_rd_byte_en[13]
+     - INVx2
+     - 3
+     - 127
+     - 266.9
+     - 322.0
+
+Five of them are outputs of always-on registers that the trunk script pulls
+into the root cluster, 90 to 97 um from their loads, and the rest are long
+nets behind small buffers whose guides run about twice their pin span. A
+route of the ECO can be avoided only when the global route stage leaves
+these nets with room, through a larger slew margin on long nets, an
+estimate closer to the extraction, or stronger drivers at the cluster. None
+of these has been tried.
 
 Checks of the new ECO scripts
 -----------------------------
