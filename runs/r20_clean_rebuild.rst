@@ -284,8 +284,16 @@ carry 25 to 60% more slew than their guides promised:
      - 266.9
      - 322.0
 
-Five of them are outputs of always-on registers that the trunk script pulls
-into the root cluster, 90 to 97 um from their loads, and the rest are long
+Over every input pin whose rising slew reads more than 150 ps in both readings (32,754 pins),
+the extracted slew is 1.00 times the global route's estimate at the median,
+1.12 at the 90th percentile, 1.31 at the 99th and 1.74 at most, so the
+estimate is fair on the whole and misses a tail of detoured nets. Of the 41
+input pins whose rising slew is over 320 ps extracted, a margin of 25% at global route (240 ps)
+would have caught 34 at the price of 351 pins to repair, and only a margin
+of 40% (192 ps) catches all 41, at 4,636 pins.
+
+Five of the 11 nets are outputs of always-on registers that the trunk script
+pulls into the root cluster, 90 to 97 um from their loads, and the rest are long
 nets behind small buffers whose guides run about twice their pin span. A
 route of the ECO can be avoided only when the global route stage leaves
 these nets with room, through a larger slew margin on long nets, an
