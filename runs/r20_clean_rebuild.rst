@@ -300,6 +300,27 @@ these nets with room, through a larger slew margin on long nets, an
 estimate closer to the extraction, or stronger drivers at the cluster. None
 of these has been tried.
 
+Clock balance tried on the filled database
+------------------------------------------
+
+While the ECO's route ran, the clock balance (flow/eco_clock.tcl of commit
+4995f46) was run in a folder of its own on the filled database and its
+extraction, as if they were the ECO's route. Its database was not used
+further::
+
+    eco clock: before, core_clk sinks at 262.5 to 354.6 ps, skew 92.1 ps, setup WNS -25.2 ps
+    eco clock: late round 0, 1 cells swapped, core_clk sinks at 262.5 to 350.5 ps, skew 88.0 ps, setup WNS -25.2 ps
+    eco clock: early round 0, 48 cells swapped, core_clk sinks at 265.1 to 350.5 ps, skew 85.4 ps, setup WNS -25.2 ps
+    eco clock: early round 1, 19 cells swapped, core_clk sinks at 268.1 to 350.5 ps, skew 82.3 ps, setup WNS -25.2 ps
+    eco clock: early round 2, 8 cells swapped, core_clk sinks at 273.5 to 350.5 ps, skew 77.0 ps, setup WNS -25.2 ps
+    eco clock: late round 0, 1 cells swapped, core_clk sinks at 273.5 to 345.6 ps, skew 72.1 ps, setup WNS -25.2 ps
+    eco clock: 77 cells swapped
+
+With 77 swaps in 1 min 40 s the tree meets both limits on this extraction
+(345.6 ps and 72.1 ps). The late side needed only two LVT delay stages above
+the latest sinks, and the early side slowed 75 leaf and branch buffers. Hold
+was not read in this trial.
+
 Checks of the new ECO scripts
 -----------------------------
 
