@@ -147,14 +147,17 @@ $(BUILD)/5_3_fill.spef: $(BUILD)/extract.inputs
 # session of its own, and routes with the router's thread count. The routed
 # database is extracted again, and threshold-voltage swaps of the same size
 # and pins then balance core_clk and mend hold in each mode without a route.
+# The shift swaps move clock cells that the functional mode shares, so the
+# functional mode is read, and mended, once more at the end.
 $(BUILD)/6_final.odb: $(BUILD)/eco.inputs
 	$(OPENROAD) -log $(BUILD)/6_1_eco.log flow/eco.tcl
 	$(OPENROAD) -log $(BUILD)/6_2_eco_shift.log flow/eco_shift.tcl
 	openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) -log $(BUILD)/6_3_route.log flow/eco_route.tcl
 	EXTRACT_STAGE=6_3_route $(OPENROAD) -log $(BUILD)/6_3_route_extract.log flow/extract.tcl
 	$(OPENROAD) -log $(BUILD)/6_4_clock.log flow/eco_clock.tcl
-	ECO_SWAP_MODE=func $(OPENROAD) -log $(BUILD)/6_5_swap.log flow/eco_swap.tcl
-	ECO_SWAP_MODE=shift $(OPENROAD) -log $(BUILD)/6_final.log flow/eco_swap.tcl
+	ECO_SWAP_MODE=func ECO_SWAP_STAGES="6_4_clock 6_5_swap" $(OPENROAD) -log $(BUILD)/6_5_swap.log flow/eco_swap.tcl
+	ECO_SWAP_MODE=shift ECO_SWAP_STAGES="6_5_swap 6_6_swap" $(OPENROAD) -log $(BUILD)/6_6_swap.log flow/eco_swap.tcl
+	ECO_SWAP_MODE=func ECO_SWAP_STAGES="6_6_swap 6_final" $(OPENROAD) -log $(BUILD)/6_final.log flow/eco_swap.tcl
 
 # project checks and pictures
 check_floorplan: $(BUILD)/3_place.odb

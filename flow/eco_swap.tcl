@@ -2,11 +2,16 @@
 
 source flow/setup.tcl
 
-# The functional session reads 6_4_clock.odb and writes 6_5_swap.odb, and the
-# shift session reads that and writes 6_final.odb.
+# The mode and the databases read and written come from make. Without
+# ECO_SWAP_STAGES the functional session reads 6_4_clock and writes 6_5_swap,
+# and the shift session reads that and writes 6_final.
 set mode $::env(ECO_SWAP_MODE)
-array set swap_stages {func {6_4_clock 6_5_swap} shift {6_5_swap 6_final}}
-lassign $swap_stages($mode) input output
+array set default_stages {func {6_4_clock 6_5_swap} shift {6_5_swap 6_final}}
+if {[info exists ::env(ECO_SWAP_STAGES)]} {
+    lassign $::env(ECO_SWAP_STAGES) input output
+} else {
+    lassign $default_stages($mode) input output
+}
 read_db $build_dir/$input.odb
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
@@ -39,9 +44,16 @@ proc master_shape {master} {
     return [lsort $shape]
 }
 
-proc lvt_master {inst} {
+# The same cell in the other threshold voltage (L for a slower cell, SL for a
+# faster one), or "" where there is none
+proc other_vt {inst flavour} {
     set name [[$inst getMaster] getName]
-    if {![regsub {_SL$} $name _L other]} {
+    if {$flavour eq "L"} {
+        set changed [regsub {_SL$} $name _L other]
+    } else {
+        set changed [regsub {_L$} $name _SL other]
+    }
+    if {!$changed} {
         return ""
     }
     set master [$::db findMaster $other]
@@ -85,14 +97,24 @@ proc clock_path {iterm} {
     return $cells
 }
 
-# Launching registers clocked later
-# A register that launches a path short of hold at FF is clocked later by an
-# SLVT clock cell above it going to LVT, nearest first, as long as setup at
-# SS does not fall below where it was. The swaps keep size and pins, so the
-# routed wires and the extracted parasitics stay valid.
+# Hold by clock arrival
+# A path short of hold at FF gets its launching register clocked later, by
+# an SLVT clock cell above it going to LVT, or its capturing register clocked
+# earlier, by an LVT cell above it going to SLVT, nearest first, as long as
+# setup at SS does not fall below where it was. The swaps keep size and
+# pins, so the routed wires and the extracted parasitics stay valid.
 report_worst_slack -max -digits 1
 report_swap "before"
 lassign [figures] setup_before
+
+proc clock_pin {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] eq "CLK"} {
+            return $iterm
+        }
+    }
+    return ""
+}
 
 set swaps {}
 set tried {}
@@ -101,39 +123,34 @@ for {set round 0} {$round < 8} {incr round} {
     if {![llength $ends]} {
         break
     }
+
     # The path objects lose their meaning once a cell is swapped, so the
-    # launching registers are read first.
-    set launchers {}
+    # registers at both ends are read first. A launching register takes an
+    # LVT cell above it, a capturing one an SLVT cell.
+    set registers {}
     foreach end $ends {
-        set start [get_property $end startpoint]
-        if {![get_property $start is_port]} {
-            set inst [sta::sta_to_db_inst [get_cells -of_objects $start]]
-            if {$inst ni $launchers} {
-                lappend launchers $inst
+        foreach {point flavour} [list [get_property $end startpoint] L [get_property $end endpoint] SL] {
+            if {[get_property $point is_port]} {
+                continue
+            }
+            set pin [clock_pin [sta::sta_to_db_inst [get_cells -of_objects $point]]]
+            if {$pin ne "" && [list $pin $flavour] ni $registers} {
+                lappend registers [list $pin $flavour]
             }
         }
     }
     set swapped 0
-    foreach inst $launchers {
-        set clock_pin ""
-        foreach iterm [$inst getITerms] {
-            if {[[$iterm getMTerm] getName] eq "CLK"} {
-                set clock_pin $iterm
-                break
-            }
-        }
-        if {$clock_pin eq ""} {
-            continue
-        }
-        foreach cell [clock_path $clock_pin] {
+    foreach entry $registers {
+        lassign $entry pin flavour
+        foreach cell [clock_path $pin] {
             if {[dict exists $tried [$cell getName]]} {
                 continue
             }
-            dict set tried [$cell getName] 1
-            set master [lvt_master $cell]
+            set master [other_vt $cell $flavour]
             if {$master eq ""} {
                 continue
             }
+            dict set tried [$cell getName] 1
             lassign [figures] setup hold hold_total
             set old [$cell getMaster]
             $cell swapMaster $master
@@ -147,7 +164,7 @@ for {set round 0} {$round < 8} {incr round} {
             break
         }
     }
-    report_swap "round $round, $swapped cells to LVT"
+    report_swap "round $round, $swapped cells swapped"
     if {!$swapped} {
         break
     }

@@ -321,6 +321,20 @@ With 77 swaps in 1 min 40 s the tree meets both limits on this extraction
 the latest sinks, and the early side slowed 75 leaf and branch buffers. Hold
 was not read in this trial.
 
+The hold swaps were tried after it in the same folder. In the functional
+mode they found nothing to mend (hold +4.2 ps at FF). In the shift mode the
+first version, which only slowed launching clocks, took the four
+synchronizer misses from -8.0 to -2.9 ps with 5 swaps and then ran out of
+cells. Capturing registers now also get an LVT clock cell above them swapped
+to SLVT, and the shift session then took hold to +0.4 ps with 6 swaps (four
+far_clk buffers to LVT, two group delay stages of the mover to SLVT). A
+functional session after it read hold +3.0 ps at FF and made no swap, so the
+flow now reads and mends the functional mode once more after the shift
+swaps. The ECO of this run was started before these two changes. Its make
+runs the recipe that it read at the start, with a functional and a shift
+session, and the shift session writes 6_final.odb, as the script does when
+make gives it no stages.
+
 Checks of the new ECO scripts
 -----------------------------
 
