@@ -258,7 +258,8 @@ The result column records the outcome of the covering test or run.
        between LVT and SLVT of the same size to balance what is left.
      - clock report on the routed databases of R17, R19 and R20
      - open. R20 reads 354.6 ps and 92.1 ps before the ECO. The balance by
-       swaps runs on R20's ECO route.
+       swaps, tried on R20's filled database, reads 345.6 ps and 72.1 ps,
+       and has not run on a final database.
 
 The test runs named above belong to the top-level testbench, which has the
 runs workload, ordering, landing, core_reset, far_reset, stalls, tables and

@@ -203,7 +203,7 @@ RTL, and a run that changes it says why in its record.
      - 97,286
    * - R20 rebuild from an empty build folder with the clock keep-outs; the ECO by swaps first
      - b5eb47d
-     - full route to 0 violations, fill, extraction; ECO swaps (setup -25.2 to +2.8 ps), then its buffering repair and a second full route for 51 slew and capacitance misses; clock on the routed database 354.6 ps and 92.1 ps
+     - full route to 0 violations, fill, extraction; ECO swaps (setup -25.2 to +2.8 ps), then its buffering repair and a second full route for 51 slew and capacitance misses, which converged to 0 violations but was lost before its database was written (a script edited while it ran); clock on the routed database 354.6 ps and 92.1 ps; no final database
      - -25.2 before the ECO, +7.7 after its repair (own session, routed and extracted)
      - -184.4 before the ECO
      - +4.2 (func, FF), -8.0 (shift, FF) before the ECO

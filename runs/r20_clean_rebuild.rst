@@ -335,6 +335,25 @@ runs the recipe that it read at the start, with a functional and a shift
 session, and the shift session writes 6_final.odb, as the script does when
 make gives it no stages.
 
+The ECO's route, lost at its end
+--------------------------------
+
+The ECO's route of every net from its guides converged as R19's did, to
+zero violations in 2 h 22 min (passes 0 to 6: 31,033, 3,335, 1,798, 32, 8,
+8, 0, peak 39.8 GB). The session then stopped before it wrote its database::
+
+    [INFO DRT-0267] cpu time = 26:19:17, elapsed time = 02:22:30, memory = 34447.93 (MB), peak = 39767.80 (MB)
+    [INFO DRT-0180] Post processing.
+    [ERROR STA-0341] incomplete command at end of file.
+
+The cause was our own: the header comment of flow/eco_route.tcl was
+shortened (commit 4995f46) while this session was running it, and OpenROAD
+reads a script as it runs it, so the rest of the file was read at a shifted
+offset. No 6_3_route.odb was written, and nothing after the route ran: no
+clock balance, hold swaps, GDS, views or sign-off run on a final database in
+R20. A script that a running stage uses is not to be edited, comments
+included, until that stage has ended.
+
 Checks of the new ECO scripts
 -----------------------------
 

@@ -20,8 +20,11 @@ route converged to zero violations in 2 h 32 min, and core_clk on the routed
 database reads 354.6 ps and 92.1 ps, still over both limits. Its ECO repairs
 setup by threshold-voltage swaps first (-25.2 to +2.8 ps without moving a
 wire), but 51 slew and capacitance misses needed buffers and so a second
-full route, and the ECO's clock balance by swaps comes after that route. The
-figures below are R19's where no later run has measured them. The open items
+full route. That route converged to zero violations but its session
+stopped before writing the database, so R20 has no final database and no
+sign-off run. The ECO's clock balance by swaps, tried on R20's filled
+database, met both core_clk limits (345.6 ps, 72.1 ps), which no final
+database has shown yet. The figures below are R19's where no later run has measured them. The open items
 stand in signoff/pending with their figures.
 
 ## RTL freeze
