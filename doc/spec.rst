@@ -72,11 +72,10 @@ given in *Lugano-MIG interface*.
      - far request issue, landing into the buffer, event queue to the core
      - 2,600
 
-The estimates add up to about 53,000 against the 50,000 planned. The number of
-migration slots (SLOTS) is therefore set between 32 and 64 after the first
-synthesis, at the value that lands nearest 50,000. The first synthesis gave
-86,141 cells at 64 slots and 77,329 at 32, so SLOTS is 32. The SRAM sizes do
-not depend on SLOTS.
+The estimates add up to about 53,000 against the 50,000 planned, so the number
+of migration slots (SLOTS) is set between 32 and 64 after the first synthesis,
+at the value that lands nearest 50,000. That value is 32 (see `Area and
+outline`_). The SRAM sizes do not depend on SLOTS.
 
 
 Function
@@ -153,7 +152,7 @@ lies among 0 to 23 it moves up as soon as one of 24 to 31 frees. When a lookup
 open and a stream open fall in the same cycle, the lookup wins and the stream
 tries again in the next cycle. The reserve can stay on one of trackers 0 to 23,
 and a page then streams with at most 23 lines in flight. This affects
-throughput only.
+throughput only, and the page move still measures 128 far cycles.
 
 The lookup is in order, so a request that waits in D4 holds the whole pipeline
 behind it. A stage that waits keeps its SRAM result in a register (the way
@@ -488,9 +487,9 @@ between ingress and D0 to the near handshake.
      - N
      - near request register, handshake with near_req_ready high
 
-That leaves one cycle of margin. The workload run measures 7. Each stage holds
-about one 34-bit compare with a 32-way priority encode or one 512-bit 4:1 mux,
-which is what ASAP7 fits into a 1 ns cycle at the slow corner. D1 puts the tag
+That leaves one cycle of margin. Each stage holds about one 34-bit compare
+with a 32-way priority encode or one 512-bit 4:1 mux, which is what ASAP7 fits
+into a 1 ns cycle at the slow corner. D1 puts the tag
 compare behind the bank read, and D3 the bit select behind the bitmap read.
 Both reads rest on typical-only SRAM views, so their slack is an estimate.
 
@@ -522,8 +521,8 @@ S2M beat of a read parked on it, synchronizer included and without contention.
    * - total
      - about 7.3 to 8.3 cycles
 
-The workload run measures 8. The landing read rests on the typical-only view of
-fakeregfile_64x64 and is an estimate.
+The landing read rests on the typical-only view of fakeregfile_64x64 and is an
+estimate.
 
 Throughput
 ----------
@@ -544,9 +543,8 @@ back within 24 x 2 = 48 far cycles (60 ns) of its request. The part of that
 round trip spent in the engine (both FIFO crossings, the landing write, the
 tracker and landing reads, the near write and the bit set) is roughly 15 to 20
 far cycles. That leaves the far tier about 30 far cycles (37 ns) from a read
-request to its first beat. The workload run measures 128 far cycles with a far
-tier that answers in 6 far cycles, so the 30-cycle allowance is still an
-estimate.
+request to its first beat. The far tier of the workload run answers in 6 far
+cycles, so the 30-cycle allowance is still an estimate.
 
 Write buffer sizing
 -------------------
@@ -787,14 +785,12 @@ Regions and macros
        write and read logic. far_clk logic between the macros and the east
        pins, mover core logic west of them.
 
-After the first synthesis the outline is 221.51 x 158.22 um. The write buffer
-has 16 entries of 576 bits, about 4,900 um2 with its scan flops and ingress.
-At 60% local density that needs about 75 um of height instead of the plan's
-45 um. The directory column (2 x 42 = 84 um) therefore sits flush with the
-north edge on top of that band, and the near request registers are placed
-east of it. The bitmap and park column is 28 + 2 x 33.6 = 95.2 um tall and
-stands in the centre from 64.1 um up to the north edge, above the east part of
-the host band. The landing buffer is 2 x 28 = 56 um tall. A single column of
+The write buffer has 16 entries of 576 bits, about 4,900 um2 with its scan
+flops and ingress. At 60% local density that needs about 75 um of height, so
+the directory column (2 x 42 = 84 um) sits flush with the north edge on top of
+that band, and the near request registers are placed east of it. The bitmap
+and park column is 28 + 2 x 33.6 = 95.2 um tall and stands in the centre from
+64.1 um up to the north edge, above the east part of the host band. The landing buffer is 2 x 28 = 56 um tall. A single column of
 four landing macros would be 112 um tall and would leave no room for its halos
 above the 30 um band.
 
@@ -898,10 +894,10 @@ the east pin.
 
 Clock cells are SLVT, except for the small delay stages that balance the
 groups. With LVT clock cells the latest registers clock near 365 ps, beyond
-the specification's 350 ps limit. The registered core reset is the one
-always-on register kept outside the always-on cluster. It reaches all control
-registers on the die, so it is placed at the centre of its loads and clocked
-from the always-on leaf tree there.
+the 350 ps limit. The registered core reset is the one always-on register kept
+outside the always-on cluster. It reaches all control registers on the die, so
+it is placed at the centre of its loads and clocked from the always-on leaf
+tree there.
 
 .. list-table::
    :header-rows: 1
