@@ -1106,12 +1106,13 @@ marks and tracker tables, the D4 stall and recheck, the PROMOTE drain and the
 bitmap bypass. Both pass, and each of their fourteen broken variants fails.
 *Protocol models* gives their sizes and run times and what each leaves out.
 
-The pipeline model found one fault in the first version of the rules. A bit
-set on the edge of a request's bitmap read was lost while the request waited
-in D3, and the request later fetched a line that had arrived. To avoid this,
-D3 takes that bit and keeps the result in its stage register (see `Lookup`_).
-The other rules that the models fixed are stated under `Function`_. The RTL differs from the
-pipeline model in one point. The model loads the slot's open trackers into the
+The pipeline model shows why D3 takes a bit set on the edge of its bitmap read
+and keeps the result in its stage register (see `Lookup`_). Without that, the
+bit is lost while the request waits in D3, and the request later fetches a line
+that has already arrived. The other rules that the models settled are stated
+under `Function`_.
+
+The RTL differs from the pipeline model in one point. The model loads the slot's open trackers into the
 page vector when the page starts, whereas the mover asks the park queue for an
 open tracker just before each stream open. The testbench cases S2 and R2 of
 *Design review* cover the RTL form, which the model does not check.
@@ -1120,7 +1121,8 @@ The self-checking testbench is written from this specification and
 *Lugano-MIG interface*. It has twelve runs. Eleven are listed in *Design
 review* with the faults they cover, and the twelfth is the random run with seed
 7 and resets described under `Known weaknesses`_. All of them pass on the
-current RTL. The workload run prints these figures.
+current RTL. The workload run prints these figures, counted in RTL simulation
+with behavioural SRAM models.
 
 .. list-table::
    :header-rows: 1
@@ -1151,6 +1153,11 @@ current RTL. The workload run prints these figures.
      - 12
      - 8
 
+The workload also has an idle window with all regions gated, from which the
+idle-to-full power ratio is taken. Where a figure depends on an SRAM read
+fitting in its cycle (bank, bitmap, park and landing reads), it rests on the
+typical-only SRAM views and is an estimate until timing is signed off.
+
 We also run three simulations on the netlist of a database, with cell models
 that Yosys makes from the Liberty files of the PDK. In them all registers
 update 10 ps after the clock edge. The clock tree buffers have no delay in
@@ -1160,8 +1167,8 @@ would take the new data of its neighbour.
 * make four_state runs about 420 core cycles in Icarus after both resets,
   with a CfgRd and a MemRd served by the far tier, and fails on the first
   control output (or tag or address under its valid) that is X or Z at a
-  clock edge. near_req_write, far_req_write and far_req_last have a reset
-  because this check found them unknown until the first request.
+  clock edge. near_req_write, far_req_write and far_req_last have a reset,
+  because without one they are unknown until the first request.
 * make scan_final flushes a pattern through all 32 chains in shift mode.
 * make idle_power runs the workload test under Verilator, dumps the idle
   window that the testbench prints and a full-load window of the same length
@@ -1173,18 +1180,17 @@ Mutants
 -------
 
 On the frozen RTL the mutant check of the sign-off command catches 28 of 30
-mutants over all modules and 19 of 20 in control logic. The current draw of
-mutants dates from the last RTL edit. One survivor of this draw (egress round
-robin giving one channel priority twice) is now covered by a test in the
-stalls run, in which five hit writes and five hit reads wait behind s2m_ready
-and their responses must alternate once it rises. The survivors below, from this draw
-and earlier ones, change nothing that the ports can show, and no test is
-written for them.
+mutants over all modules and 19 of 20 in control logic. The mutants were drawn
+at the last RTL edit. One survivor of this draw (egress round robin giving one
+channel priority twice) is now covered by the stalls run, in which five hit
+writes and five hit reads wait behind s2m_ready and their responses must
+alternate once it rises. The survivors below, from this draw and earlier ones,
+change nothing that the ports can show, so no test is written for them.
 
-* The mover gate held open. The enable of the mover region only saves power. The
-  region stays clocked through its wake terms while it has work, and no port
-  is qualified by its enable. The power figures of the idle window would show
-  it, but the function checks cannot.
+* The mover gate held open. The enable of the mover region only saves power.
+  The region stays clocked through its wake terms while it has work, and no
+  port is qualified by its enable. The power figures of the idle window would
+  show it, but the function checks cannot.
 * A different first choice in the stream's search for a missing line. The
   specification fixes that the stream skips arrived lines and lines with an
   open fetch and that each line is fetched once, but not the order in which
@@ -1204,25 +1210,23 @@ written for them.
 Known weaknesses
 ----------------
 
-We found these with runs outside the listed ones.
-
 * In the random run with seed 7 and resets (+test=random +seed=7 +resets=1),
   the far tier takes the two beats of a far write 7 and 8 cycles after
   core_rst_n falls, although the write was issued before the core reset. A
   read waits on far_req with far_req_ready low, and both beats of the next
   write are already in the far port's holding registers when the core reset
   comes. The far port must finish that write (case S4 of *Design review*), and
-  the far tier can take it any number of cycles later. The run failed on an
-  earlier far-tier model, which counted requests as issued before a core reset
-  only for 6 far cycles after core_rst_n fell.
+  the far tier can take it any number of cycles later. A far-tier model that
+  counts requests as issued before a core reset only for 6 far cycles after
+  core_rst_n falls therefore fails this run.
 
-  The far-tier model counts every request taken in the first 6 far cycles
-  after core_rst_n falls as issued before the reset. After that window it also
-  counts the request on far_req when the window ends and one write directly
-  behind it, for as long as far_req_valid stays high. Only the first of these
-  can be a read, because behind the request on far_req the far port has
-  nothing left to offer but a held write. Any other request taken while reads
-  from before the reset are still outstanding is an error. The case is a
+  The testbench's far-tier model counts every request taken in the first 6 far
+  cycles after core_rst_n falls as issued before the reset. After that window
+  it also counts the request on far_req when the window ends and one write
+  directly behind it, for as long as far_req_valid stays high. Only the first
+  of these can be a read, because behind the request on far_req the far port
+  has nothing left to offer but a held write. Any other request taken while
+  reads from before the reset are still outstanding is an error. The case is a
   listed run of the testbench. Random seeds 1 to 30 with +resets=1 all pass on
   this model, and seed 7 is the only one of them in which the far tier takes a
   request after the window.
@@ -1230,11 +1234,4 @@ We found these with runs outside the listed ones.
   its last one or two line writes still wait in the near port. The interface
   allows this, because the near port keeps order for one address.
 * The stream may run with 23 lines in flight instead of 24 while the tracker
-  reserved for lookups sits among lines 0 to 23 (see `Lookup`_). The page move
-  still measures 128 far cycles.
-
-The workload also has an idle window with all regions gated, from which the
-idle-to-full power ratio is taken. The figures are counted in RTL simulation
-with behavioural SRAM models. Where a figure depends on an SRAM read fitting in
-its cycle (bank, bitmap, park and landing reads), it rests on the typical-only
-SRAM views and is an estimate until timing is signed off.
+  reserved for lookups sits among lines 0 to 23 (see `Lookup`_).
