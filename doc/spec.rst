@@ -1112,10 +1112,11 @@ bit is lost while the request waits in D3, and the request later fetches a line
 that has already arrived. The other rules that the models settled are stated
 under `Function`_.
 
-The RTL differs from the pipeline model in one point. The model loads the slot's open trackers into the
-page vector when the page starts, whereas the mover asks the park queue for an
-open tracker just before each stream open. The testbench cases S2 and R2 of
-*Design review* cover the RTL form, which the model does not check.
+The RTL differs from the pipeline model in one point. The model loads the
+slot's open trackers into the page vector when the page starts, whereas the
+mover asks the park queue for an open tracker just before each stream open.
+The testbench cases S2 and R2 of *Design review* cover the RTL form, which the
+model does not check.
 
 The self-checking testbench is written from this specification and
 *Lugano-MIG interface*. It has twelve runs. Eleven are listed in *Design
