@@ -790,9 +790,10 @@ flops and ingress. At 60% local density that needs about 75 um of height, so
 the directory column (2 x 42 = 84 um) sits flush with the north edge on top of
 that band, and the near request registers are placed east of it. The bitmap
 and park column is 28 + 2 x 33.6 = 95.2 um tall and stands in the centre from
-64.1 um up to the north edge, above the east part of the host band. The landing buffer is 2 x 28 = 56 um tall. A single column of
-four landing macros would be 112 um tall and would leave no room for its halos
-above the 30 um band.
+64.1 um up to the north edge, above the east part of the host band. The
+landing buffer is 2 x 28 = 56 um tall. A single column of four landing macros
+would be 112 um tall and would leave no room for its halos above the 30 um
+band.
 
 The 512-bit response mux and the directory compares would crowd the clock root,
 so the compares sit in the directory channel and the response mux under the
