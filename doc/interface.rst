@@ -6,9 +6,9 @@ Lugano-MIG has one host port pair on the south edge (M2S in, S2M out), a
 near-tier port on the north edge and a far-tier port on the east edge. The host
 and near ports run on core_clk (1.0 GHz) and the far port on far_clk (800 MHz,
 asynchronous to core_clk). Configuration and migration commands travel in band
-on M2S, and status is read back the same way. How the engine works inside is
-described in *Lugano-MIG specification*, and here we give only what can be seen
-at the ports.
+on M2S, and status is read back the same way. This document gives only what
+can be seen at the ports. How the engine works inside is described in
+*Lugano-MIG specification*.
 
 A valid/ready pair transfers on each rising clock edge where both are 1. The
 sender holds valid and the payload steady until the transfer, and ready may be
@@ -64,15 +64,15 @@ Host M2S (south edge, core_clk)
      - 512
      - MemWr data. CfgWr command word in [63:0]. Ignored otherwise.
 
-m2s_ready is low during a core reset and stays low after it until the lookup
-first shows ready, which is when the directory sweep ends. It is also low while
-the host region is asleep (see `Clock gating at the ports`_). It is high only
-if at least two write buffer entries were free in the cycle before, whatever
-the next message is. A MemWr then in the ingress register counts as having
-taken its entry. m2s_ready may be low whenever the engine is not ready for the
-next message, for example while the ingress register and its skid are both
-full behind a PROMOTE or UNMAP that holds the lookup. It does not rise while
-core_rst_n is low.
+m2s_ready is low during a core reset and does not rise while core_rst_n is
+low. After the reset it stays low until the lookup first shows ready, which is
+when the directory sweep ends. It is also low while the host region is asleep (see `Clock gating at the
+ports`_). It is high only if at least two write buffer entries were free in the
+cycle before, whatever the next message is, and a MemWr then in the ingress
+register counts as having taken its entry. m2s_ready may also be low whenever
+the engine is not ready for the next message, for example while the ingress
+register and its skid are both full behind a PROMOTE or UNMAP that holds the
+lookup.
 
 Host S2M (south edge, core_clk)
 -------------------------------
@@ -675,8 +675,8 @@ Commands against traffic
 Shared resources
 ----------------
 
-Apart from the PROMOTE errors in the first two rows, none of these cases drops
-or reorders a request. The others only delay it.
+The first two rows answer a PROMOTE with an error. Every other case only
+delays a request and does not drop or reorder it.
 
 .. list-table::
    :header-rows: 1
