@@ -2,12 +2,12 @@
 Design review
 =============
 
-The plan was reviewed before any design work by working concrete cases through
-it and recomputing its budgets. Each row below is a fault shown with a failing
-case, together with the fix now in *Lugano-MIG specification* and the test or
-run that covers it. Rows R1 to R12 come from the first review, rows S1 to S6
-from a second pass over the plan, and rows I1 and I2 from the layout runs.
-The result column records the outcome of the covering test or run.
+The plan was reviewed before design work started, by working concrete cases
+through it and recomputing its budgets. Each row is a fault with its failing
+case, the fix as it stands in *Lugano-MIG specification*, the test or run that
+covers it, and the result of that test or run. Rows R1 to R12 come from the
+first review, S1 to S6 from a second review of the plan, and I1 to I3 from the
+layout runs.
 
 .. list-table::
    :header-rows: 1
@@ -25,9 +25,10 @@ The result column records the outcome of the covering test or run.
        bit is set, and the request parks on a tracker that is never served
        again. It never completes and the slot never frees.
      - high
-     - Landed marks in flops from the start of service to the bit set, seen
-       by D4. D3 and D4 follow every bit set and tracker open and close while
-       they hold a request. Trackers stay open until the bit is set.
+     - D4 sees a landed mark, held in flops from the start of service until
+       the bit is set. D3 and D4 follow every bit set and every tracker open
+       and close while they hold a request. Trackers stay open until the bit
+       is set.
      - pipeline model. Runs landing (requests from 9 cycles before to 13
        after the last landing beat of a line, on three migrating pages and a
        plain miss) and tables (all 32 trackers busy).
@@ -61,8 +62,8 @@ The result column records the outcome of the covering test or run.
        margin at one write per cycle. Eight parked writes take all entries and
        block M2S, hits included, until a line lands.
      - medium
-     - 16 entries, parked and far writes capped at 8, parked writes start a
-       demand fetch. The hit burst alternates reads and writes.
+     - 16 entries, with parked and far writes capped at 8. A parked write
+       starts a demand fetch. The hit burst alternates reads and writes.
      - run workload (hit_burst_cycles). Run tables (eight parked writes, then
        64 hits).
      - passes
@@ -128,7 +129,7 @@ The result column records the outcome of the covering test or run.
      - placement run R02 (density per region) and the floorplan check
      - passes, with the host region at 63% local density against a limit of
        70%. The write buffer at 16 entries takes about 75 um of height, so the
-       directory moved to the north edge.
+       directory sits at the north edge.
    * - R11
      - The ungated always-on branch has no trunk and clocks 170 to 200 ps
        early, so skew reaches about 180 ps against 80 and the m2s_valid register
@@ -140,9 +141,9 @@ The result column records the outcome of the covering test or run.
        parasitics
      - passes for the always-on branch, at 309.1 ps mean against 282.1 to
        306.3 ps for the regions (run R10's filled database, extracted). Skew
-       over all core_clk registers and SRAM clock pins is 84.3 ps there
-       against 80 ps, between the earliest directory and the latest host
-       registers, and is open.
+       over all core_clk registers and SRAM clock pins is open at 84.3 ps
+       there against 80 ps, from the earliest directory registers to the
+       latest host registers.
    * - R12
      - An outline sized at 53% from the area before the scan swap reads 56.6%
        once the scan flops are in.
@@ -228,7 +229,7 @@ The result column records the outcome of the covering test or run.
        routed database, and the ECO's shift session of run R18
      - open. In R17 shift hold passes at SS and misses by 7.1 ps at FF on 4
        synchronizer inputs in the mover region, which clock 77 ps after the
-       far registers at FF. The ECO's shift session of R18 reads the same 4
+       far registers at FF. The ECO's shift session of R18 finds the same 4
        misses on the flow's extraction and repairs them with 4 hold buffers.
        On R19's final database the sign-off command finds no shift hold miss
        at these inputs.
@@ -239,8 +240,8 @@ The result column records the outcome of the covering test or run.
        delay stages beside its tap.
      - high
      - Every cell keeps a free site on each side (5% fewer violations in
-       R15). The gates stand farther out towards their registers, and the
-       global route keeps more of M2 to M4 in reserve.
+       R15). The gates are placed farther out towards their registers, and
+       the global route keeps more of M2 to M4 in reserve.
      - first routing passes of runs R14, R15 and R16, and the full route of
        R17
      - closed. R17 has 31,529 violations after the first pass and 0 after
@@ -253,7 +254,7 @@ The result column records the outcome of the covering test or run.
        the other side of the landing SRAM, and their wire runs round it
        (15.1 fF extracted against 3.9 estimated, +67.5 ps).
      - high
-     - Taps and moved gates are set down clear of every SRAM with its halo
+     - Taps and moved gates are placed clear of every SRAM with its halo
        and of hard blockages. After the ECO's route, clock cells are swapped
        between LVT and SLVT of the same size to balance what is left.
      - clock report on the routed databases of R17, R19 and R20
@@ -261,13 +262,13 @@ The result column records the outcome of the covering test or run.
        swaps, tried on R20's filled database, reads 345.6 ps and 72.1 ps,
        and has not run on a final database.
 
-The test runs named above belong to the top-level testbench, which has the
-runs workload, ordering, landing, core_reset, far_reset, stalls, tables and
-errors, and four random runs with their own seeds, three of them with resets.
-All of them pass on the current RTL. The workload run gives hit_burst_cycles
-1,024, page_move_far_cycles 128, lookup_cycles 7 and wakeup_cycles 8, and its
-idle window has every region gated. The sign-off bench check passes all 17 items on the testbench with the
-seed 7 run included, but coverage and mutants were not run again for it.
-Without the seed 7 run, coverage was 98.9% of lines and 98.8% of branches, and
-the testbench caught 27 of 30 mutants over all modules and 17 of 20 in control
-logic. Both protocol models pass, and their results are in *Protocol models*.
+The test runs named above belong to the top-level testbench. It has the runs
+workload, ordering, landing, core_reset, far_reset, stalls, tables and errors,
+and four random runs with their own seeds, three of them with resets. All of
+them pass on the current RTL, and the workload figures are given in
+*Lugano-MIG specification*, section Verification. The sign-off bench check
+passes all 17 items on the testbench with the seed 7 run included, but
+coverage and mutants were not run again with it. Without the seed 7 run,
+coverage was 98.9% of lines and 98.8% of branches, and the testbench caught 27
+of 30 mutants over all modules and 17 of 20 in control logic. Both protocol
+models pass, and their results are in *Protocol models*.
