@@ -66,10 +66,10 @@ Host M2S (south edge, core_clk)
 
 m2s_ready is low during a core reset and does not rise while core_rst_n is
 low. After the reset it stays low until the lookup first shows ready, which is
-when the directory sweep ends. It is also low while the host region is asleep (see `Clock gating at the
-ports`_). It is high only if at least two write buffer entries were free in the
-cycle before, whatever the next message is, and a MemWr then in the ingress
-register counts as having taken its entry. m2s_ready may also be low whenever
+when the directory sweep ends. It is also low while the host region is asleep
+(see `Clock gating at the ports`_). It is high only if at least two write
+buffer entries were free in the cycle before, whatever the next message is,
+and a MemWr then in the ingress register counts as having taken its entry. m2s_ready may also be low whenever
 the engine is not ready for the next message, for example while the ingress
 register and its skid are both full behind a PROMOTE or UNMAP that holds the
 lookup.
