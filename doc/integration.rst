@@ -157,7 +157,7 @@ While a reset is asserted its domain's ports accept nothing. After core_rst_n
 rises the directory is swept for 256 cycles, and m2s_ready first rises about
 260 core cycles after the release. After either reset the far requests wait
 until both halves of the crossing FIFOs are out of reset. What each reset
-alone does to requests in flight is given under *Lugano-MIG specification*,
+alone does to requests in flight is given in *Lugano-MIG specification*,
 section Resets.
 
 Scan
@@ -189,8 +189,8 @@ supply to the straps adds to the block's, so the parent grid must stay within
 Power
 =====
 
-``make idle_power`` simulates the netlist of the judged database under
-Verilator with the testbench's workload run and reads two windows of 600
+``make idle_power`` simulates the netlist of the database that FINAL names
+under Verilator with the testbench's workload run and reads two windows of 600
 core cycles in OpenROAD at TT, with the parasitics extracted for the views.
 On R17's filled database:
 
@@ -219,8 +219,8 @@ specification's 15%. The SRAM figures come from their typical views only.
 Views
 =====
 
-``make views`` writes the views of the final database into the build
-folder's views/, and its GDS (6_final.gds) beside the database. ``make
+``make views`` writes the views of the final database into views/ in the build
+directory, and its GDS (6_final.gds) beside the database. ``make
 check_lef`` compares the abstract with the GDS (die size, every pin with its
 layer and edge, and the obstructions).
 
@@ -274,9 +274,9 @@ layer and edge, and the obstructions).
 
 A database before detailed routing (FINAL=5_1_grt) has nothing to extract,
 so its SPEF files hold the global route's estimates, with a first comment
-line that says so. Such views serve trials only.
+line that says so. Such views are for trials only.
 
-The constraint files are read from sdc/ as the working folder. Port delays
+The constraint files are read with sdc/ as the working directory. Port delays
 are set with ``at_mean_arrival`` from the sign-off command's sdc.tcl, which
 the files source from its installed place, so a flat run needs that command.
 
@@ -294,8 +294,8 @@ delay, so output hold must be checked on the netlist with its parasitics.
 Known limits
 ============
 
-The open items stand in signoff/pending with their figures. As they affect
-integration:
+The open items are listed with their figures in signoff/pending. Those that
+affect integration are:
 
 .. list-table::
    :header-rows: 1
