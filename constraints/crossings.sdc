@@ -1,12 +1,8 @@
 # core_clk and far_clk crossings
-# The two clocks are asynchronous. They meet in the two async FIFOs (Gray
-# pointers and the words behind them), in synchronized reset and status bits,
-# and in the landing buffer, whose ports sit on different clocks inside the
-# macro.
 
-# Everything launched on core_clk must reach its far_clk register within one
-# core period. Pointer bits then skew by less than one update, and a FIFO word
-# has settled long before its pointer clears the two synchronizer stages.
+# Bound core_clk to far_clk paths to one core period, so Gray pointer bits skew
+# by less than one update and a FIFO word settles before its pointer clears
+# the two synchronizer stages.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks far_clk]
 
 # Same bound from far_clk into core_clk, for the event FIFO and the far

@@ -35,8 +35,8 @@ set_output_delay {*}$far_outside -max 600 $far_outputs
 set_output_delay {*}$far_outside -min 0 $far_outputs
 
 # Test ports in functional mode
-# Chains 0 to 29 run on core_clk and chains 30 and 31 on far_clk, and every
-# test port keeps a quarter of its clock period outside.
+# Chains 0 to 29 are on core_clk and chains 30 and 31 on far_clk. Every test
+# port keeps a quarter of its clock period outside.
 set core_test_inputs [get_ports {scan_mode scan_en}]
 set core_test_outputs {}
 for {set chain 0} {$chain < 30} {incr chain} {

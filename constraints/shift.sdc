@@ -12,12 +12,8 @@ set_case_analysis 1 [get_ports scan_mode]
 # Every scan flop shifts and every clock gate is held open through its SE pin.
 set_case_analysis 1 [get_ports scan_en]
 
-# Resets in shift
-# The tester holds core_rst_n and far_rst_n released while it shifts. The
-# reset synchronizers are on no chain, and a reset in the middle of a shift is
-# no use of the mode. An asynchronous input must keep a bound of at most one
-# core period, which the shift budget of a quarter of the scan period leaves
-# no room for, so the resets are constant here instead.
+# Hold the resets released in shift. The tester keeps them released while it
+# shifts, and their one-core-period bound does not fit the shift budget.
 set_case_analysis 1 [get_ports {core_rst_n far_rst_n}]
 
 # boundary
