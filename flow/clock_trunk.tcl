@@ -1,4 +1,4 @@
-# Planned core_clk tree: root cluster, regional trunks to taps, always-on delay trunk
+# Planned core_clk trunk
 
 source flow/clock_helpers.tcl
 
@@ -10,7 +10,7 @@ set root_net [clock_output $core_mux]
 set pin_box [[lindex [$core_port getBPins] 0] getBBox]
 set pin_x [um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
 
-# regional gates, their enable registers and the always-on registers
+# regional gates and always-on registers
 set regions {}
 set aon_pins {}
 foreach iterm [input_loads $root_net] {
@@ -44,14 +44,11 @@ foreach region $regions {
     puts [format "clock trunk: %-6s %6d sinks, tap at (%.1f, %.1f)" $region [llength $sinks] $tap_x($region) $tap_y($region)]
 }
 
-# Keep-outs of the clock cells
-# A clock cell set down on an SRAM or its halo is legalized to whichever side
-# is nearest, so a tap, a gate and the delay stages in front of the gate can
-# end up on different sides of one SRAM, and the wire between them runs round
-# it. In R17 and R19 one such wire took 15.1 fF extracted against 3.9
-# estimated and made its registers 67.5 ps late. Taps and gates are
-# therefore set down clear of every SRAM with its halo and of every hard
-# blockage. Soft blockages stay open, since the legalizer places cells there.
+# clock cell keep-outs
+# Taps and gates are set down clear of every SRAM halo and hard blockage. The
+# legalizer moves a cell off an SRAM to the nearest side, so a tap and its
+# gate could end up on opposite sides with a long, late wire round the SRAM.
+# Soft blockages stay open, since the legalizer places cells there.
 set keepout_margin 3.0
 set clock_keepouts {}
 foreach inst [$block getInsts] {
@@ -87,7 +84,7 @@ proc is_clear {x y} {
     return [expr {$x > $x_min && $x < $x_max && $y > $y_min && $y < $y_max && ![llength [keepouts_at $x $y]]}]
 }
 
-# Nearest clear point straight out of the keep-outs that hold a point
+# nearest clear point outside the keep-outs
 proc nearest_clear {x y} {
     if {[is_clear $x $y]} {
         return [list $x $y]
@@ -119,7 +116,7 @@ foreach region $regions {
     }
 }
 
-# Root cluster area
+# root cluster area
 # The hard keep-out at the south centre holds the root cluster. Its free
 # sites are filled by hand, since the legalizer keeps cells out of it.
 set cluster_box ""
@@ -166,7 +163,7 @@ proc site_free {row_y left right} {
     return 1
 }
 
-# Puts a cell on the free site nearest to (x, y) in the cluster and fixes it.
+# place and fix in the cluster
 proc place_in_cluster {inst x y} {
     set width [[$inst getMaster] getWidth]
     set best ""
@@ -202,11 +199,10 @@ proc place_in_cluster {inst x y} {
     lappend ::cluster_cells $inst
 }
 
-# Clock tree in SLVT
-# Every clock cell from the pin to the registers is SLVT, a few thousand
-# cells in all. With LVT leaf trees the slowest registers clocked near
-# 365 ps at the slow corner, beyond the specification's 350 ps. Only the
-# small balancing delay stages stay LVT.
+# clock tree in SLVT
+# Every clock cell from the pin to the registers is SLVT but the small delay
+# stages, because with LVT leaf trees the slowest registers clocked near
+# 365 ps at the slow corner, beyond the specification's 350 ps.
 set db [ord::get_db]
 foreach inst [list $core_mux $select_inverter {*}[lmap region $regions {set gate($region)}]] {
     $inst swapMaster [$db findMaster [regsub {_L$} [[$inst getMaster] getName] _SL]]
@@ -223,7 +219,7 @@ set root_buffer [$block findInst [get_full_name $root_buffer]]
 $root_buffer setSourceType NETLIST
 place_in_cluster $root_buffer $pin_x [expr {$core_bottom + 0.27}]
 
-# Gates and enable registers
+# gates and enable registers
 # Each gate sits a few microns from the root on the side of its tap, with
 # its enable register beside it, so the enable path keeps most of the cycle.
 set gate_offset 3.0
@@ -237,11 +233,10 @@ foreach region $regions {
     place_in_cluster $enable_register($region) $gate_x($region) [expr {$gate_y($region) + 0.27}]
 }
 
-# Always-on registers around the root
-# A register whose output reaches across the die stays where the placer put
-# it, at the centre of its loads. The registered core reset reaches every
-# control register, and pulled into the cluster it missed setup by 190 ps
-# at the far corners of the die.
+# always-on registers around the root
+# A register with a wide fanout stays where the placer put it, at the centre
+# of its loads. Pulled into the cluster, the registered core reset missed
+# setup by 190 ps at the far corners of the die.
 proc fanout_behind {net} {
     set count 0
     foreach iterm [input_loads $net] {
@@ -268,12 +263,12 @@ foreach iterm $aon_pins {
     }
 }
 
-# Trunk rule
+# trunk rule
 # Even multiples of the minimum width are illegal on M6 and M7 in the kit's
 # rules, so the trunk keeps the minimum width and doubles the spacing.
 create_ndr -name clock_trunk -width {M6:M7 *1} -spacing {M6:M7 *2}
 
-# Trunk stages
+# trunk stages
 # A trunk is built from its tap back to its gate, each new stage going in
 # front of the gate's loads. The tap stands at the region centre.
 set trunk_cell BUFx12f_ASAP7_75t_SL
@@ -307,17 +302,12 @@ foreach region $regions {
     }
 }
 
-# Fine-grained gates beside the taps
-# Behind a tap, the registers of a fine-grained gate would otherwise wait
-# for the tap's tree, the gate and then a tree of their own, each as wide as
-# the region. The gates move towards the tap instead, to 40% of the way
-# from the tap to their registers, and are sized up to drive the wire out to
-# their trees. Gates with more than a hundred registers hang on the tap
-# itself, since theirs are the widest trees, and the rest hang in groups on
-# drivers behind the tap.
-# At a tenth of the way, the mover's 160 gates and their delay stages stood
-# in one 20 um bin, which left 1,549 router markers there (R14), since every
-# clock pin stacks vias from M1 up to the clock layers.
+# fine-grained gates beside the taps
+# Each gate moves to 40% of the way from its tap to its registers and is sized
+# up, so its registers do not wait for two region-wide trees. Gates with more
+# than a hundred registers hang on the tap itself, and the rest in groups on
+# drivers behind it. Closer to the tap, the mover's 160 gates and their delay
+# stages crowd one bin, where every clock pin's via stack congests the router.
 set gate_reach 0.4
 set wide_gate_sinks 100
 
@@ -401,7 +391,7 @@ set leaf_root(aon) $tap(aon)
 set gate_nets(aon) {}
 set branches [concat $regions aon]
 
-# Delay stages go in front of a tap.
+# delay stage in front of a tap
 proc add_delay {branch} {
     set front [list [$::tap($branch) findITerm A]]
     lassign [$::tap($branch) getLocation] x y
@@ -422,7 +412,7 @@ foreach branch $branches {
     set tap_stages($branch) {}
 }
 
-# The rule goes on the root nets and on every trunk net from a gate to its tap.
+# trunk rule on the root and trunk nets
 assign_ndr -ndr clock_trunk -net [[[$core_mux findITerm Y] getNet] getName]
 assign_ndr -ndr clock_trunk -net [$root_net getName]
 foreach region $regions {

@@ -1,4 +1,4 @@
-# Clock trees of lugano_mig and timing repair after them
+# Clock trees of lugano_mig
 
 source flow/setup.tcl
 read_db $build_dir/3_place.odb
@@ -22,7 +22,7 @@ set core_right [um [[$block getCoreArea] xMax]]
 place_inst -name [$far_mux getName] -location [list [expr {$core_right - 1.0}] $far_pin_y] -status PLACED
 place_inst -name [$far_inverter getName] -location [list [expr {$core_right - 2.0}] $far_pin_y] -status PLACED
 
-# Nets for the tree builder
+# nets for the tree builder
 # Every net behind a fine-grained gate is listed too, since an unlisted
 # one gets no tree at all.
 proc gated_nets {net} {
@@ -52,9 +52,9 @@ foreach branch $branches {
 lappend leaf_nets {*}[gated_nets $far_root_net]
 
 # SRAM clock pins off the trees
-# The tree builder would give the SRAMs a macro tree of their own, clocked
-# well ahead of the registers around them. They are taken off here and get
-# leaf buffers of their own once the trees stand.
+# The SRAM pins are taken off here and get their own leaf buffers later,
+# because the tree builder would give them a macro tree clocked well ahead
+# of the registers around them.
 set sram_pins {}
 foreach net $leaf_nets {
     foreach iterm [input_loads $net] {
@@ -66,9 +66,9 @@ foreach net $leaf_nets {
 }
 
 # leaf trees
-# The tree builder moves the driver of every net it builds to the middle of
-# that net's tree, which would pull the taps and the gates away from the
-# region centres. The drivers are held in place while it runs.
+# The drivers are held in place while the tree builder runs, because it
+# moves each driver to the middle of its tree and would pull the taps and
+# gates away from the region centres.
 set leaf_names {}
 set held {}
 foreach net $leaf_nets {
@@ -128,10 +128,9 @@ foreach entry $sram_pins {
         utl::error FLW 204 "no leaf buffer found for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }
 
-    # The SRAM gets a leaf buffer of its own beside its pin, fed from the
-    # same net as the nearest leaf buffer, so the pin's load and the wire to
-    # it stay off the registers' leaf net. The clock pin takes 25 fF, as
-    # much as twenty flops, so that buffer is a strong one.
+    # A strong buffer beside the pin, fed from the input net of the nearest
+    # leaf buffer, keeps the SRAM clock pin off the registers' leaf net. The
+    # pin takes 25 fF, as much as twenty flops.
     set leaf_buffer [[[lindex $nearest 1] getFirstOutput] getInst]
     if {[$leaf_buffer findITerm A] eq "NULL"} {
         $iterm connect [lindex $nearest 1]
@@ -144,7 +143,7 @@ foreach entry $sram_pins {
         [[$iterm getMTerm] getName] [$leaf_buffer getName] [lindex $nearest 0]]
 }
 
-# Group balance
+# group balance
 # Below each tap the tree builder balances every net on its own, so the
 # registers behind a fine-grained gate run later than those clocked
 # directly. Each group (a gate, or the topmost buffer that feeds registers
@@ -278,7 +277,7 @@ for {set round 0} {$round < 12} {incr round} {
     }
 }
 
-# Branch balance
+# branch balance
 # The branches are then matched on the mean arrival of their registers,
 # with delay stages in front of the taps.
 foreach branch $branches {
@@ -326,11 +325,9 @@ foreach inst $cluster_cells {
 set cluster_held 0
 set_placement_padding -global -left 1 -right 1
 
-# The mover's fine-grained gates and the delay stages in front of them stood
-# packed west of the landing buffer, where R08's first routing pass left the
-# densest DRC markers (84 gates and 251 stages in 15 x 35 um). Every group
-# delay stage and fine-grained gate gets two sites on each side, one more
-# than every other cell, so that the legalizer spreads them out.
+# Group delay stages and fine-grained gates get two sites of padding on each
+# side, one more than other cells. Packed together west of the landing buffer
+# they left the densest DRC markers of the first routing pass.
 set clock_cells {}
 foreach inst [$block getInsts] {
     if {[string match clock_group_delay* [$inst getName]] ||
@@ -342,7 +339,7 @@ puts "clock tree: [llength $clock_cells] gates and delay stages padded"
 set_placement_padding -instances $clock_cells -left 2 -right 2
 detailed_placement
 
-# Group trim
+# group trim
 # Legalization spreads the delay stages that were stacked at one spot, so
 # every group and branch is measured again, and stages are taken out where
 # they now run late or added where they run early.

@@ -19,14 +19,12 @@ source flow/scan_restitch.tcl
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
 # electrical and timing repair
-# The root cluster drew the always-on registers and the scan muxes away
-# from some of their drivers, so slew is repaired first. Setup and hold
-# follow at both corners, and the hold margin covers the gap between
-# placement estimates and extracted wires.
-# scan_mode and scan_en are held by case analysis, which hides their nets
-# from the repair. The two root muxes that scan_mode selects sit at
-# opposite edges, and scan_en reaches every flop and clock gate.
+# Slew is repaired first, because the root cluster drew the always-on
+# registers and the scan muxes away from their drivers. scan_mode and scan_en
+# are freed for it, since case analysis hides their nets, and both nets are
+# long (root muxes at opposite edges, every flop and clock gate).
 unset_case_analysis [get_ports scan_mode]
 unset_case_analysis [get_ports scan_en]
 repair_design
@@ -34,9 +32,10 @@ set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0
 
-# Hold repair may use the kit's delay cells, which the xp pattern keeps out
-# of mapping. One of them stands in for several buffers on a port or SRAM
-# input, where hold buffers crowded the edge rows.
+# Hold repair may use the kit's delay cells (kept out by the xp pattern),
+# because one replaces several buffers on a port or SRAM input, where hold
+# buffers crowd the edge rows. The margin covers the gap between placement
+# estimates and extracted wires.
 set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 10

@@ -4,8 +4,7 @@ source flow/setup.tcl
 read_db $build_dir/5_1_grt.odb
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# The last iteration comes from make. The router's first pass, iteration 0,
-# routes every net, and took 1 hour 45 minutes at 12 threads in R07.
+# last iteration from make
 set last_iteration [expr {[info exists ::env(ROUTE_LAST_ITERATION)] ? $::env(ROUTE_LAST_ITERATION) : 64}]
 detailed_route \
     -output_drc $build_dir/5_2_route_drc.rpt \

@@ -5,8 +5,8 @@ read_db $build_dir/5_3_fill.odb
 set sdc [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/func.sdc"}]
 set ::clock_tree_built 1
 
-# One mode a session. Reading the shift constraints into this session as a
-# second mode ended in a crash, so the shift repair has a session of its own.
+# One mode per session, because reading the shift constraints as a second
+# mode crashed OpenROAD. The shift repair runs in flow/eco_shift.tcl.
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 set_flow_rc
@@ -14,7 +14,7 @@ set_dont_use $dont_use
 set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
 
-# Extracted parasitics
+# extracted parasitics
 # The filled database was extracted in a session of its own, and the kit has
 # one set of extraction rules, so both corners read the same SPEF.
 foreach corner $corners {
@@ -35,9 +35,7 @@ proc report_figures {stage} {
 
 report_figures "before eco"
 
-# Cells and nets as routed
-# Every cell's master and place and every net's pins are noted, so that the
-# nets that change or lose a cell can be found after the repair.
+# cells and nets as routed
 proc net_pins {net} {
     set pins {}
     foreach iterm [$net getITerms] {
@@ -58,13 +56,11 @@ foreach net [$block getNets] {
     }
 }
 
-# Swaps of the same size and pins
-# A route after a repair takes every net from its guides again, which costs
-# as long as the detailed route stage and moved setup by 4.5 ps and hold by
-# 9.5 ps in R19. Setup is therefore first repaired by threshold-voltage swaps
-# alone, and the driver of a net with a pin over the slew limit goes to
-# SLVT. Neither moves a wire. Buffers and new sizes follow only where the
-# swaps leave a miss.
+# swaps of the same size and pins
+# Setup and slew are first repaired by threshold-voltage swaps, which move no
+# wire, because a route after a repair takes every net from its guides again.
+# That costs as long as the detailed route and moves slack by several ps.
+# Buffers and new sizes follow only where the swaps leave a miss.
 proc master_shape {master} {
     set shape [list [$master getWidth] [$master getHeight]]
     foreach mterm [$master getMTerms] {
@@ -104,12 +100,11 @@ proc electrical_misses {} {
                   + [sta::max_fanout_violation_count]}]
 }
 
-# Setup swaps
-# Every LVT cell on a path short of 2 ps goes to SLVT, a round at a time,
-# and a round that takes hold at FF below where it was is undone and tried
-# again one cell at a time. repair_timing -sequence vt_swap cannot serve
-# here: on the routed database its first swap crashed OpenROAD in the global
-# router's callback (GlobalRouter::addDirtyNet), which has no route loaded.
+# setup swaps
+# Every LVT cell on a path with under 2 ps of slack goes to SLVT. A round
+# that lowers hold at FF is undone and retried cell by cell. We avoid
+# repair_timing -sequence vt_swap, because its first swap on the routed
+# database crashes OpenROAD in GlobalRouter::addDirtyNet (no route loaded).
 proc slack_ps {corner type} {
     return [expr {1e12 * [sta::worst_slack_scene [sta::find_scene $corner] $type]}]
 }
@@ -196,8 +191,8 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
 report_figures "after swaps"
 
-# Hold misses of a few picoseconds are left to the hold swaps after the
-# route stage, which clock the launching register later (flow/eco_swap.tcl).
+# Hold misses of a few picoseconds are left to the clock cell swaps after
+# the route (flow/eco_swap.tcl).
 set hold_by_swaps -6.0
 set setup_after [expr {1e12 * [sta::worst_slack_scene [sta::find_scene ss] max]}]
 set hold_after [expr {1e12 * [sta::worst_slack_scene [sta::find_scene ff] min]}]
@@ -209,38 +204,34 @@ if {$repair} {
     remove_fillers
     global_route -start_incremental
 
-    # Repair
-    # The scan inputs are held by case analysis in the functional mode, which
-    # hides their nets from the repair, and the shift mode needs their slew.
+    # repair
+    # The scan inputs are freed for the electrical repair, because case
+    # analysis hides their nets and the shift mode needs their slew.
     unset_case_analysis [get_ports scan_en]
     unset_case_analysis [get_ports scan_mode]
     repair_design -slew_margin 5 -cap_margin 5
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports scan_mode]
 
-    # The route after this repair takes every net from its guides again
-    # (flow/eco_route.tcl), which moved slack by up to 7 ps in the sign-off
-    # command's own experience, so setup and hold keep margins of that order.
+    # Setup and hold keep margins, because the full route that follows
+    # (flow/eco_route.tcl) moved slack by up to 7 ps at sign-off.
     repair_timing -setup -setup_margin 5
     set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
     unset_dont_use $delay_cells
     repair_timing -hold -hold_margin 6
     set_dont_use $delay_cells
 
-    # Slew once more
-    # R18's repair left two pins 3 and 4 ps over the slew limit after the timing
-    # repairs, on a net whose far loads the first repair had left behind an
-    # INVx2 with about 45 fF of wire. The electrical repair runs again after the
-    # timing repairs, with a wider margin.
+    # slew once more
+    # The electrical repair runs again with a wider margin, because the timing
+    # repairs can leave a long net a few ps over the slew limit.
     unset_case_analysis [get_ports scan_en]
     unset_case_analysis [get_ports scan_mode]
     repair_design -slew_margin 10 -cap_margin 5
 
-    # Drivers of the last slew misses
-    # Both electrical repairs left the same two pins over the limit, on one net
-    # from an INVx2 to two loads 50 um away (R19's first attempt). The driver of
-    # every net that still has a pin over the limit takes the next drive
-    # strength of its kind.
+    # drivers of the last slew misses
+    # The driver of a net still over the slew limit takes the next drive
+    # strength of its kind, because both electrical repairs can leave a small
+    # driver with distant loads over the limit.
     proc upsize {master_name} {
         if {![regexp {^([A-Za-z0-9]+)x(\d+)(p\d+)?_(ASAP7_75t_\w+)$} $master_name -> kind whole fraction suffix]} {
             return ""
@@ -300,8 +291,7 @@ if {$repair} {
     set_case_analysis 0 [get_ports scan_mode]
     report_figures "after repair"
 
-    # Cells that were added or changed in size keep their new place, the
-    # rest stay, swapped ones too.
+    # Only new and resized cells move.
     set locked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -320,8 +310,7 @@ if {$repair} {
     global_route -end_incremental -congestion_report_file $build_dir/6_1_eco_congestion.rpt
 }
 
-# The routed state goes to the routing session of the ECO, which compares the
-# repaired design with it after the shift-mode repair has run too.
+# routed state for the ECO route
 set reference [open $build_dir/6_eco_reference.tcl w]
 puts $reference "# Cells and nets of 5_3_fill.odb, written by flow/eco.tcl"
 puts $reference [list array set before [array get before]]

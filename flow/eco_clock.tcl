@@ -11,9 +11,8 @@ source flow/clock_helpers.tcl
 set db [ord::get_db]
 set scene [sta::find_scene ss]
 
-# The specification's limits less a margin of 3 ps. The clock report reads
-# the same extraction, so the margin only covers the sign-off command's own
-# reading.
+# The specification's limits less 3 ps, which covers only the sign-off
+# command's own reading, since the clock report reads the same extraction.
 set insertion_target 347.0
 set skew_target 77.0
 
@@ -31,11 +30,8 @@ proc master_shape {master} {
 }
 
 # The same cell in the other threshold voltage, or "" where there is none.
-# A swap keeps the cell's size and pins, so the routed wires and the
-# extracted parasitics of 6_3_route stay valid, and a master of another size
-# or other pins stops the stage. The tree is SLVT but for its balancing delay
-# stages, so a late sink is sped up by an LVT cell above it going to SLVT,
-# and an early one is slowed by an SLVT cell above it going to LVT.
+# A master of another size or other pins stops the stage, because the routed
+# wires and the parasitics of 6_3_route must stay valid.
 proc other_vt {inst flavour} {
     set name [[$inst getMaster] getName]
     if {$flavour eq "SL"} {
@@ -66,8 +62,6 @@ set setup_before [setup_slack]
 set setup_floor [expr {min(0.0, $setup_before)}]
 
 # core_clk sinks and the clock cells above each
-# Every register and SRAM clock pin behind the core_clk port counts, as in
-# the clock report. Each cell's sinks are listed by their index.
 set sinks [sinks_behind [[$block findBTerm core_clk] getNet]]
 
 proc clock_input {inst} {
@@ -100,8 +94,8 @@ foreach iterm $sinks {
     incr index
 }
 
-# Arrival midway between the early and late rising edge, in ps, as the clock
-# report and the sign-off command read latency
+# Arrival midway between the early and late rising edge, as the clock report
+# and the sign-off command read latency
 proc measure {label} {
     set ::times {}
     foreach iterm $::sinks {
@@ -126,9 +120,10 @@ proc span {inst} {
     return [list $low $high]
 }
 
-# One round of swaps on one side. Each sink past the bound takes the nearest
-# cell above it that can swap and whose other sinks leave room for the
-# expected step, so that no swap makes a new earliest or latest sink.
+# One round of swaps on one side. The tree is SLVT but for its delay stages,
+# so a late sink takes an LVT cell above it to SLVT and an early sink the
+# reverse. The nearest cell is taken whose other sinks leave room for the
+# step, so that no swap makes a new earliest or latest sink.
 proc swap_round {side bound step} {
     set chosen {}
     set order [lsort -real -indices $::times]
@@ -161,8 +156,7 @@ proc swap_round {side bound step} {
         lassign $entry inst old new
         $inst swapMaster $new
     }
-    # When setup falls below where it was, the round is undone and its swaps
-    # are tried one at a time, each kept only if setup holds.
+    # A round that lowers setup is undone and retried cell by cell.
     if {[setup_slack] < $::setup_floor} {
         puts "eco clock: $side round of [dict size $chosen] swaps takes setup to [format %.1f [setup_slack]] ps, tried one by one"
         dict for {name entry} $chosen {
@@ -185,7 +179,7 @@ proc swap_round {side bound step} {
     return [dict size $chosen]
 }
 
-# Late and early side take turns, since a round on one side can move the
+# Late and early sides take turns, since a round on one side can move the
 # bound of the other.
 set swaps {}
 measure "before"

@@ -41,10 +41,9 @@ proc master_shape {master} {
     return [lsort $shape]
 }
 
-# Changed nets
-# A net whose pins changed, or that reaches a new, resized or moved cell,
-# needs the route. A cell swapped to a master of the same size and pins, in
-# the same place, keeps its wires.
+# changed nets
+# A cell swapped in place to a master of the same size and pins keeps its
+# wires.
 set db [ord::get_db]
 set swapped 0
 foreach net [$block getNets] {
@@ -74,16 +73,11 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $swapped cells swapped in place, [llength $changed_insts] new or changed cells, [array size changed_net] nets on them"
 
-# Route
-# The router reruns its first passes over the whole die even for a few nets
-# (R17: 34 min and 1,849 violations for 54 nets), so it runs only when a net
-# changed. It then routes every net again from its global route guides.
-# Routing the changed nets alone, with the rest kept, stopped four times in
-# the router's third pass on a scan flop pin of an untouched net that had no
-# access point left (DRT-1231; R17 once, R18 three times, on three different
-# pins, after the nets beside the changed cells, all scan enable nets and the
-# pins of the earlier stops had lost their wires as well). A route of every
-# net from its guides takes as long as the detailed route stage.
+# route
+# The router runs only when a net changed, because it reruns its first passes
+# over the whole die even for a few nets. Every net is then routed again from
+# its guides. Routing the changed nets alone stopped in the third pass on scan
+# flop pins of untouched nets with no access point left (DRT-1231).
 if {[array size changed_net]} {
     set rerouted 0
     foreach net [$block getNets] {
@@ -118,8 +112,7 @@ foreach port [$block getBTerms] {
     }
 }
 
-# Fill and supplies
-# The same fillers as the fill stage, SLVT ones beside SLVT cells.
+# fill and supplies
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 global_connect

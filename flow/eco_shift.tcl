@@ -7,15 +7,12 @@ set_dont_use $dont_use
 set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
 
-# scan_en stays free, as in the tree stage's shift session, so that the
-# registers behind the clock gates are timed; OpenSTA passes no clock edge
-# through a gate whose SE pin is held. The shift constraints hold scan_en
-# at 1 while they are read, so their port budgets are referred to the mean
-# clock arrival of the registers that are not behind a gate, about 80 ps
-# before the mean of them all. Port paths then read up to 24 ps short of
-# hold at FF here (R18's first ECO attempt: 132 endpoints, worst -23.7 ps)
-# where the sign-off command found none (R17), so this session repairs hold
-# between registers only, and sign-off judges the port paths.
+# scan_en stays free, so that registers behind the clock gates are timed,
+# because OpenSTA passes no clock edge through a gate whose SE pin is held.
+# The shift constraints are read with scan_en held, so their port budgets
+# refer to the ungated registers, about 80 ps early, and port paths read up
+# to 24 ps short of hold at FF where sign-off finds none. This session
+# repairs hold between registers only.
 set ::clock_tree_built 1
 read_sdc constraints/shift.sdc
 unset_case_analysis [get_ports scan_en]
@@ -41,13 +38,10 @@ proc report_shift {stage} {
 report_shift "before shift repair"
 report_checks -path_delay min -group_path_count 5 -digits 1 -format end
 
-# R17's sign-off found four shift hold misses at FF, at the event FIFO's
-# synchronizer inputs from the far write pointer, whose core registers clock
-# about 77 ps after the far ones at FF. The tree stage balances scan_clk at
-# SS, and that balance does not hold at FF.
-# Hold misses of a few picoseconds are left to the hold swaps after the
-# route stage, unless the functional session repaired and a route follows
-# anyway.
+# The tree stage balances scan_clk at SS only. At FF the event FIFO's core
+# synchronizer registers clock about 77 ps after the far write pointer and
+# can miss shift hold. Misses of a few ps are left to the hold swaps after
+# the route, unless the functional session repaired and a route follows.
 source $build_dir/6_eco_reference.tcl
 set hold_now [expr {1e12 * [sta::worst_slack_scene [sta::find_scene ff] min]}]
 if {!$func_repair && $hold_now >= $hold_by_swaps} {
@@ -63,13 +57,12 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
 unset_dont_use $delay_cells
-# The same hold margin as the functional repair, for the full route that
-# follows (flow/eco.tcl).
+# same hold margin as the functional repair
 repair_timing -hold -hold_margin 6
 set_dont_use $delay_cells
 report_shift "after shift repair"
 
-# New and resized cells move, the rest stay.
+# Only new and resized cells move.
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]

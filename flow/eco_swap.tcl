@@ -2,9 +2,7 @@
 
 source flow/setup.tcl
 
-# The mode and the databases read and written come from make. Without
-# ECO_SWAP_STAGES the functional session reads 6_4_clock and writes 6_5_swap,
-# and the shift session reads that and writes 6_final.
+# mode and stages from make
 set mode $::env(ECO_SWAP_MODE)
 array set default_stages {func {6_4_clock 6_5_swap} shift {6_5_swap 6_final}}
 if {[info exists ::env(ECO_SWAP_STAGES)]} {
@@ -17,8 +15,8 @@ set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 
-# In shift, scan_en is freed and port paths are left out of hold, as in the
-# ECO's shift repair (flow/eco_shift.tcl), and for the same reasons.
+# In shift, scan_en is freed and port paths are left out of hold, for the
+# reasons given in flow/eco_shift.tcl.
 if {$mode eq "shift"} {
     unset_case_analysis [get_ports scan_en]
     set_false_path -hold -from [all_inputs]
@@ -44,8 +42,7 @@ proc master_shape {master} {
     return [lsort $shape]
 }
 
-# The same cell in the other threshold voltage (L for a slower cell, SL for a
-# faster one), or "" where there is none
+# same cell in the other threshold voltage
 proc other_vt {inst flavour} {
     set name [[$inst getMaster] getName]
     if {$flavour eq "L"} {
@@ -97,11 +94,10 @@ proc clock_path {iterm} {
     return $cells
 }
 
-# Hold by clock arrival
-# A path short of hold at FF gets its launching register clocked later, by
-# an SLVT clock cell above it going to LVT, or its capturing register clocked
-# earlier, by an LVT cell above it going to SLVT, nearest first, as long as
-# setup at SS does not fall below where it was. The swaps keep size and
+# hold by clock arrival
+# A path short of hold at FF gets its launching register clocked later (an
+# SLVT clock cell above it to LVT) or its capturing register earlier (an LVT
+# cell to SLVT), as long as setup at SS does not fall. The swaps keep size and
 # pins, so the routed wires and the extracted parasitics stay valid.
 report_worst_slack -max -digits 1
 report_swap "before"
@@ -124,9 +120,8 @@ for {set round 0} {$round < 8} {incr round} {
         break
     }
 
-    # The path objects lose their meaning once a cell is swapped, so the
-    # registers at both ends are read first. A launching register takes an
-    # LVT cell above it, a capturing one an SLVT cell.
+    # Path objects are invalid after a swap, so both end registers are read
+    # first.
     set registers {}
     foreach end $ends {
         foreach {point flavour} [list [get_property $end startpoint] L [get_property $end endpoint] SL] {

@@ -120,13 +120,11 @@ proc track_below {y} {
     return [expr {floor($y / $::track_pitch + 1e-6) * $::track_pitch}]
 }
 
-# directory: two columns of two in the north-west corner, pins facing the
-# lookup channel
-# The write buffer and ingress take about 4,900 um2 with scan flops, 75 um of
-# height over the west half at 60% density, so the banks go flush with the
-# north edge and the near request registers sit east of them. The lookup
-# logic is about 360 um2, 7 um of the channel, and the rest is halo and hold
-# buffer room on both pin edges.
+# directory banks
+# Two columns of two in the north-west corner, pins facing the lookup
+# channel. They sit flush with the north edge, because the write buffer and
+# ingress need about 75 um of height over the west half. The lookup logic
+# takes about 7 um of the channel, and the rest is halo and hold buffer room.
 set bank_width 16.72
 set lookup_channel 16.0
 set directory_east [snap [expr {$core_left + $bank_width + $lookup_channel}]]
@@ -142,8 +140,8 @@ foreach inst $directory_banks index {0 1 2 3} {
     }
 }
 
-# bitmap and park entries: one column in the middle, flush with the north
-# edge, pins facing the slot CAM to the west
+# bitmap and park banks
+# One column in the middle of the north edge, pins west to the slot CAM
 set regfile_width 8.36
 set column_x [snap [expr {$core_middle - $regfile_width / 2}]]
 set y $core_top
@@ -152,8 +150,9 @@ foreach inst [concat $bitmap_banks $park_banks] {
     place_bank $inst $column_x $y R0
 }
 
-# landing buffer: two columns of two, pins facing the channel between them,
-# centred on the far_clk pin, with the far_clk logic east of it
+# landing buffer
+# Two columns of two centred on the far_clk pin, pins facing the channel
+# between them, with the far_clk logic east of them
 set landing_height 28.0
 set landing_channel 16.0
 set far_band 20.0

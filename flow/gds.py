@@ -1,4 +1,4 @@
-# Stream-out of lugano_mig: the final DEF merged with the cell layouts of the PDK
+# Stream-out of lugano_mig
 
 import argparse
 import os
@@ -28,9 +28,8 @@ for path in [args.def_file, args.tech] + args.lef + args.gds:
         fail(f"{path} not found")
 
 # run-time technology
-# KLayout finds the LEF files of a .lyt relative to the DEF's folder, and a via
-# whose LEF it can't find is dropped with a warning only. The copy names every
-# LEF by its absolute path and is written beside the GDS.
+# The .lyt is copied beside the GDS with absolute LEF paths, because KLayout
+# looks for its LEF files relative to the DEF and only warns on a lost via.
 tree = ElementTree.parse(args.tech)
 lefdef = tree.getroot().find("reader-options/lefdef")
 for element in lefdef.findall("lef-files"):
@@ -80,14 +79,14 @@ for cell in layout.each_cell():
 for path in args.gds:
     layout.read(path)
 
-# Only the cells below the top go out, which leaves the unused library cells behind.
+# top cell and below only
 output = db.Layout()
 output.dbu = layout.dbu
 output_top = output.create_cell(top.name)
 output_top.copy_tree(top)
 
-# The SRAM macros of the PDK are abstracts with no layout, so the names in
-# --empty are allowed to stay empty cells. Any other empty cell is an error.
+# The PDK's SRAM macros are abstracts with no layout, so the names in --empty
+# may stay empty cells. Any other empty cell is an error.
 missing = []
 for cell in output.each_cell():
     if cell.is_empty():

@@ -35,12 +35,11 @@ set_global_routing_layer_adjustment M2-M7 0.25
 buffer_ports
 
 # global placement
-# Timing-driven at the slow corner with the derates of the SDC. Every cell
-# is padded by a site on each side, as at every legalization after this, so
-# the target density of 0.70 with padding spreads the cells as 0.60 did
-# without it, the local density that the regions were sized for. The
-# routability mode is left off, because global routing of this placement
-# shows no overflow without it, and the mode adds about five minutes.
+# Every cell is padded by a site on each side, as at every later
+# legalization, so a density of 0.70 spreads the cells as 0.60 did without
+# padding (the density the regions were sized for). The routability mode is
+# left off, because the global route shows no overflow without it, and it
+# adds about five minutes.
 global_placement -timing_driven -density 0.70 -pad_left 1 -pad_right 1
 
 # scan chains
@@ -49,7 +48,6 @@ global_placement -timing_driven -density 0.70 -pad_left 1 -pad_right 1
 source flow/scan_stitch.tcl
 
 # checks
-# These stop the flow here rather than at sign-off.
 check_setup -unconstrained_endpoints -verbose > $build_dir/3_gpl_unconstrained.rpt
 set unconstrained [read [set channel [open $build_dir/3_gpl_unconstrained.rpt]]]
 close $channel

@@ -20,23 +20,17 @@ proc report_figures {stage} {
     }
 }
 
-# Routing layers
+# routing layers
 # Signals stay on M2 to M7, since M8 and M9 carry only power. Clocks start
 # on M4, clear of the pin layers.
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# The SRAMs block M1 to M4, so over the central column and the directory
-# banks only M6 runs east to west. With a quarter of M5 to M7 held back as
-# well, nets from the west of the column to the mover went round its south
-# end (R06: 18 extra iterations, setup -609.7 ps). M5 to M7 carry no cell
-# pins, and the router needs little reserve there.
-# M2 and M3 hold the cell pins' access. With a quarter held back on M2 to M4,
-# the guides filled M2 and M3 to 47% and M7 to 6% (R08), and the detailed
-# router's first pass left 36,369 of its 51,111 violations on M2 and M3.
-# More of M2 and M3 was then held back (R09), and the first pass still left
-# 18,000 of its 41,360 violations on M2 and 8,700 on M3, with the guides at
-# about half of what the adjustments leave on M2 to M4 and 11% on M7 (R14).
-# M2 to M4 now keep more in reserve again, and the guides move up further.
+# layer reserves
+# The SRAMs block M1 to M4, so only M6 runs east to west over the central
+# column and the directory banks. M5 to M7 carry no cell pins and keep a
+# small reserve, because a quarter held back sent nets round the column.
+# M2 to M4 keep a large reserve to push the guides up, because the detailed
+# router left most of its violations on the pin access layers M2 and M3.
 set_global_routing_layer_adjustment M2 0.65
 set_global_routing_layer_adjustment M3 0.55
 set_global_routing_layer_adjustment M4 0.45
@@ -49,14 +43,11 @@ global_route -congestion_iterations 50 \
 estimate_parasitics -global_routing
 report_figures "global route"
 
-# Repair
+# repair
 # As after the tree, the scan inputs' nets are freed for the electrical
-# repair. Moved and new cells are routed again incrementally. Detailed
-# routes run longer than the guides, and R08 left 47 pins over the slew
-# limit at SS after routing, so slew and capacitance keep a margin here.
-# Setup keeps one too, since R08 lost 43 ps of setup at SS between the
-# repaired guides and its first routing pass. Hold at FF lost about 10 ps
-# between the guides and R10's first routing pass.
+# repair. Slew, capacitance, setup and hold keep margins, because detailed
+# routes run longer than the guides (up to 43 ps of setup lost at SS and
+# about 10 ps of hold at FF).
 global_route -start_incremental
 unset_case_analysis [get_ports scan_mode]
 unset_case_analysis [get_ports scan_en]
@@ -74,11 +65,10 @@ check_placement -verbose
 global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_repair.rpt
 estimate_parasitics -global_routing
 
-# Second electrical round
-# The repairs inside the round above read the nets they change before those
-# are routed again, and nothing repairs slew after the timing repairs. A
-# round of its own on the new guides found 5 slew misses there and left
-# none, with setup and hold unchanged (R18 trial).
+# second electrical round
+# Slew is repaired again on the new guides, because the round above reads
+# the nets it changes before they are routed again, and nothing repairs slew
+# after the timing repairs.
 global_route -start_incremental
 unset_case_analysis [get_ports scan_mode]
 unset_case_analysis [get_ports scan_en]

@@ -18,9 +18,8 @@ repair_tie_fanout -separation 2 */[lindex $tie_lo 0]/[lindex $tie_lo 1]
 repair_tie_fanout -separation 2 */[lindex $tie_hi 0]/[lindex $tie_hi 1]
 
 # legalization
-# Every cell keeps a free site on each side. R10 and R12 left over 40,000
-# violations after the router's first pass, most of them on M2 and M3 at
-# the pin access of abutting cells.
+# Every cell keeps a free site on each side, because abutting cells left tens
+# of thousands of pin access violations on M2 and M3 in the first route pass.
 global_connect
 set_placement_padding -global -left 1 -right 1
 detailed_placement

@@ -1,11 +1,8 @@
 # Scan chains reordered by leaf clock net once the trees stand
 
-# The chains are stitched by location before there is a tree, so chain
-# neighbours often hang on different leaf buffers, up to 70 ps apart, and
-# the shift path between them misses hold. Each chain keeps its flops and its
-# ports, but the flops of one leaf net are made neighbours, and the walk
-# from group to group prefers groups that clock no later. The clocks must
-# be propagated, with parasitics, before this runs.
+# Neighbours in the location order often hang on leaf buffers up to 70 ps
+# apart and miss shift hold, so the flops of one leaf net are made
+# neighbours. The clocks must be propagated, with parasitics, before this runs.
 
 set block [ord::get_db_block]
 
@@ -70,15 +67,14 @@ proc inst_place {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / $scale}] [expr {([$box yMin] + [$box yMax]) / $scale}]]
 }
 
-# A later group costs as much as 20 um of extra wire. Arrivals are in ps,
-# and those within 3 ps count as equal, since clock-to-output covers them.
+# A later group costs as much as 20 um of extra wire. Arrivals within 3 ps
+# count as equal, since clock-to-output covers them.
 set hold_step 3.0
 set late_penalty 20.0
 
-# The pin that takes a chain's last output: the scan_out port itself, or
-# the input of the buffers in front of it that serve the port alone. A
-# repair buffer on the last flop's output that also drives logic must stay
-# where it is, so the walk stops below any net with a second load.
+# Pin that takes a chain's last output, through buffers that serve the port
+# alone. The walk stops below a net with a second load, because a repair
+# buffer that also drives logic must stay.
 proc net_loads {net} {
     set loads [llength [$net getBTerms]]
     foreach iterm [$net getITerms] {
@@ -108,7 +104,7 @@ proc chain_end {port} {
     return $pin
 }
 
-# The flop that a net carries, through buffers
+# flop that a net carries
 proc net_source {net} {
     while {1} {
         set driver ""
@@ -124,10 +120,8 @@ proc net_source {net} {
     }
 }
 
-# Logic connections before the reorder
-# Only scan inputs and the scan_out ports may change. Every other input
-# pin is noted with the cell that drives it through buffers, and checked
-# again at the end.
+# logic connections before the reorder
+# Only scan inputs and the scan_out ports may change.
 proc logic_sources {} {
     set sources [dict create]
     foreach inst [$::block getInsts] {
@@ -165,7 +159,7 @@ foreach port [$block getBTerms] {
         error "scan restitch: chain $index does not reach scan_out\[$index\] from its last flop"
     }
 
-    # Items: a synchronizer's first stage stays in front of its second stage.
+    # A synchronizer's first stage stays in front of its second stage.
     set items {}
     for {set position 0} {$position < [llength $flops]} {incr position} {
         set inst [lindex $flops $position]
@@ -181,11 +175,10 @@ foreach port [$block getBTerms] {
     foreach item $items {
         dict lappend groups [[leaf_net [lindex $item 1 0]] getName] $item
     }
-    # Order
-    # The groups are walked nearest first from the group of the old first
-    # flop. A hop to a group that clocks later than the current one would
-    # need hold buffers, so such a hop counts as a longer one and is taken
-    # only when no earlier group lies near.
+
+    # order
+    # Groups are walked nearest first from the old first flop's group. A hop
+    # to a later-clocked group would need hold buffers, so it counts as longer.
     set pending {}
     dict for {net members} $groups {
         set sum_x 0.0
@@ -241,7 +234,7 @@ foreach port [$block getBTerms] {
     }
     set total_wire [expr {$total_wire + $wire}]
 
-    # Stitch
+    # stitch
     set previous $start_net
     foreach inst $chain {
         set data_in [$inst findITerm SI]
@@ -257,8 +250,8 @@ foreach port [$block getBTerms] {
     $end_pin disconnect
     $end_pin connect $previous
 
-    # A net left with the port's name would share it with the port in the
-    # written netlist, as if it had two drivers.
+    # A net left with the port's name would look like a second driver of the
+    # port in the written netlist.
     if {[$old_end getName] eq [$out_term getName] && [$out_term getNet] ne $old_end} {
         $old_end rename "[$out_term getName]_chain"
     }
@@ -268,7 +261,7 @@ foreach port [$block getBTerms] {
         [[lindex $chain 0] getName] [[lindex $chain end] getName]]
 }
 
-# Repeaters that fed only the old order
+# repeaters that fed only the old order
 set removed 0
 set again 1
 while {$again} {

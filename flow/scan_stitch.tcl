@@ -99,11 +99,10 @@ foreach name [array names root_count] {
     }
 }
 
-# Chain items
-# A synchronizer's first stage is stitched straight into its own second
-# stage, so that it never ends a chain and feeds no other flop. Synthesis
-# renames the second stages, so each is found as the flop that the first
-# stage drives, through at most one buffer or inverter.
+# chain items
+# A synchronizer's first stage is stitched straight into its second stage,
+# so that it never ends a chain or feeds another flop. Synthesis renames the
+# second stage, so it is found as the flop that the first stage drives.
 proc second_stage {inst} {
     set nets [list [[$inst findITerm QN] getNet]]
     foreach pin [[lindex $nets 0] getITerms] {
@@ -147,13 +146,10 @@ proc chain_items {flops} {
     return $items
 }
 
-# Order
-# The flops of one clock are cut into horizontal bands of equal flop count,
-# one band per chain, and bands go to chains in the order of their pins. A
-# chain snakes through its band in an even number of lanes, so that both of
-# its ends stay on the west side next to the scan pins. The lane count trades
-# the lanes' length against the vertical steps inside a lane: about two lanes
-# in a wide core band, many more in the narrow far_clk area.
+# order
+# The flops of one clock are cut into horizontal bands of equal count, one
+# per chain in pin order. A chain snakes through its band in an even number
+# of lanes, so both ends stay on the west side next to the scan pins.
 proc lane_count {band} {
     set xs [lsort -integer [lmap item $band {lindex $item 0}]]
     set ys [lsort -integer [lmap item $band {lindex $item 1}]]
@@ -212,7 +208,7 @@ proc band_order {items chains} {
     return $order
 }
 
-# Stitch
+# stitch
 # The scan outputs are tied low in the RTL, so each port leaves its constant
 # net before the chain drives it.
 proc stitch {index flops} {
@@ -240,8 +236,8 @@ proc stitch {index flops} {
         lappend ::constants $constant
     }
 
-    # The last flop's output may also feed logic, so a buffer beside the port
-    # drives it, as buffer_ports does for the other outputs.
+    # The last flop may also feed logic, so a buffer beside the port drives
+    # it, as buffer_ports does for the other outputs.
     set buffer [odb::dbInst_create $::block $::port_buffer_master "scan_out_buffer_$index"]
     lassign [port_centre $out_term] x y
     set x [expr {max($x, [$::core xMin])}]
@@ -286,7 +282,7 @@ foreach {clock flops chains} $groups {
     lappend summary "[llength $chains] $clock chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops"
 }
 
-# Constants and ties left without a load
+# constants and ties left without a load
 foreach net [lsort -unique $constants] {
     if {[llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 0} {
         odb::dbNet_destroy $net

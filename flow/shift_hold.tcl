@@ -8,16 +8,16 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 source flow/clock_helpers.tcl
 set_placement_padding -global -left 1 -right 1
 
-# scan_en stays free in this session. With SE held at 1, OpenSTA passes no
-# rising edge through the kit's clock gate, so every register behind a gate
-# would go untimed here, while the sign-off command times them in shift.
+# scan_en stays free in this session, because with SE held at 1 OpenSTA
+# passes no rising edge through the kit's clock gate and every register
+# behind a gate would go untimed.
 set ::clock_tree_built 1
 read_sdc constraints/shift.sdc
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Registers of each root mux
+# registers of each root mux
 set far_mux [[lindex [input_loads [[$block findBTerm far_clk] getNet]] 0] getInst]
 set core_mux [[lindex [input_loads [[$block findBTerm core_clk] getNet]] 0] getInst]
 
@@ -49,15 +49,12 @@ proc report_balance {label} {
     return [expr {$far - $core}]
 }
 
-# Scan clock balance
-# scan_clk reaches the far root mux at the east edge through about 200 um of
-# wire and repair buffers, and the core root mux beside its pin. In shift
-# the far registers therefore clocked 81 ps after the core registers
-# (estimate) and up to 127 ps after them extracted (R12), and every
-# core-to-far path needed a hold repair in shift alone. The core mux's scan
-# input gets delay stages beside it until both sets of registers clock
-# within half a stage of each other. Shift runs at a tenth of the
-# functional rate, so the longer scan_clk insertion costs nothing.
+# scan clock balance
+# scan_clk reaches the core root mux beside its pin but the far one through
+# about 200 um of wire, so in shift the far registers clock up to 127 ps
+# after the core ones. Delay stages go on the core mux's scan input
+# until both sets clock within half a stage. Shift runs at a tenth of the
+# functional rate, so the longer insertion costs nothing.
 set late [report_balance "before"]
 set core_scan_pin [$core_mux findITerm B1]
 lassign [$core_mux getLocation] mux_x mux_y
@@ -88,11 +85,10 @@ report_balance "legalized"
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 
-# Hold repair
+# hold repair
 # The margin covers the gap between placement estimates and the extracted
-# route, as in the functional repair after the tree. Scan paths behind the
-# gates went untimed here until scan_en was freed, and R12's sign-off found
-# none of them failing, so a margin of 10 ps is kept rather than 45.
+# route. It is 10 ps rather than 45, because sign-off found no scan path
+# behind the gates failing.
 set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 10

@@ -23,6 +23,7 @@ set cell_lib_args {}
 foreach lib $mapping_libs {
     lappend cell_lib_args -liberty $lib
 }
+
 # Scan flops come from the scan swap and clock gates from inference, never
 # from the mapper.
 set dont_use_args {}

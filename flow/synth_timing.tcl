@@ -9,10 +9,9 @@ read_verilog $build_dir/1_synth.v
 link_design $design
 read_sdc constraints/func.sdc
 
-# Units were mapped one at a time, so nets that leave a unit carry no
-# buffering for their loads in the next one. Electrical repair without wires
-# fixes that, so the report shows logic depth rather than missing buffers.
-# The repaired netlist is not saved.
+# Electrical repair without wires, because units were mapped one at a time
+# and a net leaving a unit has no buffering for its loads in the next one.
+# The report then shows logic depth, and the repaired netlist is not saved.
 set_dont_use $dont_use
 repair_design
 

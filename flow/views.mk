@@ -41,11 +41,10 @@ $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_physical.v $(VIEWS)/$(DESIGN).lef &: \
 $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.spef) &: $(FINAL_DB) $(SETUP) flow/views.tcl
 	VIEWS_STEP=spef VIEWS_STAGE=$(FINAL) $(OPENROAD) -log $(BUILD)/views_spef.log flow/views.tcl
 
-# Liberty, one session per corner, each with its port arcs set against the
-# budgets of the SDC
+# Liberty, one session per corner
 $(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_%.spef $(FINAL_DB) $(SETUP) $(SDC) flow/views.tcl
 	VIEWS_STEP=liberty VIEWS_STAGE=$(FINAL) VIEWS_CORNER=$* $(OPENROAD) -log $(BUILD)/views_liberty_$*.log flow/views.tcl
 
-# constraints of each mode with the files that they source
+# constraints by mode
 $(VIEWS)/sdc: $(SDC) flow/views.tcl
 	VIEWS_STEP=sdc $(OPENROAD) -log $(BUILD)/views_sdc.log flow/views.tcl

@@ -13,10 +13,9 @@ proc check_output {path} {
 }
 
 # constraints by mode
-# Each mode's file is copied with every file that it sources from
-# constraints/, under the same relative path, so that it reads from the views
-# folder as from the project's root. Files outside the project, such as the
-# sign-off command's sdc.tcl, are named and not copied.
+# Sourced files keep their relative paths, so the copy reads from the views
+# folder as from the project root. Files outside the project (sdc.tcl) are
+# named, not copied.
 if {$step eq "sdc"} {
     set design lugano_mig
     set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$design"}]
@@ -81,9 +80,8 @@ if {$step eq "def"} {
 
 # abstract and netlists
 if {$step eq "netlist"} {
-    # The supply layers carry nothing but the straps, which are the supply
-    # pins, so their full-area obstructions are dropped from the abstract.
-    # With them the chip grid could not reach the straps.
+    # Obstructions on the supply layers are dropped from the abstract,
+    # because they would keep the chip grid from the straps (the supply pins).
     set supply_layers {}
     foreach term [$block getBTerms] {
         if {[$term getSigType] ni {POWER GROUND}} {
@@ -219,11 +217,10 @@ if {$step eq "liberty"} {
     }
     read_spef $views/${design}_$corner.spef
 
-    # The constraints are read without set_driving_cell. write_timing_model
-    # adds the delay of the clock port's driving cell to every arc, and
-    # OpenSTA can't remove a driving cell once it is set. The port delays
-    # and loads and the ports under a maximum delay are noted on the way for
-    # the check below.
+    # The constraints are read without set_driving_cell, because
+    # write_timing_model adds the clock port driver's delay to every arc and
+    # OpenSTA can't remove a driving cell once set. Port delays, loads and
+    # maximum delays are noted for the check below.
     rename set_driving_cell sdc_set_driving_cell
     proc set_driving_cell {args} {}
     proc note_constraint {call operation} {
@@ -293,14 +290,12 @@ if {$step eq "liberty"} {
     write_timing_model -library_name ${design}_$corner -cell_name $design $liberty
     check_output $liberty
 
-    # Port arcs against the budgets
-    # The model carries neither derates nor clock uncertainty, so both are
-    # taken out of this session before it is compared. Each arc, with its
-    # port's budget and the clock arrival at the budget's reference register,
-    # must then give the slack that the session times on that port. Output
-    # arcs are read at the SDC's load. The resets, which a maximum delay
-    # bounds instead, are left out, and the model has no minimum
-    # clock-to-output delay, so output hold is not covered.
+    # port arcs against the budgets
+    # Derates and clock uncertainty are taken out of this session, because the
+    # model carries neither. Each arc with its budget and reference clock
+    # arrival must then give the port's slack. The resets (bounded by a
+    # maximum delay) are left out, and output hold is not covered, because
+    # the model has no minimum clock-to-output delay.
     unset_timing_derate
     set_clock_uncertainty -setup 0 [all_clocks]
     set_clock_uncertainty -hold 0 [all_clocks]
@@ -376,12 +371,10 @@ if {$step eq "liberty"} {
         return $value
     }
 
-    # Output arcs to the port timing
-    # write_timing_model builds an output's table from its driver cell
-    # alone, without the port net's wire and without any other load on that
-    # net, so the tables come out early. Each output table is therefore moved
-    # by its difference from this session's arrival at the port with the
-    # SDC's load, edge by edge.
+    # output arcs to the port timing
+    # write_timing_model builds an output table from the driver cell alone,
+    # without the port net's wire or other loads, so the tables come out
+    # early. Each is moved to this session's arrival at the SDC's load.
     set arcs [read_arcs $liberty]
     set offsets {}
     dict for {port delay} $port_delays {
