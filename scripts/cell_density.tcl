@@ -1,5 +1,4 @@
-# Standard-cell density in bins of 5 x 5 um, against the area that macros leave free
-# Run as: DENSITY_DB=build/lugano_mig/5_1_grt.odb openroad -exit scripts/cell_density.tcl
+# Standard-cell density in 5 um bins, against the area free of macros
 
 if {![info exists ::env(DENSITY_DB)] || ![file exists $::env(DENSITY_DB)]} {
     puts "FAIL  set DENSITY_DB to an existing database"

@@ -95,11 +95,9 @@ result [expr {$unplaced == 0}] placed "$unplaced instances unplaced"
 puts [format "note  placed standard cells %.0f um2" $cells]
 
 # local density by region
-# A region's figure is the density of the 5 um bins that hold its cells,
-# weighted by its own cell area in each bin. Free area is row area outside
-# the hard blockages, so halos and macros count as full. The regions were
-# sized near 60% before repair, and above 70% here the clock tree and hold
-# buffers have too little room.
+# Bins of 5 um are weighted by the region's cell area in each, and halos and
+# macros count as full. Above 70% the clock tree and hold buffers have too
+# little room.
 set regions {
     host      {u_host_ingress u_write_buffer u_host_egress u_command_unit}
     directory {u_remap_directory u_near_port}
@@ -196,8 +194,8 @@ foreach {region units} $regions {
 result [expr {[llength $dense] == 0}] region_density "[join $figures {, }], limit 70%"
 
 # clock root keep-out
-# A hard placement blockage of at least 14 x 9 um on the south edge around the
-# core_clk pin, with no cell in it before the clock step.
+# A hard blockage of at least 14 x 9 um at the core_clk pin on the south
+# edge, empty before the clock step
 set clock_pin_x {}
 set clock_term [$block findBTerm core_clk]
 if {$clock_term ne "NULL"} {
@@ -471,10 +469,8 @@ result [expr {[llength $high_wires] == 0 && [llength $settings] == 0}] routing_l
     "[llength $high_wires] signal nets above M7 [lrange $high_wires 0 4], settings past M7: $settings"
 
 # scan chains
-# A chain runs from scan_in[i] to scan_out[i] through SI and QN, across any
-# buffers and inverters. Every scan flop must be on one chain, and a chain
-# keeps to one clock root. Before stitching the scan inputs are tied low and
-# only the count of scan flops is reported.
+# Every scan flop must be on one chain, and a chain keeps to one clock root.
+# Before stitching only the count of scan flops is reported.
 proc driver_of {net} {
     foreach pin [$net getITerms] {
         if {[$pin isOutputSignal]} {

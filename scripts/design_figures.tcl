@@ -73,9 +73,8 @@ proc has_signal_pins {master} {
     return 0
 }
 
-# Cells and macros over the core area. Fill and decap (LEF class CORE SPACER)
-# are left out, so the final figure is not the full rows. Taps count, as in
-# the floorplan check.
+# Fill and decap (LEF class CORE SPACER) are left out, so the final figure is
+# not the full rows. Taps count, as in the floorplan check.
 proc utilization {block} {
     set used 0.0
     foreach inst [$block getInsts] {
@@ -137,12 +136,10 @@ set slvt_share [expr {100.0 * $slvt / $cells}]
 result [expr {$slvt_share <= $slvt_limit}] slvt_share [format "%.2f%%" $slvt_share] \
     [format "at most %.0f%% (%d SLVT of %d cells)" $slvt_limit $slvt $cells]
 
-# Clock network walk
-# From the core_clk port through the scan mux, buffers, inverters and clock
-# gates (CLK to GCLK) to the clock pins of registers and SRAMs. The first gate
-# on the way is the sink's region, and the number of gates passed says whether
-# it is gated. A clock that reaches any other pin is reported and fails,
-# because the count would then miss registers.
+# clock network walk
+# The first gate on the way from core_clk names the sink's region, and the
+# number of gates passed says whether it is gated. A clock that reaches any
+# other pin fails, because the count would then miss registers.
 set port [$block findBTerm core_clk]
 if {$port eq "NULL" || [$port getNet] eq "NULL"} {
     give_up "no core_clk port in $database"
