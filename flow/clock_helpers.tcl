@@ -38,7 +38,7 @@ proc is_clock_gate {inst} {
     return [string match ICG* [[$inst getMaster] getName]]
 }
 
-# Registers and SRAM clock pins behind a net, through buffers and clock gates
+# clock sinks behind a net
 proc sinks_behind {net} {
     set sinks {}
     foreach iterm [input_loads $net] {
@@ -61,7 +61,7 @@ proc iterm_centre {iterm} {
     return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
-# One buffer between a net and some of its loads
+# buffer in front of some loads
 proc insert_stage {net iterms cell x y name} {
     set pins {}
     foreach iterm $iterms {

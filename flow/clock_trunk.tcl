@@ -28,8 +28,6 @@ if {[llength $regions] != 4} {
 }
 
 # region centres
-# A tap goes to the mean position of the registers and SRAM clock pins
-# behind its gate, fine-grained gates included.
 foreach region $regions {
     set sum_x 0.0
     set sum_y 0.0
@@ -268,9 +266,7 @@ foreach iterm $aon_pins {
 # rules, so the trunk keeps the minimum width and doubles the spacing.
 create_ndr -name clock_trunk -width {M6:M7 *1} -spacing {M6:M7 *2}
 
-# trunk stages
-# A trunk is built from its tap back to its gate, each new stage going in
-# front of the gate's loads. The tap stands at the region centre.
+# trunk stages, tap first
 set trunk_cell BUFx12f_ASAP7_75t_SL
 set tap_cell BUFx24_ASAP7_75t_SL
 set delay_cell BUFx2_ASAP7_75t_L
@@ -283,8 +279,7 @@ foreach region $regions {
     set path [expr {abs($rise) + abs($run)}]
     set stages [expr {max(1, int(ceil($path / $trunk_step)))}]
 
-    # Stages follow the trunk's route, up the M7 leg from the root and then
-    # along the M6 leg to the tap.
+    # up the M7 leg, then along M6
     for {set stage $stages} {$stage >= 1} {incr stage -1} {
         set along [expr {$path * $stage / $stages}]
         if {$along <= abs($rise)} {
@@ -311,9 +306,7 @@ foreach region $regions {
 set gate_reach 0.4
 set wide_gate_sinks 100
 
-# A gate whose point falls in a keep-out tries points along its line, out
-# towards its registers and back towards the tap in turn, 2% of the way
-# apart.
+# search steps out of a keep-out
 set reach_step 0.02
 set reach_steps 40
 set gates_moved 0
@@ -369,8 +362,7 @@ foreach region $regions {
             $gate_driver_cell $x $y ${region}_clock_gates]
     }
 
-    # The registers and SRAM clock pins left on the tap get a buffer of
-    # their own, whose net is the root of the region's leaf tree.
+    # leaf tree root for the rest
     set rest {}
     foreach iterm [input_loads $tap_net] {
         set inst [$iterm getInst]

@@ -36,8 +36,7 @@ proc gated_nets {net} {
     return $nets
 }
 
-# The nets of the gate drivers are built by hand, and the gates on them get
-# trees of their own.
+# gates on the hand-built driver nets
 set leaf_nets {}
 foreach branch $branches {
     lappend leaf_nets {*}[gated_nets [clock_output $leaf_root($branch)]]
@@ -277,9 +276,7 @@ for {set round 0} {$round < 12} {incr round} {
     }
 }
 
-# branch balance
-# The branches are then matched on the mean arrival of their registers,
-# with delay stages in front of the taps.
+# branch balance at the taps
 foreach branch $branches {
     set branch_pins($branch) {}
     foreach root $branch_roots($branch) {

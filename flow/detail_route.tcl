@@ -12,7 +12,7 @@ detailed_route \
     -droute_end_iter $last_iteration -verbose 1
 check_antennas -report_file $build_dir/5_2_antennas.rpt
 
-# Every net must be routed before the fill.
+# every net routed
 if {![design_is_routed]} {
     utl::error FLW 301 "nets are left unrouted after detailed route"
 }

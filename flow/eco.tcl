@@ -291,7 +291,7 @@ if {$repair} {
     set_case_analysis 0 [get_ports scan_mode]
     report_figures "after repair"
 
-    # Only new and resized cells move.
+    # only new and resized cells move
     set locked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]

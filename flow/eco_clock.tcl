@@ -156,7 +156,7 @@ proc swap_round {side bound step} {
         lassign $entry inst old new
         $inst swapMaster $new
     }
-    # A round that lowers setup is undone and retried cell by cell.
+    # undo a round that costs setup
     if {[setup_slack] < $::setup_floor} {
         puts "eco clock: $side round of [dict size $chosen] swaps takes setup to [format %.1f [setup_slack]] ps, tried one by one"
         dict for {name entry} $chosen {

@@ -62,7 +62,7 @@ repair_timing -hold -hold_margin 6
 set_dont_use $delay_cells
 report_shift "after shift repair"
 
-# Only new and resized cells move.
+# only new and resized cells move
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]

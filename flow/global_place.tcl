@@ -26,8 +26,6 @@ set_flow_rc
 set_dont_use $dont_use
 
 # routing layers
-# M8 and M9 carry power only, so signals stop at M7. The estimate and the
-# routability mode of the placer read these.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
@@ -56,8 +54,7 @@ if {[string trim $unconstrained] ne ""} {
     error "global placement: unconstrained endpoints"
 }
 
-# Every macro lies inside the core, on the manufacturing grid, and clear of
-# the others.
+# macro legality
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set grid [expr {int([[ord::get_db_tech] getManufacturingGrid])}]
@@ -88,8 +85,7 @@ foreach inst $macros {
     }
 }
 
-# Every supply pin of every instance is on a net. Buffers added by the
-# placer get their supplies here.
+# supply pins
 global_connect
 set unconnected 0
 foreach inst [$block getInsts] {

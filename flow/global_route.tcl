@@ -21,8 +21,6 @@ proc report_figures {stage} {
 }
 
 # routing layers
-# Signals stay on M2 to M7, since M8 and M9 carry only power. Clocks start
-# on M4, clear of the pin layers.
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # layer reserves

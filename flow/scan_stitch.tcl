@@ -26,9 +26,7 @@ proc port_centre {term} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# clock roots
-# A root is the output of the scan mux that a clock port reaches. Every flop
-# below one root shifts on the same branch of scan_clk.
+# clock roots at the scan muxes
 proc root_net {port} {
     set net [[$::block findBTerm $port] getNet]
     while {1} {
@@ -80,7 +78,7 @@ set groups [list \
     core_clk [scan_flops_below [root_net core_clk]] {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21 22 23 24 25 26 27 28 29} \
     far_clk  [scan_flops_below [root_net far_clk]]  {30 31}]
 
-# Every scan flop must sit below exactly one root.
+# one root per scan flop
 set scan_flops 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] findMTerm SI] ne "NULL"} {

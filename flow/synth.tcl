@@ -24,8 +24,7 @@ foreach lib $mapping_libs {
     lappend cell_lib_args -liberty $lib
 }
 
-# Scan flops come from the scan swap and clock gates from inference, never
-# from the mapper.
+# no scan flops or clock gates from the mapper
 set dont_use_args {}
 foreach pattern [concat $dont_use SDF* ICG*] {
     lappend dont_use_args -dont_use $pattern
@@ -43,8 +42,7 @@ foreach unit [split [string trim $units] \n] {
     setattr -mod -set keep_hierarchy 1 $unit
 }
 
-# generic synthesis
-# Adders map to Kogge-Stone carry trees rather than ripple chains.
+# generic synthesis with Kogge-Stone adders
 synth -top $top -flatten -hieropt -noabc -run :fine
 synth -top $top -flatten -hieropt -noabc -run fine:check \
     -extra-map $flow_home/platforms/common/lcu_kogge_stone.v

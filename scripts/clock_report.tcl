@@ -98,10 +98,9 @@ if {[info exists spef]} {
     }
 }
 
-# Clock network walk
-# Every sink is reached from its clock port through buffers, inverters, the
-# scan mux and clock gates. The first gate on the way names the region, and a
-# sink that passes no gate belongs to the always-on branch.
+# clock network walk
+# The first gate on the way names the region, and a sink that passes no gate
+# is on the always-on branch.
 proc clock_output {inst} {
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
