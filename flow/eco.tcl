@@ -13,6 +13,7 @@ set_flow_rc
 set_dont_use $dont_use
 set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
+source flow/eco_helpers.tcl
 
 # extracted parasitics
 # The filled database was extracted in a session of its own, and the kit has
@@ -36,17 +37,6 @@ proc report_figures {stage} {
 report_figures "before eco"
 
 # cells and nets as routed
-proc net_pins {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    foreach bterm [$net getBTerms] {
-        lappend pins [$bterm getName]
-    }
-    return [lsort $pins]
-}
-
 foreach inst [$block getInsts] {
     set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
@@ -61,19 +51,6 @@ foreach net [$block getNets] {
 # wire, because a route after a repair takes every net from its guides again.
 # That costs as long as the detailed route and moves slack by several ps.
 # Buffers and new sizes follow only where the swaps leave a miss.
-proc master_shape {master} {
-    set shape [list [$master getWidth] [$master getHeight]]
-    foreach mterm [$master getMTerms] {
-        foreach mpin [$mterm getMPins] {
-            foreach box [$mpin getGeometry] {
-                lappend shape [list [$mterm getName] [[$box getTechLayer] getName] \
-                                   [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-            }
-        }
-    }
-    return [lsort $shape]
-}
-
 proc slew_drivers {} {
     sta::redirect_string_begin
     report_check_types -max_slew -violators
@@ -150,18 +127,7 @@ for {set round 0} {$round < 20} {incr round} {
         $inst swapMaster $new
     }
     if {[slack_ps ff min] < $hold_floor} {
-        dict for {name entry} $chosen {
-            lassign $entry inst old new
-            $inst swapMaster $old
-        }
-        dict for {name entry} $chosen {
-            lassign $entry inst old new
-            $inst swapMaster $new
-            if {[slack_ps ff min] < $hold_floor} {
-                $inst swapMaster $old
-                dict unset chosen $name
-            }
-        }
+        set chosen [retry_one_by_one $chosen {[slack_ps ff min] < $hold_floor}]
     }
     incr setup_swaps [dict size $chosen]
     puts [format "eco: setup swap round %d, %d cells to SLVT, setup %.1f ps" $round [dict size $chosen] [slack_ps ss max]]
@@ -292,20 +258,15 @@ if {$repair} {
     report_figures "after repair"
 
     # only new and resized cells move
-    set locked {}
+    set kept {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[info exists before($name)] && [$inst getPlacementStatus] eq "PLACED"
             && [master_shape [[ord::get_db] findMaster [lindex $before($name) 0]]] eq [master_shape [$inst getMaster]]} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
+            lappend kept $inst
         }
     }
-    set_placement_padding -global -left 1 -right 1
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
+    place_changed_cells $kept
 
     global_route -end_incremental -congestion_report_file $build_dir/6_1_eco_congestion.rpt
 }

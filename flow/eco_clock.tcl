@@ -8,49 +8,13 @@ read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 read_spef $build_dir/6_3_route.spef
 source flow/clock_helpers.tcl
-set db [ord::get_db]
+source flow/eco_helpers.tcl
 set scene [sta::find_scene ss]
 
 # The specification's limits less 3 ps, which covers only the sign-off
 # command's own reading, since the clock report reads the same extraction.
 set insertion_target 347.0
 set skew_target 77.0
-
-proc master_shape {master} {
-    set shape [list [$master getWidth] [$master getHeight]]
-    foreach mterm [$master getMTerms] {
-        foreach mpin [$mterm getMPins] {
-            foreach box [$mpin getGeometry] {
-                lappend shape [list [$mterm getName] [[$box getTechLayer] getName] \
-                                   [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-            }
-        }
-    }
-    return [lsort $shape]
-}
-
-# The same cell in the other threshold voltage, or "" where there is none.
-# A master of another size or other pins stops the stage, because the routed
-# wires and the parasitics of 6_3_route must stay valid.
-proc other_vt {inst flavour} {
-    set name [[$inst getMaster] getName]
-    if {$flavour eq "SL"} {
-        set changed [regsub {_L$} $name _SL other]
-    } else {
-        set changed [regsub {_SL$} $name _L other]
-    }
-    if {!$changed} {
-        return ""
-    }
-    set master [$::db findMaster $other]
-    if {$master eq "NULL"} {
-        return ""
-    }
-    if {[master_shape [$inst getMaster]] ne [master_shape $master]} {
-        utl::error FLW 503 "eco clock: $other differs from $name in size or pins"
-    }
-    return $master
-}
 
 proc setup_slack {} {
     return [expr {1e12 * [sta::worst_slack_scene $::scene max]}]
@@ -64,31 +28,12 @@ set setup_floor [expr {min(0.0, $setup_before)}]
 # core_clk sinks and the clock cells above each
 set sinks [sinks_behind [[$block findBTerm core_clk] getNet]]
 
-proc clock_input {inst} {
-    if {[is_clock_gate $inst]} {
-        return [$inst findITerm CLK]
-    }
-    return [$inst findITerm A]
-}
-
 set paths {}
 set index 0
 foreach iterm $sinks {
-    set cells {}
-    set net [$iterm getNet]
-    while {$net ne "NULL"} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            break
-        }
-        set inst [$driver getInst]
-        set input [clock_input $inst]
-        if {$input eq "NULL"} {
-            break
-        }
-        lappend cells $inst
+    set cells [clock_path $iterm]
+    foreach inst $cells {
         lappend behind([$inst getName]) $index
-        set net [$input getNet]
     }
     lappend paths $cells
     incr index
@@ -140,7 +85,7 @@ proc swap_round {side bound step} {
             if {[dict exists $chosen $name]} {
                 break
             }
-            set master [other_vt $inst [expr {$side eq "late" ? "SL" : "L"}]]
+            set master [other_vt $inst [expr {$side eq "late" ? "SL" : "L"}] "eco clock"]
             if {$master eq ""} {
                 continue
             }
@@ -159,18 +104,7 @@ proc swap_round {side bound step} {
     # undo a round that costs setup
     if {[setup_slack] < $::setup_floor} {
         puts "eco clock: $side round of [dict size $chosen] swaps takes setup to [format %.1f [setup_slack]] ps, tried one by one"
-        dict for {name entry} $chosen {
-            lassign $entry inst old new
-            $inst swapMaster $old
-        }
-        dict for {name entry} $chosen {
-            lassign $entry inst old new
-            $inst swapMaster $new
-            if {[setup_slack] < $::setup_floor} {
-                $inst swapMaster $old
-                dict unset chosen $name
-            }
-        }
+        set chosen [retry_one_by_one $chosen {[setup_slack] < $::setup_floor}]
     }
     dict for {name entry} $chosen {
         lassign $entry inst old new

@@ -5,17 +5,7 @@ read_db $build_dir/6_2_eco.odb
 set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
 source $build_dir/6_eco_reference.tcl
-
-proc net_pins {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    foreach bterm [$net getBTerms] {
-        lappend pins [$bterm getName]
-    }
-    return [lsort $pins]
-}
+source flow/eco_helpers.tcl
 
 proc signal_nets {inst} {
     set nets {}
@@ -26,19 +16,6 @@ proc signal_nets {inst} {
         }
     }
     return $nets
-}
-
-proc master_shape {master} {
-    set shape [list [$master getWidth] [$master getHeight]]
-    foreach mterm [$master getMTerms] {
-        foreach mpin [$mterm getMPins] {
-            foreach box [$mpin getGeometry] {
-                lappend shape [list [$mterm getName] [[$box getTechLayer] getName] \
-                                   [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-            }
-        }
-    }
-    return [lsort $shape]
 }
 
 # changed nets

@@ -6,6 +6,7 @@ set_flow_rc
 set_dont_use $dont_use
 set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
+source flow/eco_helpers.tcl
 
 # scan_en stays free, so that registers behind the clock gates are timed,
 # because OpenSTA passes no clock edge through a gate whose SE pin is held.
@@ -63,20 +64,15 @@ set_dont_use $delay_cells
 report_shift "after shift repair"
 
 # only new and resized cells move
-set locked {}
+set kept {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[info exists master_before($name)] && $master_before($name) eq [[$inst getMaster] getName]
         && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+        lappend kept $inst
     }
 }
-set_placement_padding -global -left 1 -right 1
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
+place_changed_cells $kept
 global_route -end_incremental -congestion_report_file $build_dir/6_2_eco_congestion.rpt
 
 write_db $build_dir/6_2_eco.odb

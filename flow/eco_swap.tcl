@@ -25,43 +25,9 @@ foreach corner $corners {
     read_spef -corner $corner $build_dir/6_3_route.spef
 }
 source flow/clock_helpers.tcl
-set db [ord::get_db]
+source flow/eco_helpers.tcl
 set slow [sta::find_scene ss]
 set fast [sta::find_scene ff]
-
-proc master_shape {master} {
-    set shape [list [$master getWidth] [$master getHeight]]
-    foreach mterm [$master getMTerms] {
-        foreach mpin [$mterm getMPins] {
-            foreach box [$mpin getGeometry] {
-                lappend shape [list [$mterm getName] [[$box getTechLayer] getName] \
-                                   [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-            }
-        }
-    }
-    return [lsort $shape]
-}
-
-# same cell in the other threshold voltage
-proc other_vt {inst flavour} {
-    set name [[$inst getMaster] getName]
-    if {$flavour eq "L"} {
-        set changed [regsub {_SL$} $name _L other]
-    } else {
-        set changed [regsub {_L$} $name _SL other]
-    }
-    if {!$changed} {
-        return ""
-    }
-    set master [$::db findMaster $other]
-    if {$master eq "NULL"} {
-        return ""
-    }
-    if {[master_shape [$inst getMaster]] ne [master_shape $master]} {
-        utl::error FLW 503 "eco swap: $other differs from $name in size or pins"
-    }
-    return $master
-}
 
 proc figures {} {
     return [list [expr {1e12 * [sta::worst_slack_scene $::slow max]}] \
@@ -73,25 +39,6 @@ proc report_swap {label} {
     lassign [figures] setup hold hold_total
     puts [format "eco swap %s: %s, setup WNS %.1f ps at SS; hold WNS %.1f ps, TNS %.1f ps at FF" $::mode $label \
         $setup $hold $hold_total]
-}
-
-proc clock_path {iterm} {
-    set cells {}
-    set net [$iterm getNet]
-    while {$net ne "NULL"} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            break
-        }
-        set inst [$driver getInst]
-        set input [expr {[is_clock_gate $inst] ? [$inst findITerm CLK] : [$inst findITerm A]}]
-        if {$input eq "NULL"} {
-            break
-        }
-        lappend cells $inst
-        set net [$input getNet]
-    }
-    return $cells
 }
 
 # hold by clock arrival
@@ -141,7 +88,7 @@ for {set round 0} {$round < 8} {incr round} {
             if {[dict exists $tried [$cell getName]]} {
                 continue
             }
-            set master [other_vt $cell $flavour]
+            set master [other_vt $cell $flavour "eco swap"]
             if {$master eq ""} {
                 continue
             }
