@@ -37,65 +37,12 @@ set_propagated_clock [all_clocks]
 set_flow_rc
 
 # parasitics
-# CLOCK_REPORT_SPEF adds extracted parasitics. The views mark a SPEF that they
-# estimated from a global route.
+# CLOCK_REPORT_SPEF adds extracted parasitics.
+source scripts/report_helpers.tcl
 if {[info exists ::env(CLOCK_REPORT_SPEF)]} {
-    set spef $::env(CLOCK_REPORT_SPEF)
-    if {![file exists $spef]} {
-        give_up "no parasitics $spef"
-    }
-    set handle [open $spef]
-    set header [read $handle 2000]
-    close $handle
-    read_spef $spef
-    if {[string match "*estimated from the global route*" $header]} {
-        set parasitics "ESTIMATED from the global route ($spef)"
-    } else {
-        set parasitics "extracted ($spef)"
-    }
+    set parasitics [read_parasitics $::env(CLOCK_REPORT_SPEF) "loaded nets"]
 } else {
-    estimate_parasitics -placement
-    set parasitics "estimated from placement"
-}
-
-# Run the timer once first, because pin queries crash it before that.
-report_worst_slack -max -digits 1
-
-# A SPEF that leaves loaded nets out would time them without wires. Drivers
-# whose net has no load, such as clock tree dummy loads and unused SRAM
-# outputs, have no wire and are left out.
-if {[info exists spef]} {
-    with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
-    set lines [split [string trim $annotation] \n]
-    if {![regexp {^Found\s+\d+\s+unannotated drivers} [lindex $lines 0]]} {
-        give_up "cannot read the parasitic annotation report"
-    }
-    set unannotated {}
-    foreach line [lrange $lines 1 end] {
-        set name [string trim $line]
-        if {$name eq "" || [string match "Found *" $name]} {
-            continue
-        }
-        set pin [sta::find_pin $name]
-        if {$pin eq "" || $pin eq "NULL"} {
-            set pin [get_ports -quiet $name]
-        }
-        if {$pin eq ""} {
-            give_up "cannot find the unannotated driver $name"
-        }
-        set net [get_nets -quiet -of_objects $pin]
-        if {$net eq "" || $net eq "NULL"} {
-            continue
-        }
-        set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
-                       [get_ports -quiet -of_objects $net -filter "direction == output"]]
-        if {[llength $loads]} {
-            lappend unannotated $name
-        }
-    }
-    if {[llength $unannotated]} {
-        give_up "[llength $unannotated] loaded nets have no parasitics in $spef, such as [lindex $unannotated 0]"
-    }
+    set parasitics [placement_parasitics]
 }
 
 # clock network walk
