@@ -26,8 +26,6 @@ set_flow_rc
 set_dont_use $dont_use
 
 # routing layers
-# M8 and M9 carry power only, so signals stop at M7. The estimate and the
-# routability mode of the placer read these.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
@@ -35,12 +33,11 @@ set_global_routing_layer_adjustment M2-M7 0.25
 buffer_ports
 
 # global placement
-# Timing-driven at the slow corner with the derates of the SDC. Every cell
-# is padded by a site on each side, as at every legalization after this, so
-# the target density of 0.70 with padding spreads the cells as 0.60 did
-# without it, the local density that the regions were sized for. The
-# routability mode is left off, because global routing of this placement
-# shows no overflow without it, and the mode adds about five minutes.
+# Every cell is padded by a site on each side, as at every later
+# legalization, so a density of 0.70 spreads the cells as 0.60 did without
+# padding (the density the regions were sized for). The routability mode is
+# left off, because the global route shows no overflow without it, and it
+# adds about five minutes.
 global_placement -timing_driven -density 0.70 -pad_left 1 -pad_right 1
 
 # scan chains
@@ -49,7 +46,6 @@ global_placement -timing_driven -density 0.70 -pad_left 1 -pad_right 1
 source flow/scan_stitch.tcl
 
 # checks
-# These stop the flow here rather than at sign-off.
 check_setup -unconstrained_endpoints -verbose > $build_dir/3_gpl_unconstrained.rpt
 set unconstrained [read [set channel [open $build_dir/3_gpl_unconstrained.rpt]]]
 close $channel
@@ -58,8 +54,7 @@ if {[string trim $unconstrained] ne ""} {
     error "global placement: unconstrained endpoints"
 }
 
-# Every macro lies inside the core, on the manufacturing grid, and clear of
-# the others.
+# macro legality
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set grid [expr {int([[ord::get_db_tech] getManufacturingGrid])}]
@@ -90,8 +85,7 @@ foreach inst $macros {
     }
 }
 
-# Every supply pin of every instance is on a net. Buffers added by the
-# placer get their supplies here.
+# supply pins
 global_connect
 set unconnected 0
 foreach inst [$block getInsts] {
