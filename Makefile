@@ -78,7 +78,7 @@ $(eval $(call stage_inputs,global_route,$(BUILD)/4_cts.odb $(SETUP) $(SDC) flow/
 $(eval $(call stage_inputs,detail_route,$(BUILD)/5_1_grt.odb $(BUILD)/route.settings $(SETUP) flow/detail_route.tcl))
 $(eval $(call stage_inputs,finish,$(BUILD)/5_2_route.odb $(SETUP) flow/finish.tcl))
 $(eval $(call stage_inputs,extract,$(BUILD)/5_3_fill.odb $(SETUP) flow/extract.tcl))
-$(eval $(call stage_inputs,eco,$(BUILD)/5_3_fill.odb $(BUILD)/5_3_fill.spef $(SETUP) $(SDC) flow/eco.tcl flow/eco_shift.tcl flow/eco_route.tcl flow/extract.tcl flow/eco_clock.tcl flow/eco_swap.tcl flow/eco_helpers.tcl))
+$(eval $(call stage_inputs,eco,$(BUILD)/5_3_fill.odb $(BUILD)/5_3_fill.spef $(SETUP) $(SDC) flow/eco.tcl flow/eco_shift.tcl flow/eco_route.tcl flow/extract.tcl flow/eco_clock.tcl flow/eco_swap.tcl flow/eco_helpers.tcl flow/clock_helpers.tcl))
 
 # synthesis
 $(BUILD)/1_synth.v: $(BUILD)/synth.inputs

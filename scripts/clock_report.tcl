@@ -32,6 +32,8 @@ if {![file exists $database]} {
 }
 read_db $database
 set block [ord::get_db_block]
+# Port budgets count from the mean register clock arrival only on a built tree
+set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 set_flow_rc
