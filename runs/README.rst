@@ -211,3 +211,13 @@ RTL, and a run that changes it says why in its record.
      - 0 after 7 passes
      - 21,258 with SRAM
      - 97,336 before the ECO
+   * - R21 the ECO on R20's filled database to a final database, sign-off run
+     - 6adf8f1 scripts, sign-off run at 9250e4b
+     - ECO swaps and repair, full route of every net to 0 violations (2 h 31 min), extraction, clock balance (18 swaps), hold swaps (none needed), GDS, views, sign-off run and own checks: SIGNOFF PASS, every own check passes
+     - +2.1 (signoff, routed and extracted)
+     - 0
+     - +2.3 (func and shift, FF)
+     - 0
+     - 0 after 7 passes; sign-off routing, DRC and LVS pass
+     - 21,263 with SRAM (60.67% of the core)
+     - 97,395
