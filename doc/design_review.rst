@@ -140,10 +140,9 @@ layout runs.
        branch included), and the clock report of R10 on extracted
        parasitics
      - passes for the always-on branch, at 309.1 ps mean against 282.1 to
-       306.3 ps for the regions (run R10's filled database, extracted). Skew
-       over all core_clk registers and SRAM clock pins is open at 84.3 ps
-       there against 80 ps, from the earliest directory registers to the
-       latest host registers.
+       306.3 ps for the regions (run R10's filled database, extracted). On
+       R21's final database the branch reads 311.2 ps mean, and skew over
+       all core_clk registers and SRAM clock pins is 76.1 ps against 80.
    * - R12
      - An outline sized at 53% from the area before the scan swap reads 56.6%
        once the scan flops are in.
@@ -226,13 +225,14 @@ layout runs.
        registers clock together in shift, and the flow's shift session times
        hold with scan_en free.
      - the shift stage of run R15 (estimates), sign-off in shift on R17's
-       routed database, and the ECO's shift session of run R18
-     - open. In R17 shift hold passes at SS and misses by 7.1 ps at FF on 4
+       routed database, the ECO's shift session of run R18, and the sign-off
+       run of R21
+     - closed. In R17 shift hold passes at SS and misses by 7.1 ps at FF on 4
        synchronizer inputs in the mover region, which clock 77 ps after the
        far registers at FF. The ECO's shift session of R18 finds the same 4
        misses on the flow's extraction and repairs them with 4 hold buffers.
-       On R19's final database the sign-off command finds no shift hold miss
-       at these inputs.
+       The same happened in R21 (-8.0 ps, 4 buffers), and on R21's final
+       database the sign-off command reads +2.3 ps of hold at FF in shift.
    * - I2
      - The router's first pass leaves about 40,000 violations, most on M2 to
        M4, and the route does not converge. The densest markers sit where
@@ -257,18 +257,17 @@ layout runs.
      - Taps and moved gates are placed clear of every SRAM with its halo
        and of hard blockages. After the ECO's route, clock cells are swapped
        between LVT and SLVT of the same size to balance what is left.
-     - clock report on the routed databases of R17, R19 and R20
-     - open. R20 reads 354.6 ps and 92.1 ps before the ECO. The balance by
-       swaps, tried on R20's filled database, reads 345.6 ps and 72.1 ps,
-       and has not run on a final database.
+     - clock report on the routed databases of R17, R19, R20 and R21
+     - closed. R21 reads 352.6 ps and 89.9 ps after the ECO's route, and
+       343.6 ps and 76.1 ps on the final database after 18 swaps.
 
 The test runs named above belong to the top-level testbench. It has the runs
 workload, ordering, landing, core_reset, far_reset, stalls, tables and errors,
 and four random runs with their own seeds, three of them with resets. All of
 them pass on the current RTL, and the workload figures are given in
 *Lugano-MIG specification*, section Verification. The sign-off bench check
-passes all 17 items on the testbench with the seed 7 run included, but
-coverage and mutants were not run again with it. Without the seed 7 run,
-coverage was 98.9% of lines and 98.8% of branches, and the testbench caught 27
-of 30 mutants over all modules and 17 of 20 in control logic. Both protocol
+passes all 17 items on the testbench with the seed 7 run included. In R21's
+sign-off run, with all 12 runs, coverage was 98.9% of lines and 98.8% of
+branches, and the testbench caught 28 of 30 mutants over all modules and 19
+of 20 in control logic. Both protocol
 models pass, and their results are in *Protocol models*.

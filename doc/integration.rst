@@ -3,17 +3,16 @@ Integration notes
 =================
 
 Lugano-MIG is delivered as one hard block, lugano_mig, of 223.668 x 160.380 um
-in ASAP7 (run R17). It has 2,983 signal pins on M4 and M5 along the four edges,
+in ASAP7 (run R21). It has 2,983 signal pins on M4 and M5 along the four edges,
 and its supply pins are the VDD and VSS straps on M8 and M9. The block runs on
 core_clk at 1.0 GHz and far_clk at 800 MHz, with scan_clk for scan shift.
 Function and the behaviour at the ports are given in *Lugano-MIG
 specification* and *Lugano-MIG interface*. These notes give what the chip
 needs in order to place, connect, supply and time the block.
 
-The block is not signed off. The measured figures below come from run R17's
-filled database unless they name run R19, whose final database (6_final)
-passes the sign-off routing, DRC and LVS checks and misses core_clk
-insertion and skew. The SRAM views of the kit are typical only, so every
+The block is signed off. The measured figures below come from the final
+database (6_final) of run R21, on which the sign-off command gave SIGNOFF
+PASS and every one of the project's checks passed. The SRAM views of the kit are typical only, so every
 figure that depends on an SRAM's timing or power is an estimate.
 
 Ports and budgets
@@ -104,8 +103,8 @@ Clocks
 
 core_clk and far_clk are asynchronous, and the block synchronizes every
 crossing itself, so the chip must not time paths between them. The clock
-report (``make clock_report``) reads R17's filled database with extracted
-parasitics at SS. Depth counts the cells from the clock pin to the register.
+report (``make clock_report``) reads R21's final database with the views'
+SS parasitics. Depth counts the cells from the clock pin to the register.
 
 .. list-table::
    :header-rows: 1
@@ -117,31 +116,31 @@ parasitics at SS. Depth counts the cells from the clock pin to the register.
    * - core_clk, host path
      - 12,085
      - 9 to 11
-     - 269.0, 314.3, 341.7
+     - 267.6, 309.1, 335.0
    * - core_clk, directory
      - 2,508 (4 SRAMs)
      - 10 to 11
-     - 262.2, 295.9, 341.7
+     - 268.5, 296.3, 339.1
    * - core_clk, slots and parking
      - 4,106 (6 SRAMs)
-     - 11
-     - 263.5, 292.8, 308.6
+     - 11 to 12
+     - 267.4, 291.6, 336.4
    * - core_clk, mover and landing
      - 4,828 (4 SRAMs)
      - 10 to 13
-     - 271.3, 316.9, 370.6
+     - 270.9, 306.4, 343.6
    * - core_clk, always-on cluster
      - 28
      - 15
-     - 307.0, 308.8, 315.1
+     - 309.2, 311.2, 319.6
    * - far_clk
      - 1,375 (4 SRAMs)
      - 8 to 12
-     - 226.6, 248.0, 270.6
+     - 226.0, 248.1, 266.3
 
-core_clk therefore has 370.6 ps of insertion and 108.4 ps of skew, above the
-specification's 350 and 80 ps (see `Known limits`_). The four regional gates
-see core_clk 43.9 to 44.4 ps after the pin, two cells deep.
+core_clk therefore has 343.6 ps of insertion and 76.1 ps of skew, within the
+specification's 350 and 80 ps, and far_clk 266.3 ps and 40.3 ps. The four
+regional gates see core_clk 44.1 to 44.6 ps after the pin, two cells deep.
 
 Resets
 ======
@@ -166,7 +165,7 @@ Scan
 The block has 32 scan chains between scan_in[31:0] and scan_out[31:0]. In
 shift mode scan_mode and scan_en are both 1, scan_clk clocks every register,
 and every clock gate is held open. Both resets must stay released for the
-whole shift. The netlist of R17's filled database shifted a pattern through
+whole shift. The netlist of R21's final database shifted a pattern through
 all 32 chains in 1,586 shifts. No capture mode (scan_mode 1, scan_en 0) is
 constrained or signed off. Outside test the chip must tie scan_mode and
 scan_en low.
@@ -179,12 +178,12 @@ pitch of 21.6 um, and every strap is a pin. The block draws nothing else on
 M8 and M9, so the abstract leaves those layers open between the straps. The
 chip grid should connect at every strap that it crosses.
 
-The specification allows a static drop of 3% per rail. Within the block R17
-read 1.92% on VDD and 1.81% on VSS, with every M9 strap fed at the nominal
+The specification allows a static drop of 3% per rail. Within the block R21
+read 1.90% on VDD and 1.81% on VSS, with every M9 strap fed at the nominal
 supply, the cells at the typical corner with the workload's activity, and the
 SRAMs at the specification's 4, 3 and 2 mW. The chip's own drop from the
 supply to the straps adds to the block's, so the parent grid must stay within
-1.08% on VDD and 1.19% on VSS at the block.
+1.10% on VDD and 1.19% on VSS at the block.
 
 Power
 =====
@@ -192,7 +191,7 @@ Power
 ``make idle_power`` simulates the netlist of the database that FINAL names
 under Verilator with the testbench's workload run and reads two windows of 600
 core cycles in OpenROAD at TT, with the parasitics extracted for the views.
-On R17's filled database:
+On R21's final database:
 
 .. list-table::
    :header-rows: 1
@@ -205,7 +204,7 @@ On R17's filled database:
    * - full load
      - 1,105 to 1,705
      - the hit burst from its 64th cycle, 600 M2S accepts in 600 cycles
-     - 32.631
+     - 32.658
      - 47.686
    * - idle
      - 3,610 to 4,210
@@ -294,8 +293,9 @@ delay, so output hold must be checked on the netlist with its parasitics.
 Known limits
 ============
 
-The open items are listed with their figures in signoff/pending. Those that
-affect integration are:
+No item of the sign-off is open. R21's final database has +2.1 ps of setup
+at SS and +2.3 ps of hold at FF, so the block leaves little margin for a
+parent that times it at other conditions. What limits the use of the views:
 
 .. list-table::
    :header-rows: 1
@@ -303,13 +303,6 @@ affect integration are:
 
    * - Item
      - State
-   * - timing
-     - R19: func setup +1.2 ps at SS; hold -3.4 ps at FF on one scan hop
-       before the ECO's swaps, +0.67 ps after them on our own timing
-   * - core_clk insertion and skew
-     - R19: 372.6 ps and 111.4 ps against the limits of 350 and 80 ps
-   * - data slew and capacitance
-     - R19: none over the limits
    * - SRAM models
      - typical only, so SRAM timing, power and drop are estimates
    * - Liberty views

@@ -9,58 +9,64 @@ It is one flat block in ASAP7 at 1.0 GHz with 11 SRAMs, a planned core_clk
 trunk with four regional clock gates, a far_clk domain at 800 MHz and a scan
 shift mode.
 
-![Final database, cells coloured by unit (run R19)](runs/r19_eco_full_route.png)
+![Final database, cells coloured by unit (run R21)](runs/r21_final.png)
 
-**Status: not signed off.** Run R19 built the first final database and
-the sign-off command gave SIGNOFF PASS on it, but the project's own clock
-report missed core_clk insertion (372.6 ps against 350) and skew (111.4 ps
-against 80). Run R20 rebuilt the design from an empty build folder with taps
-and clock gates kept clear of the SRAMs (runs/r20_clean_rebuild.rst). Its
-route converged to zero violations in 2 h 32 min, and core_clk on the routed
-database reads 354.6 ps and 92.1 ps, still over both limits. Its ECO repairs
-setup by threshold-voltage swaps first (-25.2 to +2.8 ps without moving a
-wire), but 51 slew and capacitance misses needed buffers and so a second
-full route. That route converged to zero violations but its session
-stopped before writing the database, so R20 has no final database and no
-sign-off run. The ECO's clock balance by swaps, tried on R20's filled
-database, met both core_clk limits (345.6 ps, 72.1 ps), which no final
-database has shown yet. The figures below are R19's where no later run has measured them. The open items
-stand in signoff/pending with their figures.
+The picture shows the final database of run R21, cells coloured by unit: write
+buffer blue, park queue green, mover purple, request FIFO orange, slot table
+brown, near port pink, host egress grey, far port teal, remap directory
+salmon, host ingress light blue, command unit light pink, event FIFO lime,
+landing buffer yellow, clock control dark green, and tree, repair and hold
+cells red. The dark grey blocks are the SRAMs: the four directory banks in the
+north-west, the arrival bitmap and the two park entry SRAMs in the centre
+column, and the four landing buffer SRAMs in the east.
+
+**Status: signed off on run R21.** The sign-off command gave SIGNOFF PASS on
+the final database of R21 (flow of commit 6adf8f1, sign-off run at 9250e4b),
+and every one of the project's own checks passed on it
+(runs/r21_final.rst). signoff/pending is empty. The build was made from an
+empty build folder, but in two sessions: R20 built every stage up to the
+filled database and its extraction, and R21 ran the ECO and the sign-off run
+in the same build folder. A single uninterrupted make signoff from a clean
+checkout takes about 7 h 20 min, because the ECO still routes every net again
+(2 h 30 min) to add 48 buffers for slew and capacitance, and it has not been
+run as one piece.
 
 ## RTL freeze
 
 The RTL was frozen at commit 99d884b, when the four-state simulation's
-findings were fixed. The function checks of the sign-off command pass on it:
-testbench 11 of 11 runs, coverage 98.9% of lines and 98.8% of branches,
-mutants 28 of 30 and 19 of 20 (run of commit 6a8f050). A twelfth run, the
-random run with seed 7 and resets, was added later with a stricter far-tier
-model, and the bench check passes all 12 runs. A later change to
-rtl/ needs a reason from a report, a review or a failing test, and is
-recorded in runs/.
+findings were fixed. Later changes to rtl/ need a reason from a report, a
+review or a failing test, and are recorded in runs/. None was made.
 
 ## Targets and results
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Hits on arrived lines (1,024 requests, reads and writes alternating) | 1,024 core cycles | 1,024 | bench workload, commit 6a8f050 |
-| Page move | 128 far cycles | 128 | bench workload, commit 6a8f050 |
-| Lookup, M2S to near request | 8 core cycles | 7 | bench workload, commit 6a8f050 |
-| Wakeup, landing to first S2M beat | 12 core cycles | 8 | bench workload, commit 6a8f050 |
-| Starting utilization | 53% in a 1.4:1 rectangle | 53.35% at the floorplan, core 221.51 x 158.22 um (1.400); 60.61% on the filled database | R17, make design_figures |
-| Cells (specification's ceiling) | 100,000 | 77,237 synthesized (72,379 without buffers and ties); 97,214 on the filled database | R17, sign-off command and make design_figures |
-| Setup and hold at SS and FF with parasitics, both modes | 0 ps | func setup +1.2 ps (SS); hold -3.4 ps at FF in both modes (1 endpoint) before the swaps; pass after them (+0.67 ps on our own timing) | R19, sign-off command on 6_final.odb before and after the swaps |
-| Insertion delay and skew per clock | 350 ps, 80 ps | core_clk **354.6 ps and 92.1 ps (miss)**, far_clk 266.3 ps and 40.2 ps, extracted, before the ECO (R19's final database: 372.6 ps and 111.4 ps) | R20, make clock_report's script on 5_3_fill.odb |
-| Regional gate arrival from the core_clk port | 120 ps | 43.9 to 44.3 ps, extracted | R19, make clock_report |
-| Idle to full standard-cell power | 15% | 4.62% (1.508 of 32.612 mW), TT, extracted parasitics | R19, make idle_power on 6_final.odb before the swaps |
-| core_clk flops behind a gate | at least 90% | 99.88% (23,513 of 23,541) | R19, make design_figures |
-| SLVT share of cells | at most 32% | 6.04% (5,875 of 97,286) before the swaps, which take 2 cells off | R19, make design_figures |
-| Static IR drop per rail | 3% | VDD 1.92%, VSS 1.81% | R17, sign-off command |
-| Scan shift through every chain | all 32 chains shift | pass, 32 chains in 1,586 shifts | R19, make scan_final on 6_final.odb |
-| No control output unknown after reset | none | pass | R19, make four_state on 6_final.odb |
-| Testbench, coverage, mutants | pass, 90% lines and branches, 26 of 30 and 14 of 20 | pass, 98.9% and 98.8%, 28 of 30 and 19 of 20 | R12 (coverage and mutants), R17 (bench 17 of 17 items, coverage and mutants pass), sign-off command |
+Every figure is from R21's final database (6_final.odb) unless the row says
+otherwise. Timing figures that pass through an SRAM rest on the kit's
+typical-only SRAM views and are estimates.
 
-The SRAM views are typical only, so every timing figure that passes through
-an SRAM is an estimate.
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Hits on arrived lines (1,024 requests, reads and writes alternating) | 1,024 core cycles | 1,024 | bench workload, R21 sign-off run |
+| Page move | 128 far cycles | 128 | bench workload, R21 sign-off run |
+| Lookup, M2S to near request | 8 core cycles | 7 | bench workload, R21 sign-off run |
+| Wakeup, landing to first S2M beat | 12 core cycles | 8 | bench workload, R21 sign-off run |
+| Starting utilization | 53% in a 1.4:1 rectangle | 53.35% at the floorplan, core 221.51 x 158.22 um (1.400); 60.67% on the final database | R21, make design_figures |
+| Cells (the specification's ceiling) | 100,000 | 77,237 synthesized (72,379 without buffers and ties); 97,395 placed | R21, sign-off command |
+| Setup at SS, both modes, extracted, 5% OCV | 0 ps | func +2.1 ps, shift +6,990 ps | R21, sign-off command |
+| Hold at FF, both modes | 0 ps | +2.3 ps in func and in shift | R21, sign-off command |
+| Insertion delay and skew per clock | 350 ps, 80 ps | core_clk 343.6 ps and 76.1 ps; far_clk 266.3 ps and 40.3 ps | R21, make clock_report |
+| Regional gate arrival from the core_clk port | 120 ps | 44.1 to 44.6 ps, 2 cells deep | R21, make clock_report |
+| Idle to full standard-cell power | 15% | 4.62% (1.508 of 32.658 mW), TT, extracted | R21, make idle_power |
+| core_clk flops behind a gate | at least 90% | 99.88% (23,513 of 23,541) | R21, make design_figures |
+| SLVT share of cells | at most 32% | 6.02% (5,860 of 97,395) | R21, make design_figures |
+| Static IR drop per rail | 3% | VDD 1.90%, VSS 1.81% | R21, sign-off command |
+| Slew, capacitance, fanout | the kit's limits | 0 over; worst slew 313.4 ps of 320, worst load 21.43 fF of 23.04 | R21, sign-off command |
+| Route, DRC, LVS | clean | 0 router violations, DRC and LVS pass | R21, sign-off command |
+| Scan shift through every chain | all 32 chains shift | pass, 32 chains in 1,586 shifts | R21, make scan_final |
+| No control output unknown after reset | none | pass, 420 core cycles | R21, make four_state |
+| Testbench, coverage, mutants | pass, 90% lines and branches, 85% of all mutants and 70% of control mutants | 12 runs pass, 98.9% lines and 98.8% branches, 28 of 30 and 19 of 20 | R21, sign-off command |
+
+The sign-off command's own figures stand in runs/signoff.csv, renewed by R21's
+run.
 
 ## Tools
 
@@ -81,8 +87,8 @@ rumur (Debian package `rumur`) and a C compiler.
 | `make place` | repair and legalization, 3_place.odb |
 | `make cts` | planned clock trees (4_1_tree.odb), then scan chains ordered by leaf clock net, timing repair in func and hold repair in shift, 4_cts.odb |
 | `make global_route` | global route and repair on its parasitics, 5_1_grt.odb |
-| `make route` | detailed route, 5_2_route.odb. At 12 threads it converges in about 2 h 40 min with a 39 GB peak (R17), so it must run alone, and it cannot resume from a routed database (R15) |
-| `make final` | fill (5_3_fill.odb), its extraction in a session of its own, and the ECO on those parasitics: threshold-voltage swaps for setup and slew and, only where they leave a miss, a buffering repair (6_1_eco.odb); the same in the shift mode for hold (6_2_eco.odb); a route of every net from its guides when a net changed, then fill (6_3_route.odb, 2 h 40 min in R19 when it runs); a new extraction; core_clk balance by threshold-voltage swaps of clock cells (6_4_clock.odb); and hold swaps of clock cells, later above a launching register or earlier above a capturing one, in the functional mode, the shift mode and the functional mode again (6_5_swap.odb, 6_6_swap.odb, 6_final.odb) |
+| `make route` | detailed route, 5_2_route.odb. At 12 threads it converges in about 2 h 32 min with a 39 GB peak (R20), so it must run alone, and it cannot resume from a routed database (R15) |
+| `make final` | fill (5_3_fill.odb), its extraction in a session of its own, and the ECO on those parasitics: threshold-voltage swaps for setup and slew and, only where they leave a miss, a buffering repair (6_1_eco.odb); the same in the shift mode for hold (6_2_eco.odb); a route of every net from its guides when a net changed, then fill (6_3_route.odb, 2 h 31 min and a 40.8 GB peak in R21 when it runs); a new extraction; core_clk balance by threshold-voltage swaps of clock cells (6_4_clock.odb); and hold swaps of clock cells, later above a launching register or earlier above a capturing one, in the functional mode, the shift mode and the functional mode again (6_5_swap.odb, 6_6_swap.odb, 6_final.odb) |
 | `make gds` | GDS of the final database, streamed with KLayout |
 | `make views` | hand-off netlist, LEF abstract, SPEF and Liberty at SS, TT and FF, constraints by mode |
 | `make check_lef` | the LEF abstract's size, pins and sides against the GDS |
@@ -99,7 +105,8 @@ rumur (Debian package `rumur`) and a C compiler.
 | `make ci` | the continuous-integration checks (below) |
 
 The views, the GDS, the project's checks and `make signoff` judge the ECO's
-database 6_final.odb. `FINAL=5_3_fill` makes them judge the filled database
+database 6_final.odb. They depend on it, so after a change to any stage's input they
+first rebuild the design from that stage on. `FINAL=5_3_fill` makes them judge the filled database
 instead, and the sign-off command reads it with `-D stage=5_3_fill`.
 
 The test command is `make ci`. It runs the sign-off command's function
