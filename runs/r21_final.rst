@@ -156,6 +156,22 @@ Every project check passed on the same database::
      - not run
      - 4.62% (1.508 of 32.658 mW, TT)
 
+The worst endpoints of the sign-off command's own timing (slack in ns, then
+endpoint and startpoint)::
+
+    slack  max  setup  0.002138  u_mover.ir_addr[3]_reg/D                   u_clock_control.core_rst_n_q_reg/QN     (func, SS)
+    slack  max  setup  0.003917  u_mover.ir_addr[0]_reg/D                   u_clock_control.core_rst_n_q_reg/QN     (func, SS)
+    slack  max  setup  0.006501  u_park_queue.free_q[145]_reg/D             u_remap_directory.d4_match[24]_reg/QN   (func, SS)
+    slack  min  hold   0.002331  u_write_buffer.entry_data[1][2849]_reg/SI  u_write_buffer.wb_rd_data[478]_reg/QN   (func and shift, FF)
+    slack  min  hold   0.003360  u_host_egress.s_tag[15]_reg/D              u_command_unit.cr_tag[15]_reg/QN        (func and shift, FF)
+    slack  min  hold   0.004821  u_host_ingress.wb_wr_data[0]_reg/SI        scan_in[2]                              (shift, FF)
+
+The worst setup paths start at the registered copy of the core reset, which
+clears the control registers of every unit synchronously and so has the
+largest fanout of the design. The worst hold endpoints are scan inputs and
+one short register-to-register hop, each with 2 to 5 ps of slack after the
+8 ps hold uncertainty.
+
 The clock report per region, at SS on the final database and the views' SS
 SPEF::
 
