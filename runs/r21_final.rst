@@ -192,6 +192,19 @@ as before a tree, because it did not mark the tree as built, so the output
 delays counted from an ideal clock. It now marks the tree, and the line reads
 2.1 ps. The clock figures were the same both times.
 
+Release run
+-----------
+
+After the records above, ``signoff run signoff/lugano_mig.toml --release``
+judged the same build folder at commit 930f59d (the sign-off run's commit
+with the style and shared-procedure changes merged and the empty pending
+list removed). Its own comparison of runs/signoff.csv passed, and it gave::
+
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS lugano_mig: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+It took 54 min at 8 jobs.
+
 Global route trials on slew margin
 ----------------------------------
 

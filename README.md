@@ -31,6 +31,17 @@ checkout takes about 7 h 20 min, because the ECO still routes every net again
 (2 h 30 min) to add 48 buffers for slew and capacitance, and it has not been
 run as one piece.
 
+## Release 1.0
+
+This commit is release 1.0. Its figures come from run R21 (flow of commit
+6adf8f1, sign-off run at 9250e4b, with SIGNOFF PASS), and the release run of
+the sign-off command (`signoff run signoff/lugano_mig.toml --release`) gave
+SIGNOFF PASS on the same build at commit 930f59d. The commits after 6adf8f1
+change comments, share repeated ECO procedures in one file and fix the clock
+report's timer line. The ECO scripts were compared with those of 6adf8f1 on
+R20's filled database and gave identical databases, but the flow of this
+commit has not been run end to end.
+
 ## RTL freeze
 
 The RTL was frozen at commit 99d884b, when the four-state simulation's
@@ -39,7 +50,8 @@ review or a failing test, and are recorded in runs/. None was made.
 
 ## Targets and results
 
-Every figure is from R21's final database (6_final.odb) unless the row says
+Every figure is from R21's final database (6_final.odb), built with the flow
+of commit 6adf8f1 and judged at commit 9250e4b, unless the row says
 otherwise. Timing figures that pass through an SRAM rest on the kit's
 typical-only SRAM views and are estimates.
 
@@ -114,8 +126,8 @@ checks (lock, design, bench, coverage, mutants) beside the flow through placemen
 global placement stops on an SDC warning, an unconstrained endpoint, an
 illegal macro or an unconnected supply pin, then the early sign-off run on the
 placed database and the project's floorplan check. `.ci/run` checks that the
-tools are present and calls it. From an empty build folder it took 20 minutes
-on 15 cores at commit 99e193f.
+tools are present and calls it. From a fresh clone with an empty build
+folder and an empty HOME it took 18 minutes on 15 cores at commit 0191ce1.
 
 ## Layout of the repository
 
