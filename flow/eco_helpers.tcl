@@ -100,3 +100,16 @@ proc place_changed_cells {kept} {
         $inst setPlacementStatus PLACED
     }
 }
+
+# opcodes and data of a wire, without the segment properties, to compare a
+# wire with its copy
+proc wire_codes {wire} {
+    set codes {}
+    for {set index 0} {$index < [$wire length]} {incr index} {
+        set opcode [expr {[$wire getOpcode $index] & 0x1f}]
+        if {$opcode != 12} {
+            lappend codes $opcode [$wire getData $index]
+        }
+    }
+    return $codes
+}

@@ -1,9 +1,9 @@
-# Route and fill of the ECO's changes on lugano_mig
+# Nets to route and held wires for the ECO route of lugano_mig
 
 source flow/setup.tcl
 read_db $build_dir/6_2_eco.odb
-set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
+set tech [ord::get_db_tech]
 source $build_dir/6_eco_reference.tcl
 source flow/eco_helpers.tcl
 
@@ -29,7 +29,7 @@ foreach net [$block getNets] {
     }
     set name [$net getName]
     if {![info exists net_before($name)] || $net_before($name) ne [net_pins $net]} {
-        set changed_net($name) $net
+        set route_net($name) $net
     }
 }
 set changed_insts {}
@@ -44,54 +44,165 @@ foreach inst [$block getInsts] {
     if {![info exists before($name)] || $before($name) ne $now} {
         lappend changed_insts $inst
         foreach net [signal_nets $inst] {
-            set changed_net([$net getName]) $net
+            set route_net([$net getName]) $net
         }
     }
 }
-puts "eco: $swapped cells swapped in place, [llength $changed_insts] new or changed cells, [array size changed_net] nets on them"
 
-# route
-# The router runs only when a net changed, because it reruns its first passes
-# over the whole die even for a few nets. Every net is then routed again from
-# its guides. Routing the changed nets alone stopped in the third pass on scan
-# flop pins of untouched nets with no access point left (DRT-1231).
-if {[array size changed_net]} {
-    set rerouted 0
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND}
-            || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
-            continue
-        }
-        if {[llength [$net getGuides]] == 0} {
-            utl::error FLW 402 "net [$net getName] has no global route guides for the ECO route"
-        }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-        incr rerouted
+# A few nets have lost their wires in the ECO's database although their
+# pins did not change, since the repair's incremental global route took
+# them off. They are routed too.
+set unwired 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [info exists route_net([$net getName])]
+        || [$net getWire] ne "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+        continue
     }
-    puts "eco: $rerouted nets lose their wires and are routed again from their guides"
-    detailed_route -output_drc $build_dir/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
+    set route_net([$net getName]) $net
+    incr unwired
 }
-if {![design_is_routed]} {
-    utl::error FLW 401 "nets are left unrouted after the ECO route"
-}
-check_antennas -report_file $build_dir/6_eco_antennas.rpt
+set changed [expr {[array size route_net] - $unwired}]
 
-# A net that carries a port's name but not the port would share the name
-# with the port in the written netlist.
-foreach port [$block getBTerms] {
-    set net [$block findNet [$port getName]]
-    if {$net ne "NULL" && $net ne [$port getNet]} {
-        puts "eco: net [$net getName] renamed, it is not on its port"
-        $net rename "[$net getName]_internal"
+# nets that the router named in earlier rounds
+set named 0
+if {[file exists $build_dir/6_3_route_named.txt]} {
+    set handle [open $build_dir/6_3_route_named.txt]
+    foreach name [split [string trim [read $handle]] \n] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            utl::error FLW 402 "net $name named by an earlier route round is not in the design"
+        }
+        set route_net($name) $net
+        incr named
+    }
+    close $handle
+}
+puts "eco route: $swapped cells swapped in place, [llength $changed_insts] new or changed cells,\
+    $changed nets on them, $unwired other nets without wires and $named nets named by earlier rounds"
+
+set handle [open $build_dir/6_3_route_nets.txt w]
+foreach name [lsort [array names route_net]] {
+    puts $handle $name
+}
+close $handle
+
+# guides of the nets to route
+set handle [open $build_dir/6_3_route.guide w]
+foreach name [lsort [array names route_net]] {
+    set net $route_net($name)
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+        continue
+    }
+    set guides [$net getGuides]
+    if {![llength $guides]} {
+        utl::error FLW 403 "net $name has no global route guides for the ECO route"
+    }
+    puts $handle $name
+    puts $handle "("
+    foreach guide $guides {
+        set box [$guide getBox]
+        puts $handle "[$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$guide getLayer] getName]"
+    }
+    puts $handle ")"
+}
+close $handle
+
+# held wires as special shapes
+# The router rips up every regular wire in the windows that it works on, so
+# the wires of every other net become special shapes, which it keeps as they
+# are. Segments come from odb's own path iterator. Vias and the router's
+# patches are read from the wire's opcodes, because the iterator leaves out
+# the patches.
+proc hold_wire {net} {
+    global tech
+    set wire [$net getWire]
+    set swire [odb::dbSWire_create $net ROUTED]
+    set count 0
+
+    set iterator [odb::new_dbWirePathItr]
+    set path [odb::new_dbWirePath]
+    set path_shape [odb::new_dbWirePathShape]
+    odb::dbWirePathItr_begin $iterator $wire
+    while {[odb::dbWirePathItr_getNextPath $iterator $path]} {
+        while {[odb::dbWirePathItr_getNextShape $iterator $path_shape]} {
+            set shape [odb::dbWirePathShape_shape_get $path_shape]
+            if {![$shape isVia]} {
+                odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+                incr count
+            }
+        }
+    }
+    odb::delete_dbWirePathItr $iterator
+    odb::delete_dbWirePath $path
+    odb::delete_dbWirePathShape $path_shape
+
+    set layer NULL
+    set x 0
+    set y 0
+    set length [$wire length]
+    for {set index 0} {$index < $length} {incr index} {
+        set opcode [$wire getOpcode $index]
+        set data [$wire getData $index]
+        switch [expr {$opcode & 0x1f}] {
+            0 {
+                set layer [odb::dbTechLayer_getTechLayer $tech $data]
+            }
+            4 {
+                set x $data
+            }
+            5 {
+                set y $data
+            }
+            8 {
+                set via [odb::dbTechVia_getTechVia $tech $data]
+                odb::dbSBox_create $swire $via $x $y NONE
+                incr count
+                set layer [expr {$opcode & 0x80 ? [$via getTopLayer] : [$via getBottomLayer]}]
+            }
+            14 {
+                set corners [list [expr {$x + $data}] [expr {$y + [$wire getData [expr {$index + 1}]]}] \
+                                 [expr {$x + [$wire getData [expr {$index + 2}]]}] \
+                                 [expr {$y + [$wire getData [expr {$index + 3}]]}]]
+                lassign $corners x1 y1 x2 y2
+                odb::dbSBox_create $swire $layer [expr {min($x1, $x2)}] [expr {min($y1, $y2)}] \
+                    [expr {max($x1, $x2)}] [expr {max($y1, $y2)}] NONE
+                incr count
+                incr index 3
+            }
+            3 - 11 - 12 {}
+            16 {
+                if {$data != 0} {
+                    utl::error FLW 404 "net [$net getName] has a coloured via, which the ECO route does not hold"
+                }
+            }
+            default {
+                utl::error FLW 405 "net [$net getName] has wire opcode [expr {$opcode & 0x1f}], which the ECO route does not hold"
+            }
+        }
+    }
+    odb::dbWire_destroy $wire
+    $net clearGuides
+    $net setSpecial
+    return $count
+}
+
+set held 0
+set shapes 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [info exists route_net([$net getName])] || [$net getWire] eq "NULL"} {
+        continue
+    }
+    incr shapes [hold_wire $net]
+    incr held
+}
+foreach name [array names route_net] {
+    set wire [$route_net($name) getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
     }
 }
+puts "eco route: [array size route_net] nets to route, $held nets held as $shapes special shapes"
 
-# fill and supplies
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-check_placement -verbose
-global_connect
-report_design_area
-write_db $build_dir/6_3_route.odb
+# The router crashed at its end, while it wrote access points back, on a
+# database read from odb with held wires. Read from DEF, it did not.
+write_def $build_dir/6_3_route_held.def
