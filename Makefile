@@ -3,7 +3,7 @@ BUILD     := build/$(DESIGN)
 THREADS   := 4
 ROUTE_THREADS := 12
 ROUTE_LAST_ITERATION ?= 64
-ECO_ROUTE_ROUNDS := 3
+ECO_ROUTE_ROUNDS := 4
 
 export BUILD_DIR := $(BUILD)
 export TMPDIR    := /tmp
@@ -79,7 +79,7 @@ $(eval $(call stage_inputs,global_route,$(BUILD)/4_cts.odb $(SETUP) $(SDC) flow/
 $(eval $(call stage_inputs,detail_route,$(BUILD)/5_1_grt.odb $(BUILD)/route.settings $(SETUP) flow/detail_route.tcl))
 $(eval $(call stage_inputs,finish,$(BUILD)/5_2_route.odb $(SETUP) flow/finish.tcl))
 $(eval $(call stage_inputs,extract,$(BUILD)/5_3_fill.odb $(SETUP) flow/extract.tcl))
-$(eval $(call stage_inputs,eco,$(BUILD)/5_3_fill.odb $(BUILD)/5_3_fill.spef $(SETUP) $(SDC) flow/eco.tcl flow/eco_shift.tcl flow/eco_route.tcl flow/eco_route_nets.tcl flow/eco_route_merge.tcl flow/extract.tcl flow/eco_clock.tcl flow/eco_swap.tcl flow/eco_helpers.tcl flow/clock_helpers.tcl))
+$(eval $(call stage_inputs,eco,$(BUILD)/5_3_fill.odb $(BUILD)/5_3_fill.spef $(SETUP) $(SDC) flow/eco.tcl flow/eco_shift.tcl flow/eco_route.tcl flow/eco_route_nets.tcl flow/eco_route_merge.tcl flow/eco_route_check.tcl flow/extract.tcl flow/eco_clock.tcl flow/eco_swap.tcl flow/eco_helpers.tcl flow/clock_helpers.tcl))
 
 # synthesis
 $(BUILD)/1_synth.v: $(BUILD)/synth.inputs
@@ -146,10 +146,11 @@ $(BUILD)/5_3_fill.spef: $(BUILD)/extract.inputs
 
 # The ECO repairs in the functional mode, then in the shift mode, each in a
 # session of its own. Its route holds every untouched wire and routes only
-# the changed nets, with the router's thread count. A round that leaves a
-# violation against a held wire (exit status 3) names that wire's net, and
-# the next round routes it too. The merge puts the routed nets into the
-# database, which is extracted again. Threshold-voltage swaps of the same
+# the changed nets, with the router's thread count. The routed nets are
+# merged into the database, which the router's checker reads again. A round
+# whose route or check leaves a violation against a held wire (exit status
+# 3) names that wire's net, and the next round routes it too. The final
+# database is extracted again. Threshold-voltage swaps of the same
 # size and pins then balance core_clk and mend hold in each mode without a
 # route.
 # The shift swaps move clock cells that the functional mode shares, so the
@@ -159,15 +160,20 @@ $(BUILD)/6_final.odb: $(BUILD)/eco.inputs
 	$(OPENROAD) -log $(BUILD)/6_2_eco_shift.log flow/eco_shift.tcl
 	rm -f $(BUILD)/6_3_route_named.txt
 	for round in $$(seq $(ECO_ROUTE_ROUNDS)); do \
+	    export ECO_ROUTE_ROUND=$$round ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS); \
 	    $(OPENROAD) -log $(BUILD)/6_3_route_hold_$$round.log flow/eco_route.tcl || exit 1; \
-	    ECO_ROUTE_ROUND=$$round ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) ECO_ROUTE_LOG=$(BUILD)/6_3_route_$$round.log \
-	        openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) -log $(BUILD)/6_3_route_$$round.log \
-	        flow/eco_route_nets.tcl; \
+	    ECO_ROUTE_LOG=$(BUILD)/6_3_route_$$round.log openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) \
+	        -log $(BUILD)/6_3_route_$$round.log flow/eco_route_nets.tcl; \
+	    status=$$?; \
+	    test $$status -eq 3 && continue; \
+	    test $$status -eq 0 || exit 1; \
+	    $(OPENROAD) -log $(BUILD)/6_3_route_merge_$$round.log flow/eco_route_merge.tcl || exit 1; \
+	    openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) -log $(BUILD)/6_3_route_check_$$round.log \
+	        flow/eco_route_check.tcl; \
 	    status=$$?; \
 	    test $$status -eq 3 || break; \
 	done; \
 	test $$status -eq 0
-	$(OPENROAD) -log $(BUILD)/6_3_route_merge.log flow/eco_route_merge.tcl
 	EXTRACT_STAGE=6_3_route $(OPENROAD) -log $(BUILD)/6_3_route_extract.log flow/extract.tcl
 	$(OPENROAD) -log $(BUILD)/6_4_clock.log flow/eco_clock.tcl
 	ECO_SWAP_MODE=func ECO_SWAP_STAGES="6_4_clock 6_5_swap" $(OPENROAD) -log $(BUILD)/6_5_swap.log flow/eco_swap.tcl

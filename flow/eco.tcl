@@ -189,10 +189,13 @@ if {$repair} {
 
     # slew once more
     # The electrical repair runs again with a wider margin, because the timing
-    # repairs can leave a long net a few ps over the slew limit.
+    # repairs can leave a long net a few ps over the slew limit. The margin is
+    # 20%, since the ECO route goes around held wires with more vias. In R22
+    # a 174 um net behind a new BUFx2 took 170 vias where R21's full route
+    # took 90, and its far loads read 332.7 ps against 320.
     unset_case_analysis [get_ports scan_en]
     unset_case_analysis [get_ports scan_mode]
-    repair_design -slew_margin 10 -cap_margin 5
+    repair_design -slew_margin 20 -cap_margin 5
 
     # drivers of the last slew misses
     # The driver of a net still over the slew limit takes the next drive

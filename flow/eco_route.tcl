@@ -77,8 +77,142 @@ if {[file exists $build_dir/6_3_route_named.txt]} {
     }
     close $handle
 }
+
+# shapes of a wire
+# Segments come from odb's own path iterator. Vias and the router's patches
+# are read from the wire's opcodes, because the iterator leaves out the
+# patches. A segment or patch is {layer x1 y1 x2 y2}, a via {via x y}.
+proc wire_shapes {net} {
+    global tech
+    set wire [$net getWire]
+    set shapes {}
+
+    set iterator [odb::new_dbWirePathItr]
+    set path [odb::new_dbWirePath]
+    set path_shape [odb::new_dbWirePathShape]
+    odb::dbWirePathItr_begin $iterator $wire
+    while {[odb::dbWirePathItr_getNextPath $iterator $path]} {
+        while {[odb::dbWirePathItr_getNextShape $iterator $path_shape]} {
+            set shape [odb::dbWirePathShape_shape_get $path_shape]
+            if {![$shape isVia]} {
+                lappend shapes [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            }
+        }
+    }
+    odb::delete_dbWirePathItr $iterator
+    odb::delete_dbWirePath $path
+    odb::delete_dbWirePathShape $path_shape
+
+    set layer NULL
+    set x 0
+    set y 0
+    set length [$wire length]
+    for {set index 0} {$index < $length} {incr index} {
+        set opcode [$wire getOpcode $index]
+        set data [$wire getData $index]
+        switch [expr {$opcode & 0x1f}] {
+            0 {
+                set layer [odb::dbTechLayer_getTechLayer $tech $data]
+            }
+            4 {
+                set x $data
+            }
+            5 {
+                set y $data
+            }
+            8 {
+                set via [odb::dbTechVia_getTechVia $tech $data]
+                lappend shapes [list $via $x $y]
+                set layer [expr {$opcode & 0x80 ? [$via getTopLayer] : [$via getBottomLayer]}]
+            }
+            14 {
+                set x1 [expr {$x + $data}]
+                set y1 [expr {$y + [$wire getData [expr {$index + 1}]]}]
+                set x2 [expr {$x + [$wire getData [expr {$index + 2}]]}]
+                set y2 [expr {$y + [$wire getData [expr {$index + 3}]]}]
+                lappend shapes [list $layer [expr {min($x1, $x2)}] [expr {min($y1, $y2)}] \
+                                    [expr {max($x1, $x2)}] [expr {max($y1, $y2)}]]
+                incr index 3
+            }
+            3 - 11 - 12 {}
+            16 {
+                if {$data != 0} {
+                    utl::error FLW 404 "net [$net getName] has a coloured via, which the ECO route does not hold"
+                }
+            }
+            default {
+                utl::error FLW 405 "net [$net getName] has wire opcode [expr {$opcode & 0x1f}], which the ECO route does not hold"
+            }
+        }
+    }
+    return $shapes
+}
+
+# wires over new or changed cells
+# A held wire on M1 or M2, or a V1 via, inside a new or changed cell would
+# short to the cell's own shapes or block its pins, and the router does not
+# report a held shape against a cell. Such nets are routed too. The cells
+# are binned by micron for the search.
+set bin 1000
+foreach inst $changed_insts {
+    set box [$inst getBBox]
+    for {set bin_x [expr {[$box xMin] / $bin}]} {$bin_x <= [$box xMax] / $bin} {incr bin_x} {
+        for {set bin_y [expr {[$box yMin] / $bin}]} {$bin_y <= [$box yMax] / $bin} {incr bin_y} {
+            lappend cell_bins($bin_x,$bin_y) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+}
+
+proc over_changed_cell {shapes} {
+    global bin cell_bins
+    foreach shape $shapes {
+        if {[llength $shape] == 3} {
+            lassign $shape via x1 y1
+            if {[[$via getBottomLayer] getName] ne "M1"} {
+                continue
+            }
+            set x2 $x1
+            set y2 $y1
+        } else {
+            lassign $shape layer x1 y1 x2 y2
+            if {[$layer getName] ni {M1 M2}} {
+                continue
+            }
+        }
+        for {set bin_x [expr {$x1 / $bin}]} {$bin_x <= $x2 / $bin} {incr bin_x} {
+            for {set bin_y [expr {$y1 / $bin}]} {$bin_y <= $y2 / $bin} {incr bin_y} {
+                if {![info exists cell_bins($bin_x,$bin_y)]} {
+                    continue
+                }
+                foreach box $cell_bins($bin_x,$bin_y) {
+                    lassign $box left bottom right top
+                    if {$x1 < $right && $x2 > $left && $y1 < $top && $y2 > $bottom} {
+                        return 1
+                    }
+                }
+            }
+        }
+    }
+    return 0
+}
+
+set over_cells 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [info exists route_net([$net getName])] || [$net getWire] eq "NULL"} {
+        continue
+    }
+    set shapes [wire_shapes $net]
+    if {[over_changed_cell $shapes]} {
+        set route_net([$net getName]) $net
+        incr over_cells
+    } else {
+        set held_shapes([$net getName]) $shapes
+    }
+}
+
 puts "eco route: $swapped cells swapped in place, [llength $changed_insts] new or changed cells,\
-    $changed nets on them, $unwired other nets without wires and $named nets named by earlier rounds"
+    $changed nets on them, $unwired other nets without wires, $over_cells nets with wires over those cells\
+    and $named nets named by earlier rounds"
 
 set handle [open $build_dir/6_3_route_nets.txt w]
 foreach name [lsort [array names route_net]] {
@@ -110,89 +244,19 @@ close $handle
 # held wires as special shapes
 # The router rips up every regular wire in the windows that it works on, so
 # the wires of every other net become special shapes, which it keeps as they
-# are. Segments come from odb's own path iterator. Vias and the router's
-# patches are read from the wire's opcodes, because the iterator leaves out
-# the patches.
-proc hold_wire {net} {
-    global tech
-    set wire [$net getWire]
+# are.
+set held 0
+set count 0
+foreach name [array names held_shapes] {
+    set net [$block findNet $name]
     set swire [odb::dbSWire_create $net ROUTED]
-    set count 0
-
-    set iterator [odb::new_dbWirePathItr]
-    set path [odb::new_dbWirePath]
-    set path_shape [odb::new_dbWirePathShape]
-    odb::dbWirePathItr_begin $iterator $wire
-    while {[odb::dbWirePathItr_getNextPath $iterator $path]} {
-        while {[odb::dbWirePathItr_getNextShape $iterator $path_shape]} {
-            set shape [odb::dbWirePathShape_shape_get $path_shape]
-            if {![$shape isVia]} {
-                odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-                incr count
-            }
-        }
+    foreach shape $held_shapes($name) {
+        odb::dbSBox_create $swire {*}$shape NONE
+        incr count
     }
-    odb::delete_dbWirePathItr $iterator
-    odb::delete_dbWirePath $path
-    odb::delete_dbWirePathShape $path_shape
-
-    set layer NULL
-    set x 0
-    set y 0
-    set length [$wire length]
-    for {set index 0} {$index < $length} {incr index} {
-        set opcode [$wire getOpcode $index]
-        set data [$wire getData $index]
-        switch [expr {$opcode & 0x1f}] {
-            0 {
-                set layer [odb::dbTechLayer_getTechLayer $tech $data]
-            }
-            4 {
-                set x $data
-            }
-            5 {
-                set y $data
-            }
-            8 {
-                set via [odb::dbTechVia_getTechVia $tech $data]
-                odb::dbSBox_create $swire $via $x $y NONE
-                incr count
-                set layer [expr {$opcode & 0x80 ? [$via getTopLayer] : [$via getBottomLayer]}]
-            }
-            14 {
-                set corners [list [expr {$x + $data}] [expr {$y + [$wire getData [expr {$index + 1}]]}] \
-                                 [expr {$x + [$wire getData [expr {$index + 2}]]}] \
-                                 [expr {$y + [$wire getData [expr {$index + 3}]]}]]
-                lassign $corners x1 y1 x2 y2
-                odb::dbSBox_create $swire $layer [expr {min($x1, $x2)}] [expr {min($y1, $y2)}] \
-                    [expr {max($x1, $x2)}] [expr {max($y1, $y2)}] NONE
-                incr count
-                incr index 3
-            }
-            3 - 11 - 12 {}
-            16 {
-                if {$data != 0} {
-                    utl::error FLW 404 "net [$net getName] has a coloured via, which the ECO route does not hold"
-                }
-            }
-            default {
-                utl::error FLW 405 "net [$net getName] has wire opcode [expr {$opcode & 0x1f}], which the ECO route does not hold"
-            }
-        }
-    }
-    odb::dbWire_destroy $wire
+    odb::dbWire_destroy [$net getWire]
     $net clearGuides
     $net setSpecial
-    return $count
-}
-
-set held 0
-set shapes 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [info exists route_net([$net getName])] || [$net getWire] eq "NULL"} {
-        continue
-    }
-    incr shapes [hold_wire $net]
     incr held
 }
 foreach name [array names route_net] {
@@ -201,7 +265,7 @@ foreach name [array names route_net] {
         odb::dbWire_destroy $wire
     }
 }
-puts "eco route: [array size route_net] nets to route, $held nets held as $shapes special shapes"
+puts "eco route: [array size route_net] nets to route, $held nets held as $count special shapes"
 
 # The router crashed at its end, while it wrote access points back, on a
 # database read from odb with held wires. Read from DEF, it did not.
