@@ -26,6 +26,7 @@ set minutes [expr {([clock seconds] - $start) / 60.0}]
 if {![file exists $report]} {
     utl::error FLW 421 "the router's check wrote no report"
 }
+# Net names keep the report's backslashes, as in flow/eco_route_nets.tcl.
 set violations 0
 set named {}
 set handle [open $report]
@@ -34,7 +35,7 @@ foreach line [split [read $handle] \n] {
         incr violations
     }
     if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-        foreach source $sources {
+        foreach source [regexp -all -inline {\S+} $sources] {
             if {[regexp {^net:(.+)$} $source -> name] && $name ni $route_nets && $name ni $named} {
                 set net [$block findNet $name]
                 if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {

@@ -33,7 +33,18 @@ proc encode_wire {net codes} {
                 if {($opcode & 0xe0) != 0x60} {
                     utl::error FLW 411 "net [$net getName] has a path that is not of type ROUTED"
                 }
-                odb::dbWireEncoder_newPath $encoder [odb::dbTechLayer_getTechLayer $tech $data] ROUTED
+                set layer [odb::dbTechLayer_getTechLayer $tech $data]
+                # A net with a non-default rule gives it right after the path.
+                # It is the net's own rule for the layer, and the comparison
+                # after the merge checks its number.
+                set next [lindex $codes [expr {$index + 2}]]
+                if {$next ne "" && ($next & 0x1f) == 3} {
+                    set rule [[$net getNonDefaultRule] getLayerRule $layer]
+                    odb::dbWireEncoder_newPath $encoder $layer ROUTED $rule
+                    incr index 2
+                } else {
+                    odb::dbWireEncoder_newPath $encoder $layer ROUTED
+                }
                 set x ""
                 set y ""
                 set started 0

@@ -23,8 +23,9 @@ if {![llength $route_nets]} {
 }
 
 # route
-# Sixteen passes are enough for these few nets. A violation that is left
-# against a held wire goes to the next round, with that wire's net.
+# Sixteen passes are enough for these nets. In R22 and R23 whatever was left
+# after the sixth pass stayed to the last, against a held wire, and such a
+# violation goes to the next round with that wire's net.
 set start [clock seconds]
 set drc_file $build_dir/6_3_route_drc_$round.rpt
 file delete $drc_file
@@ -44,16 +45,22 @@ if {[catch {detailed_route -output_drc $drc_file -droute_end_iter 16 -verbose 1}
 set minutes [expr {([clock seconds] - $start) / 60.0}]
 
 # nets that the router names
+# The report escapes brackets in net names, so the sources are split at
+# spaces rather than read as a Tcl list, which would drop the backslashes.
 set violations 0
 set named {}
+set marker_boxes {}
 if {[file exists $drc_file]} {
     set handle [open $drc_file]
     foreach line [split [read $handle] \n] {
         if {[string match "violation type:*" $line]} {
             incr violations
         }
+        if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
+            lappend marker_boxes [list $x1 $y1 $x2 $y2]
+        }
         if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-            foreach source $sources {
+            foreach source [regexp -all -inline {\S+} $sources] {
                 if {[regexp {^net:(.+)$} $source -> name]} {
                     set net [$block findNet $name]
                     if {$net ne "NULL" && [$net isSpecial] && [$net getSigType] ni {POWER GROUND} && $name ni $named} {
@@ -65,6 +72,47 @@ if {[file exists $drc_file]} {
     }
     close $handle
 }
+
+# held wires beside markers between routed nets
+# Where the markers name no held net, the held nets with shapes within half
+# a micron of a marker are named instead, since a held wire next to it can
+# keep the router from clearing it.
+if {$violations && ![llength $named]} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set windows {}
+    foreach box $marker_boxes {
+        lassign $box x1 y1 x2 y2
+        lappend windows [list [expr {round(($x1 - 0.5) * $dbu)}] [expr {round(($y1 - 0.5) * $dbu)}] \
+                             [expr {round(($x2 + 0.5) * $dbu)}] [expr {round(($y2 + 0.5) * $dbu)}]]
+    }
+    foreach net [$block getNets] {
+        if {![$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set near 0
+        foreach swire [$net getSWires] {
+            foreach sbox [$swire getWires] {
+                foreach window $windows {
+                    lassign $window left bottom right top
+                    if {[$sbox xMin] < $right && [$sbox xMax] > $left && [$sbox yMin] < $top && [$sbox yMax] > $bottom} {
+                        set near 1
+                        break
+                    }
+                }
+                if {$near} {
+                    break
+                }
+            }
+            if {$near} {
+                break
+            }
+        }
+        if {$near} {
+            lappend named [$net getName]
+        }
+    }
+}
+
 foreach pin $access_pins {
     set iterm [$block findITerm $pin]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {

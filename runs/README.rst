@@ -221,3 +221,23 @@ RTL, and a run that changes it says why in its record.
      - 0 after 7 passes; sign-off routing, DRC and LVS pass
      - 21,263 with SRAM (60.67% of the core)
      - 97,395
+   * - R22 the ECO's route of the changed nets alone, on R20's filled database, sign-off run
+     - f46244d
+     - ECO as in R21, route of 130 of 98,549 nets in two rounds (18 min 52 s, 19.5 GB), extraction, clock balance (25 swaps), GDS, views, sign-off run and own checks: SIGNOFF FAIL on 2 shorts, 15 corner spacing markers and 2 slew misses beside held wires; own checks pass
+     - +3.7 (signoff, routed and extracted)
+     - 0
+     - +3.7 (func and shift, FF)
+     - 0
+     - 0 from the router; sign-off routing check 59 markers, DRC 15, LVS 2 shorts
+     - 21,263 with SRAM
+     - 97,395
+   * - R23 the ECO route with held nets over changed cells routed, a 20% slew margin and a check of the merged database
+     - e6513c9, then the scripts of this commit by hand
+     - ECO repair (148 buffers, 7 and 4 hold buffers), route of 707 and then 748 nets in two rounds to 0 router violations, merge with 0 antenna violations; the check of the merged database ran out of memory and was stopped; no final database, no sign-off run
+     - +7.7 after the ECO's repair (own estimate); not read after the route
+     - 0 after the ECO's repair
+     - +6.0 (func, FF) after the ECO's repair
+     - 0
+     - 0 from the router in round 2; not checked
+     - not read
+     - not read

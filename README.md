@@ -20,27 +20,34 @@ cells red. The dark grey blocks are the SRAMs: the four directory banks in the
 north-west, the arrival bitmap and the two park entry SRAMs in the centre
 column, and the four landing buffer SRAMs in the east.
 
-**Status: signed off on run R21.** The sign-off command gave SIGNOFF PASS on
-the final database of R21 (flow of commit 6adf8f1, sign-off run at 9250e4b),
-and every one of the project's own checks passed on it
-(runs/r21_final.rst). signoff/pending is empty. The build was made from an
-empty build folder, but in two sessions: R20 built every stage up to the
-filled database and its extraction, and R21 ran the ECO and the sign-off run
-in the same build folder. A single uninterrupted make signoff from a clean
-checkout takes about 7 h 20 min, because the ECO still routes every net again
-(2 h 30 min) to add 48 buffers for slew and capacitance, and it has not been
-run as one piece.
+**Status: release 1.0 is signed off on run R21; the flow of this commit is
+not.** The sign-off command gave SIGNOFF PASS on the final database of R21
+(flow of commit 6adf8f1, sign-off run at 9250e4b), and every one of the
+project's own checks passed on it (runs/r21_final.rst). That build was made
+from an empty build folder, but in two sessions, and its ECO routed every
+net again (2 h 31 min) to add 48 buffers, so one make signoff from a clean
+checkout took about 7 h 20 min.
+
+The ECO now routes only the nets that it changed and holds every other wire
+(runs/r22_eco_route.rst). On R20's filled database this route took 18 min 52 s
+at a 19.5 GB peak (R22), but the sign-off command failed R22's final database
+on 2 shorts, 15 corner spacing markers and 2 slew misses that the held wires
+caused. The flow was changed for all three causes. Its next run (R23,
+runs/r23_eco_route.rst) routed 748 nets in two rounds to zero router
+violations, but the router's check of the merged database, which the ECO
+now runs, ran out of the machine's 47 GB over the whole die. Until that
+check runs in windows, make final stops there, and the flow of this commit
+has no final database. The sign-off command's own check of R23 was not
+run.
 
 ## Release 1.0
 
-This commit is release 1.0. Its figures come from run R21 (flow of commit
+Release 1.0 is commit 27d67ba. Its figures come from run R21 (flow of commit
 6adf8f1, sign-off run at 9250e4b, with SIGNOFF PASS), and the release run of
 the sign-off command (`signoff run signoff/lugano_mig.toml --release`) gave
-SIGNOFF PASS on the same build at commit 930f59d. The commits after 6adf8f1
-change comments, share repeated ECO procedures in one file and fix the clock
-report's timer line. The ECO scripts were compared with those of 6adf8f1 on
-R20's filled database and gave identical databases, but the flow of this
-commit has not been run end to end.
+SIGNOFF PASS on the same build at commit 930f59d. Release 1.1, with the ECO
+route of the changed nets and one uninterrupted make signoff from a clean
+checkout, has not been made.
 
 ## RTL freeze
 
@@ -100,7 +107,7 @@ rumur (Debian package `rumur`) and a C compiler.
 | `make cts` | planned clock trees (4_1_tree.odb), then scan chains ordered by leaf clock net, timing repair in func and hold repair in shift, 4_cts.odb |
 | `make global_route` | global route and repair on its parasitics, 5_1_grt.odb |
 | `make route` | detailed route, 5_2_route.odb. At 12 threads it converges in about 2 h 32 min with a 39 GB peak (R20), so it must run alone, and it cannot resume from a routed database (R15) |
-| `make final` | fill (5_3_fill.odb), its extraction in a session of its own, and the ECO on those parasitics: threshold-voltage swaps for setup and slew and, only where they leave a miss, a buffering repair (6_1_eco.odb); the same in the shift mode for hold (6_2_eco.odb); a route of the changed nets alone, with every other wire held, in rounds that add any held net the router names, then fill (6_3_route.odb); a new extraction; core_clk balance by threshold-voltage swaps of clock cells (6_4_clock.odb); and hold swaps of clock cells, later above a launching register or earlier above a capturing one, in the functional mode, the shift mode and the functional mode again (6_5_swap.odb, 6_6_swap.odb, 6_final.odb) |
+| `make final` | fill (5_3_fill.odb), its extraction in a session of its own, and the ECO on those parasitics: threshold-voltage swaps for setup and slew and, only where they leave a miss, a buffering repair (6_1_eco.odb); the same in the shift mode for hold (6_2_eco.odb); a route of the changed nets alone, with every other wire held, in rounds that add any held net that the router or its checker names, then fill (6_3_route.odb); a new extraction; core_clk balance by threshold-voltage swaps of clock cells (6_4_clock.odb); and hold swaps of clock cells, later above a launching register or earlier above a capturing one, in the functional mode, the shift mode and the functional mode again (6_5_swap.odb, 6_6_swap.odb, 6_final.odb) |
 | `make gds` | GDS of the final database, streamed with KLayout |
 | `make views` | hand-off netlist, LEF abstract, SPEF and Liberty at SS, TT and FF, constraints by mode |
 | `make check_lef` | the LEF abstract's size, pins and sides against the GDS |
