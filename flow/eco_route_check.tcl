@@ -12,31 +12,64 @@ close $handle
 
 # In R22 the router left corner spacing violations between its new wires
 # and held special shapes, which it did not report, so the merged database,
-# where every wire is regular again, is checked once more. The checker does not
-# need the guides, which it would otherwise read for every net.
+# where every wire is regular again, is checked once more. The checker does
+# not need the guides, which it would otherwise read for every net. Over the
+# whole die it held 47 GB within two minutes (R23), so it runs in windows of
+# 40 um, each in about 25 s and 9 GB.
 foreach net [$block getNets] {
     $net clearGuides
 }
 set start [clock seconds]
-set report $build_dir/6_3_route_check_$round.rpt
-file delete $report
-drt::check_drc -output_file $report
+set die [$block getDieArea]
+set step 40000
+set reports {}
+for {set x [$die xMin]} {$x < [$die xMax]} {incr x $step} {
+    for {set y [$die yMin]} {$y < [$die yMax]} {incr y $step} {
+        set report $build_dir/6_3_route_check_${round}_[llength $reports].rpt
+        file delete $report
+        drt::check_drc -box [list $x $y [expr {min($x + $step, [$die xMax])}] [expr {min($y + $step, [$die yMax])}]] \
+            -output_file $report
+        if {![file exists $report]} {
+            utl::error FLW 421 "the router's check wrote no report for the window at ($x, $y)"
+        }
+        lappend reports $report
+    }
+}
 set minutes [expr {([clock seconds] - $start) / 60.0}]
 
-if {![file exists $report]} {
-    utl::error FLW 421 "the router's check wrote no report"
-}
+# Only markers on a routed net count. The full route leaves markers between
+# untouched nets that the sign-off command passes (42 in one window of R21's
+# signed-off database), and those are reported but not judged here. A marker
+# on the edge of two windows is counted in both.
 # Net names keep the report's backslashes, as in flow/eco_route_nets.tcl.
 set violations 0
+set untouched 0
 set named {}
-set handle [open $report]
-foreach line [split [read $handle] \n] {
-    if {[string match "violation type:*" $line]} {
-        incr violations
-    }
-    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+foreach report $reports {
+    set handle [open $report]
+    set text [read $handle]
+    close $handle
+    foreach marker [regexp -all -inline {violation type:[^\n]*\n[^\n]*srcs:[^\n]*} $text] {
+        regexp {srcs:([^\n]*)} $marker -> sources
+        set nets {}
         foreach source [regexp -all -inline {\S+} $sources] {
-            if {[regexp {^net:(.+)$} $source -> name] && $name ni $route_nets && $name ni $named} {
+            if {[regexp {^net:(.+)$} $source -> name]} {
+                lappend nets $name
+            }
+        }
+        set routed 0
+        foreach name $nets {
+            if {$name in $route_nets} {
+                set routed 1
+            }
+        }
+        if {!$routed} {
+            incr untouched
+            continue
+        }
+        incr violations
+        foreach name $nets {
+            if {$name ni $route_nets && $name ni $named} {
                 set net [$block findNet $name]
                 if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
                     lappend named $name
@@ -45,8 +78,8 @@ foreach line [split [read $handle] \n] {
         }
     }
 }
-close $handle
-puts [format "eco route: check of round %d, %d violations, %.1f min" $round $violations $minutes]
+puts [format "eco route: check of round %d, %d windows, %d violations on routed nets, %d between untouched nets, %.1f min" \
+    $round [llength $reports] $violations $untouched $minutes]
 
 if {$violations} {
     if {![llength $named]} {

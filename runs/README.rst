@@ -233,11 +233,11 @@ RTL, and a run that changes it says why in its record.
      - 97,395
    * - R23 the ECO route with held nets over changed cells routed, a 20% slew margin and a check of the merged database
      - e6513c9, then the scripts of this commit by hand
-     - ECO repair (148 buffers, 7 and 4 hold buffers), route of 707 and then 748 nets in two rounds to 0 router violations, merge with 0 antenna violations; the check of the merged database ran out of memory and was stopped; no final database, no sign-off run
+     - ECO repair (148 buffers, 7 and 4 hold buffers), route of 707 and then 748 nets in two rounds to 0 router violations, merge with 0 antenna violations; the check of the merged database ran out of memory over the whole die, then in 40 um windows found 354 markers on routed nets (6.4 min); no final database, no sign-off run
      - +7.7 after the ECO's repair (own estimate); not read after the route
      - 0 after the ECO's repair
      - +6.0 (func, FF) after the ECO's repair
      - 0
-     - 0 from the router in round 2; not checked
+     - 0 from the router in round 2; 354 from its check on routed nets
      - not read
      - not read

@@ -101,22 +101,38 @@ drt::check_drc over the whole die at 12 threads) did not finish. It read the
 design without guides, as intended, and built its shape query (3.38 million
 M1 shapes), but within two minutes of the check's start it held 46.9 GB of
 the machine's 47 GB and was stopped by hand before the kernel would have
-stopped it. The check has to run in windows of the die, one after another,
-and that has not been written or measured yet.
+stopped it.
 
-R23 therefore has a merged, routed database (6_3_route.odb) that the router
-reports clean and that has no antenna violation, but no extraction, clock
-balance, hold swaps, final database or sign-off run. Its setup and hold
-after the route are not known.
+A single 40 um window took 27 s and 8.8 GB. The same window of R21's
+signed-off database, routed in full, carries 42 markers of the checker
+(29 end-of-line keep-outs, 5 corner spacings and others) that the sign-off
+command passed, so a count of every marker cannot be the stage's measure.
+The check now runs in 40 um windows and judges only markers on a routed
+net. Run once on R23's merged database (round 2)::
+
+    eco route: check of round 2, 30 windows, 354 violations on routed nets, 1257 between untouched nets, 6.4 min
+
+at an 11.4 GB peak. The markers over all windows are mostly end-of-line
+keep-outs (896), corner spacings (393) and metal spacings (207), and those
+on routed nets name 306 held nets beyond the 41 that round 2 routed. So
+the router's new wires break end-of-line and corner rules against held
+special shapes far more often than R22's sign-off run showed for 130 nets,
+and R23's database is not clean. A third round with those nets was not run
+in this session, and whether the rounds converge is not known.
+
+R23 therefore has no extraction, clock balance, hold swaps, final database
+or sign-off run. Its setup and hold after the route are not known.
 
 Open after R23
 --------------
 
-- The check of the merged database runs out of memory over the whole die.
-  The make recipe calls it, so make final stops there until it works in
-  windows.
-- The route of 748 nets took two rounds of 19 and 13 min, against R22's
-  8.5 and 7.7 min for 130 nets, since the 20% slew margin added 100
-  buffers. Whether these clear R22's slew misses is not known until a
-  sign-off run.
+- The route leaves rule breaks against held wires that only the check of
+  the merged database sees: 354 markers on routed nets after two rounds.
+  The next step is to run the rounds to their bound and see whether they
+  converge, and otherwise to give the router the neighbours of every
+  routed net as regular wires in the first round (for example every net
+  with a shape within a micron of a routed net's guides).
+- The route of 748 nets took rounds of 19 and 13 min, against R22's 8.5 and
+  7.7 min for 130 nets, since the 20% slew margin added 100 buffers.
+  Whether these clear R22's slew misses is not known until a sign-off run.
 - One make signoff from a clean checkout with this ECO has not been run.

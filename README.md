@@ -35,10 +35,9 @@ on 2 shorts, 15 corner spacing markers and 2 slew misses that the held wires
 caused. The flow was changed for all three causes. Its next run (R23,
 runs/r23_eco_route.rst) routed 748 nets in two rounds to zero router
 violations, but the router's check of the merged database, which the ECO
-now runs, ran out of the machine's 47 GB over the whole die. Until that
-check runs in windows, make final stops there, and the flow of this commit
-has no final database. The sign-off command's own check of R23 was not
-run.
+now runs in 40 um windows, found 354 markers on routed nets against held
+wires, so the route does not converge yet and the flow of this commit has
+no final database. The sign-off command was not run on R23.
 
 ## Release 1.0
 
