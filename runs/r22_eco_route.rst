@@ -31,8 +31,9 @@ How the route holds the other wires
 
 The router rips up every regular wire in the windows that it works on, and
 marking wires FIXED does not stop it (R18). Special wires it keeps. The
-stage therefore runs in three sessions, with up to three rounds of the
-first two:
+stage therefore ran in three OpenROAD sessions in R22, with up to three
+rounds of the first two (a fourth session, the check of the merged
+database, and a bound of four rounds came after R22):
 
 - flow/eco_route.tcl reads 6_2_eco.odb and lists the nets to route: the
   nets whose pins changed or moved, nets left without a wire, and the nets

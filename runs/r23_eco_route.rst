@@ -117,8 +117,8 @@ keep-outs (896), corner spacings (393) and metal spacings (207), and those
 on routed nets name 306 held nets beyond the 41 that round 2 routed. So
 the router's new wires break end-of-line and corner rules against held
 special shapes far more often than R22's sign-off run showed for 130 nets,
-and R23's database is not clean. A third round with those nets was not run
-in this session, and whether the rounds converge is not known.
+and R23's database is not clean. A third round with those nets was not run,
+and whether the rounds converge is not known.
 
 R23 therefore has no extraction, clock balance, hold swaps, final database
 or sign-off run. Its setup and hold after the route are not known.
