@@ -1,7 +1,8 @@
 // Clock roots, regional gates, wake logic and reset synchronizers.
 // Both clocks pass a scan mux at their root. The muxed core clock feeds four regional gates
-// and the ungated always-on branch. Each gate enable is an always-on register that opens on
-// its region's wake terms, stays open 16 cycles after the last one, and is forced open
+// and the ungated always-on branch. The four gates share one enable register, so every
+// transfer between two regions falls on an edge that both of them see. The enable opens on
+// any region's pending work, stays open 16 cycles after the last of it, and is forced open
 // while the core reset is active.
 module clock_control (
   input  logic core_clk,
@@ -39,8 +40,7 @@ module clock_control (
 );
 
   logic clk_core_root;
-  logic en_slot_q;
-  logic en_mover_q;
+  logic en_core_q;
 
   // scan muxes
   clock_mux u_core_mux (
@@ -99,12 +99,9 @@ module clock_control (
     .q   (far_draining_sync)
   );
 
-  // wake terms
+  // wake term
   logic m2s_wake_q;
-  logic wake_host;
-  logic wake_dir;
-  logic wake_slot;
-  logic wake_mover;
+  logic wake_core;
 
   always_ff @(posedge clk_aon) begin
     if (!core_rst_n_q) begin
@@ -114,18 +111,13 @@ module clock_control (
     end
   end
 
-  assign wake_host = m2s_wake_q || host_busy || dir_to_host || slot_busy || mover_busy;
-  assign wake_dir = m2s_wake_q || host_busy || dir_busy || mover_busy;
-  assign wake_slot = m2s_wake_q || host_busy || dir_busy || slot_busy || mover_busy;
-  // A far reset wakes the mover region, whose FIFO halves and reissue logic
-  // must see it.
-  assign wake_mover = dir_busy || slot_busy || mover_busy || far_in_reset_sync;
+  // A far reset wakes the regions too, because the core halves of the async
+  // FIFOs sit in the mover region and must see it.
+  assign wake_core = m2s_wake_q || host_busy || dir_busy || dir_to_host || slot_busy || mover_busy
+                     || far_in_reset_sync;
 
-  // enables and hold counters
-  logic [3:0] hold_host_q;
-  logic [3:0] hold_dir_q;
-  logic [3:0] hold_slot_q;
-  logic [3:0] hold_mover_q;
+  // enable and hold counter
+  logic [3:0] hold_q;
   logic       in_reset;
 
   // The synchronizer output opens the gates one edge before the registered reset does.
@@ -133,51 +125,42 @@ module clock_control (
 
   always_ff @(posedge clk_aon) begin
     if (!core_rst_n_q) begin
-      en_host_q <= 1'b1;
-      en_dir_q <= 1'b1;
-      en_slot_q <= 1'b1;
-      en_mover_q <= 1'b1;
-      hold_host_q <= 4'd0;
-      hold_dir_q <= 4'd0;
-      hold_slot_q <= 4'd0;
-      hold_mover_q <= 4'd0;
+      en_core_q <= 1'b1;
+      hold_q <= 4'd0;
     end else begin
-      en_host_q <= in_reset || wake_host || (hold_host_q != 4'd0);
-      en_dir_q <= in_reset || wake_dir || (hold_dir_q != 4'd0);
-      en_slot_q <= in_reset || wake_slot || (hold_slot_q != 4'd0);
-      en_mover_q <= in_reset || wake_mover || (hold_mover_q != 4'd0);
-      hold_host_q <= wake_host ? 4'd15 : hold_host_q - 4'(hold_host_q != 4'd0);
-      hold_dir_q <= wake_dir ? 4'd15 : hold_dir_q - 4'(hold_dir_q != 4'd0);
-      hold_slot_q <= wake_slot ? 4'd15 : hold_slot_q - 4'(hold_slot_q != 4'd0);
-      hold_mover_q <= wake_mover ? 4'd15 : hold_mover_q - 4'(hold_mover_q != 4'd0);
+      en_core_q <= in_reset || wake_core || (hold_q != 4'd0);
+      hold_q <= wake_core ? 4'd15 : hold_q - 4'(hold_q != 4'd0);
     end
   end
+
+  assign en_host_q = en_core_q;
+  assign en_dir_q = en_core_q;
 
   // regional gates
   clock_gate u_host_gate (
     .clk         (clk_core_root),
-    .enable      (en_host_q),
+    .enable      (en_core_q),
     .test_enable (scan_en),
     .gated_clk   (clk_host)
   );
 
   clock_gate u_dir_gate (
     .clk         (clk_core_root),
-    .enable      (en_dir_q),
+    .enable      (en_core_q),
     .test_enable (scan_en),
     .gated_clk   (clk_dir)
   );
 
   clock_gate u_slot_gate (
     .clk         (clk_core_root),
-    .enable      (en_slot_q),
+    .enable      (en_core_q),
     .test_enable (scan_en),
     .gated_clk   (clk_slot)
   );
 
   clock_gate u_mover_gate (
     .clk         (clk_core_root),
-    .enable      (en_mover_q),
+    .enable      (en_core_q),
     .test_enable (scan_en),
     .gated_clk   (clk_mover)
   );
