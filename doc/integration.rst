@@ -152,12 +152,21 @@ through a two-flop synchronizer inside the block, so the chip needs no timing
 of either reset against a clock. The constraints bound the path from each
 reset pin to its synchronizer by one core period.
 
+Each reset must stay asserted for at least two cycles of its own clock
+(core_clk for core_rst_n, far_clk for far_rst_n). The registered copy of each
+reset reaches a two-flop synchronizer on the other clock (the far port's drain
+logic for the core reset, the core side's far reset status for the far reset)
+and the FIFO halves through reset synchronizers of their own. A pulse shorter
+than a cycle can reach some of these and miss others. Two cycles keep the
+registered copy asserted for at least four cycles of its own clock, which the
+other clock samples at every far_clk rate that *Lugano-MIG interface* allows.
+
 While a reset is asserted its domain's ports accept nothing. After core_rst_n
-rises the directory is swept for 256 cycles, and m2s_ready first rises about
-260 core cycles after the release. After either reset the far requests wait
-until both halves of the crossing FIFOs are out of reset. What each reset
-alone does to requests in flight is given in *Lugano-MIG specification*,
-section Resets.
+rises the directory is swept for 256 cycles, and m2s_ready first rises when
+the sweep ends, on the edge given in *Lugano-MIG interface*, Resets at the
+ports. After either reset the far requests wait until both halves of the
+crossing FIFOs are out of reset. What each reset alone does to requests in
+flight is given in *Lugano-MIG specification*, section Resets.
 
 Scan
 ====
@@ -165,8 +174,9 @@ Scan
 The block has 32 scan chains between scan_in[31:0] and scan_out[31:0]. In
 shift mode scan_mode and scan_en are both 1, scan_clk clocks every register,
 and every clock gate is held open. Both resets must stay released for the
-whole shift. The netlist of R21's final database shifted a pattern through
-all 32 chains in 1,586 shifts. No capture mode (scan_mode 1, scan_en 0) is
+whole shift. After a shift, both resets must be asserted before functional
+use. The netlist of R21's final database shifted a pattern through all 32
+chains in 1,586 shifts. No capture mode (scan_mode 1, scan_en 0) is
 constrained or signed off. Outside test the chip must tie scan_mode and
 scan_en low.
 

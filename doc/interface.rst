@@ -4,8 +4,8 @@ Lugano-MIG interface
 
 Lugano-MIG has one host port pair on the south edge (M2S in, S2M out), a
 near-tier port on the north edge and a far-tier port on the east edge. The host
-and near ports run on core_clk (1.0 GHz) and the far port on far_clk (800 MHz,
-asynchronous to core_clk). Configuration and migration commands travel in band
+and near ports run on core_clk (1.0 GHz) and the far port on far_clk, which is
+asynchronous to core_clk. Configuration and migration commands travel in band
 on M2S, and status is read back the same way. This document gives only what
 can be seen at the ports. How the engine works inside is described in
 *Lugano-MIG specification*.
@@ -66,13 +66,13 @@ Host M2S (south edge, core_clk)
 
 m2s_ready is low during a core reset and does not rise while core_rst_n is
 low. After the reset it stays low until the lookup first shows ready, which is
-when the directory sweep ends. It is also low while the host region is asleep
-(see `Clock gating at the ports`_). It is high only if at least two write
-buffer entries were free in the cycle before, whatever the next message is,
-and a MemWr then in the ingress register counts as having taken its entry. m2s_ready may also be low whenever
-the engine is not ready for the next message, for example while the ingress
-register and its skid are both full behind a PROMOTE or UNMAP that holds the
-lookup.
+when the directory sweep ends (see `Resets at the ports`_). It is also low
+while the regional gates are closed (see `Clock gating at the ports`_). It is
+high only if at least two write buffer entries were free in the cycle before,
+whatever the next message is, and a MemWr then in the ingress register counts
+as having taken its entry. m2s_ready may also be low whenever the engine is
+not ready for the next message, for example while the ingress register and
+its skid are both full behind a PROMOTE or UNMAP that holds the lookup.
 
 Host S2M (south edge, core_clk)
 -------------------------------
@@ -248,7 +248,7 @@ Clocks, resets and test
    * - far_clk
      - in
      - 1
-     - 800 MHz far clock, east centre
+     - far clock of 400 to 800 MHz, asynchronous to core_clk, east centre
    * - far_rst_n
      - in
      - 1
@@ -378,7 +378,8 @@ CfgWr commands
      - Effect
      - Response
    * - PROMOTE
-     - maps the page to the frame and starts its migration
+     - maps the page to the frame and starts its migration. The frame is not
+       checked. Firmware must not map two pages to one frame.
      - Cmp once the tables are written. Err 5, 6, 4 or 3, checked in that
        order.
    * - UNMAP
@@ -388,9 +389,9 @@ CfgWr commands
      - clears the completed count, the error flags and the four counters
      - Cmp
 
-Commands are carried out one at a time in M2S order. A MemRd or MemWr that
-follows a CfgRd or CfgWr is not looked up until that message's response has
-been queued for S2M.
+Commands are carried out one at a time in M2S order. A reserved opcode is
+handled in the same way. A MemRd or MemWr that follows a CfgRd or CfgWr is not
+looked up until that message's response has been queued for S2M.
 
 Error codes
 -----------
@@ -457,9 +458,16 @@ A CfgRd returns the status line in s2m_data. Bits not listed are 0.
      - demand fetches, far reads started by a host request for a migrating page
 
 The counters are 32 bits wide and wrap. CLEAR_STATUS clears bits [103:96],
-[95:64] and [255:128], and a core reset clears everything. Bits 104 and 105 are
-levels synchronized into the core domain and follow the far side a few cycles
-late. A PROMOTE takes the lowest-numbered free slot.
+[95:64] and [255:128], and a core reset clears everything. A PROMOTE takes the
+lowest-numbered free slot.
+
+Bits 104 and 105 are far_clk registers (the far port's drain flag and the
+registered far reset) seen through a two-flop synchronizer. A status line shows
+a change of the far side at most one far_clk cycle plus 4 core cycles after it
+happens, which is 6 core cycles at 800 MHz and 7 at 400 MHz. The far_clk cycle
+brings the change into the far register. The 4 core cycles are the wait for
+the first sampling edge, one edge of synchronizer uncertainty, the second
+synchronizer stage and the command unit's response register.
 
 The MemRd and MemWr counts go up at the lookup, which a later memory request
 reaches only after the response to the CfgRd or CfgWr has been queued (see
@@ -528,11 +536,11 @@ The near tier must:
   address returns the written data
 - reset with core_rst_n and return nothing for requests made before the reset
 
-near_rsp_ready is low during a core reset and while the directory region is
-asleep. The region stays awake while any near read is outstanding, so a
-response cannot meet a sleeping region. The engine does not send two mover
-writes of one line in one migration, and it sends a hit to a line of a
-migrating page only after that line's mover write.
+near_rsp_ready is low during a core reset and while the regional gates are
+closed. The gates stay open while any near read is outstanding, so a response
+never finds them closed. The engine does not send two mover writes of one line
+in one migration, and it sends a hit to a line of a migrating page only after
+that line's mover write.
 
 Far tier protocol
 -----------------
@@ -583,6 +591,7 @@ The far tier must:
   any order
 - keep order for one address
 - reset with far_rst_n and return nothing for requests made before the reset
+- keep the data of every write it has accepted across its own reset
 
 The far tier does not see core_rst_n and goes on answering earlier reads after
 a core reset alone. The engine discards those beats (see `Resets at the
@@ -707,7 +716,7 @@ delays a request and does not drop or reorder it.
    * - near_req_ready low
      - requests to the near tier wait. Lookups behind them wait.
    * - s2m_ready low
-     - responses wait in the engine, and the host region stays awake
+     - responses wait in the engine, and the regional gates stay open
    * - far_req_ready low
      - far requests wait in the request FIFO (8 beats)
 
@@ -734,8 +743,10 @@ Resets at the ports
      - Core reset alone
      - Far reset alone
    * - m2s_ready
-     - low from assertion until the directory sweep ends, about 260 cycles
-       after core_rst_n rises
+     - low from assertion until the directory sweep ends. It rises after the
+       261st core_clk edge that follows the rise of core_rst_n, so the first
+       message can be accepted on the 262nd edge. The reset synchronizer can
+       take the release one edge late, which moves both by one edge.
      - unaffected
    * - s2m_valid
      - low from assertion. Messages accepted before the reset get no response.
@@ -744,16 +755,19 @@ Resets at the ports
      - low from assertion. The near tier is reset too.
      - unaffected
    * - far_req_valid
-     - for up to about five far cycles after assertion, requests already in the
-       request FIFO can still be taken and issued. A write whose beat 0 has
-       been taken is finished with beat 1, and a write whose beat 1 was still
-       in the FIFO is dropped. No new request follows until all reads issued
-       before the reset, or in those cycles, have been answered.
+     - requests are taken from the request FIFO on at most the first two
+       far_clk edges after core_rst_n falls. A request already in the far
+       port's output register is still issued, and so is a write whose two
+       beats the port already holds. Beat 1 of such a write may be taken any
+       number of cycles later while far_req_ready is low. A write whose beat 1
+       was still in the FIFO is dropped. No new request follows until all
+       reads issued before the reset, or on those two edges, have been
+       answered.
      - low from assertion. After release, the far writes not yet accepted are
        sent again in their order, then the reads that had not landed, in
        landing line order with their old tags, then new requests.
    * - far_rsp beats
-     - discarded until all reads issued before the reset, or in the cycles
+     - discarded until all reads issued before the reset, or on the two edges
        after it, have been answered
      - ignored from assertion until release
    * - status
@@ -773,9 +787,13 @@ lines cannot receive stale data.
 Clock gating at the ports
 =========================
 
-The host region gets its first clock edge on the third edge after m2s_valid
-rises, and a message that wakes it is accepted on that edge at the earliest.
-The host region sleeps only after 16 cycles with no work left, including no
-response waiting for s2m_ready, so gating does not stall a response. The
-directory region sleeps only with no lookup in flight, no near request waiting
-for near_req_ready and no near read outstanding.
+The four regional gates open and close together on one enable. When the block
+is idle, a message wakes it as follows. If m2s_valid rises before edge 0, the
+wake register samples it at edge 0 and the enable is set at edge 1. m2s_ready
+rises after edge 1, and the message is accepted at edge 2 at the earliest, the
+first edge that the gates let through.
+
+The gates close only after 16 cycles in which no region has work left. That
+includes a response waiting for s2m_ready, a near request waiting for
+near_req_ready and an outstanding near read, so gating does not stall a
+transfer at a port.

@@ -24,8 +24,8 @@ given in *Lugano-MIG interface*.
      - Instances
    * - always on
      - clock_control
-     - scan clock muxes, four regional gates, wake and enable registers, reset
-       synchronizers
+     - scan clock muxes, four regional gates on one enable register, wake
+       register, reset synchronizers
      - 600
    * - host path
      - host_ingress
@@ -573,8 +573,8 @@ pointer synchronizer delay with room to spare.
 Clock regions and gating
 ========================
 
-The core_clk logic is split into four regions, each behind one gate at the root,
-plus a small always-on cluster.
+The core_clk logic is split into four regions, each behind its own gate at the
+root, plus a small always-on cluster.
 
 .. list-table::
    :header-rows: 1
@@ -614,59 +614,54 @@ Each unit reports its pending work as level signals driven from registers.
    * - dir_busy
      - the skid in front of D0 or any of D0 to D4 is valid, a near request is
        held in the near port's register or skid (mover writes too), near reads
-       are outstanding, a hit-write Cmp is pending, a command sequence runs, or
-       the directory is being swept
+       are outstanding, a near response is captured, a hit-write Cmp is
+       pending, a command sequence runs, or the directory is being swept
    * - dir_to_host
      - near reads are outstanding, a near response is captured, or a hit-write
        Cmp is pending
    * - slot_busy
      - a slot is active, a tracker is open, or an entry is parked
    * - mover_busy
-     - the mover queue is not empty, a page is streaming, far requests or
-       events are outstanding, responses or far writes are pending, or a
+     - the mover queue is not empty, a page is streaming, far requests are
+       queued or outstanding, an event or a landed line waits or is being
+       served, a response, near line write or far write is pending, or a
        reissue is pending
 
-clock_control combines them into one wake term per region.
+The four gates share one enable. clock_control ORs all five signals with
+m2s_wake and the synchronized far reset into one wake term. m2s_wake is an
+always-on register that samples m2s_valid. The enable is an always-on register
+that is set by the wake term and held for 16 cycles after the term falls.
+While core_rst_n is asserted the enable is forced on, so that the synchronous
+resets see edges. In shift mode the gates are open through their test enables.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 16 84
+The rule behind the shared enable is that every transfer between two gated
+regions falls on an edge that both regions see, in each direction. This covers
+every handshake between regions and its ready (the lookup handshake between
+ingress and D0 among them), the one-cycle frees of write buffer and park
+entries, and the write buffer reads of the lookup and the mover. Every pair of
+regions exchanges such transfers, so the regions open and close together. The
+gates stay separate because each one drives its own trunk to its region. When
+the block is idle, all four regions are gated.
 
-   * - Region
-     - Woken by
-   * - host
-     - m2s_wake, host_busy, dir_to_host, slot_busy, mover_busy
-   * - dir
-     - m2s_wake, host_busy, dir_busy, mover_busy
-   * - slot
-     - m2s_wake, host_busy, dir_busy, slot_busy, mover_busy
-   * - mover
-     - dir_busy, slot_busy, mover_busy, a far reset
+The far reset is in the wake term because the core halves of the async FIFOs
+sit in the mover region and must clear on it, even on a short reset that comes
+while the gates are closed and no far request is outstanding. Otherwise a core
+half keeps its old pointer, and the far half sees phantom entries once the
+gates open.
 
-m2s_wake is an always-on register that samples m2s_valid. The enable of each
-region is an always-on register next to its gate. It is set by the wake term
-and held for 16 cycles after the term falls. The mover region is woken by a far
-reset because the core halves of the async FIFOs sit there and must clear on
-it, even on a short reset that comes while the region sleeps and no far request
-is outstanding. Otherwise a core half keeps its old pointer, and the far half
-sees phantom entries once the region wakes. While core_rst_n is asserted all
-four gates are forced open, so that the synchronous resets see edges. In shift
-mode the gates are open through their test enables.
+The pending terms keep the gates open while work is outstanding anywhere in the
+block. A lone read to a resident page keeps them open while its near read is
+out and until its MemData has left. A near write held by near_req_ready keeps
+them open however long the stall lasts.
 
-The pending terms keep a region clocked while work behind it is outstanding. A
-lone read to a resident page keeps the directory region open while its near
-read is out and the host region open until its MemData has left. A near write
-held by near_req_ready keeps the directory region open however long the stall
-lasts.
-
-en_host_q and en_dir_q also qualify m2s_ready and near_rsp_ready, so neither
-port accepts while its region sleeps. Waking from idle works like this. If
-m2s_valid rises before edge 0, m2s_wake is set at edge 0 and the host, dir and
-slot enables at edge 1. m2s_ready rises after edge 1, and the message is
-accepted at edge 2, the first edge the host gate lets through. The host region
-thus gets its first clock edge on the third edge after m2s_valid rises. Each
-region downstream wakes at least a cycle before the request reaches it, because
-its wake term includes the busy signal of the region before it.
+en_host_q and en_dir_q, which qualify m2s_ready and near_rsp_ready, are the
+shared enable, so neither port accepts while the gates are closed. Waking from
+idle works like this. If m2s_valid rises before edge 0, m2s_wake is set at edge
+0 and the shared enable at edge 1. m2s_ready rises after edge 1, and the
+message is accepted at edge 2 at the earliest, the first edge that the gates
+let through. All four regions get their first clock edge there, on the third
+edge after m2s_valid rises, so the message finds every region clocked as it
+moves on.
 
 
 Floorplan
@@ -885,7 +880,9 @@ We plan the core_clk tree rather than leave it to the tree builder. The port
 feeds the scan mux and a root buffer, and then a cluster of five branches a few
 microns from the pin: one ICG per region and an ungated branch for the
 always-on cluster. Each gated branch runs as a balanced, buffered trunk on M6
-and M7, with double width and double spacing, to a tap at its region's centre.
+and M7 to a tap at its region's centre. The trunk is routed at the minimum
+width with double spacing, because even multiples of the minimum width are
+illegal on M6 and M7 in the PDK.
 The tree builder makes only the leaf trees below the taps. The always-on branch
 is short in distance but gets a separate delay trunk, matched to the other
 taps, so that its registers clock at full insertion like the rest of core_clk.
@@ -936,9 +933,10 @@ A gate enable is launched by a register at full insertion (about 300 ps) and
 captured by a gate early in the trunk (about 80 ps), so the path loses about
 220 ps of the 1,000 ps period. The setup uncertainty takes 30 ps and derating of
 the two clock paths another 20 to 30 ps. About 720 ps are left for
-clock-to-output, wire and the gate's setup. Each enable therefore comes from an
-always-on register placed beside its gate, and the logic that combines the wake
-terms sits in front of that register, on an ordinary full-cycle path.
+clock-to-output, wire and the gate's setup. The shared enable therefore comes
+from an always-on register placed beside the gates in the root cluster, and the
+logic that combines the wake terms sits in front of that register, on an
+ordinary full-cycle path.
 
 Port timing
 -----------
@@ -1042,13 +1040,16 @@ Core reset alone
    reset get no response, and migrations in flight are lost.
 3. After release the directory is swept for 256 cycles, writing 0 to one set of
    all four banks each cycle, with m2s_ready low. M2S opens when the sweep
-   ends, about 260 cycles after core_rst_n rises. All pages are then unmapped,
-   and status shows no busy slot.
+   ends (*Lugano-MIG interface*, Resets at the ports, gives the edge). All
+   pages are then unmapped, and status shows no busy slot.
 4. The far tier was not reset and still answers the reads issued before. The
-   far port keeps a count of outstanding reads that only far_rst_n clears. It
-   learns of the core reset through a synchronizer, so for up to about five far
-   cycles after core_rst_n falls it can still take requests from the request
-   FIFO and issue them. The reads among them are counted as usual.
+   far port keeps a count of outstanding reads that only far_rst_n clears. The
+   registered core reset falls on the first core_clk edge after core_rst_n and
+   clears the far half of the request FIFO at once, through that half's reset
+   synchronizer. The far port can therefore take a request from the FIFO only
+   on a far_clk edge within that core cycle and the 1.0 ns allowed for the
+   crossing. *Lugano-MIG interface*, Resets at the ports, gives the count in
+   far_clk edges. The reads among these requests are counted as usual.
 5. A write is offered only when both its beats are in far-side registers that
    a core reset leaves alone. A write whose beat 0 the far tier has taken is
    therefore finished with beat 1 from those registers. A write whose beat 1
@@ -1067,8 +1068,8 @@ Far reset alone
 1. far_req_valid goes low at once, and far response beats are ignored until the
    reset ends. The far-tier controller is reset too.
 2. The far side is cleared, its outstanding count included, along with both
-   halves of both FIFOs. The mover region is woken so that the core halves
-   clear too (see `Clock regions and gating`_).
+   halves of both FIFOs. The far reset opens the regional gates so that the
+   core halves clear too (see `Clock regions and gating`_).
 3. The core side holds new far requests. Its far writes that have no
    write-accepted event yet are rewound to the oldest of them, and their data
    is still in their buffer entries. Each read pushed to the request FIFO
@@ -1189,9 +1190,9 @@ writes and five hit reads wait behind s2m_ready and their responses must
 alternate once it rises. The survivors below, from this draw and earlier ones,
 change nothing that the ports can show, so no test is written for them.
 
-* The mover gate held open. The enable of the mover region only saves power.
-  The region stays clocked through its wake terms while it has work, and no
-  port is qualified by its enable. The power figures of the idle window would
+* The mover gate held open. The mover gate only saves power. Its region is
+  clocked through the shared enable whenever any region has work, and no port
+  is qualified by the mover gate. The power figures of the idle window would
   show it, but the function checks cannot.
 * A different first choice in the stream's search for a missing line. The
   specification fixes that the stream skips arrived lines and lines with an
