@@ -217,10 +217,12 @@ set root_buffer [$block findInst [get_full_name $root_buffer]]
 $root_buffer setSourceType NETLIST
 place_in_cluster $root_buffer $pin_x [expr {$core_bottom + 0.27}]
 
-# gates and enable registers
-# Each gate sits a few microns from the root on the side of its tap, with
-# its enable register beside it, so the enable path keeps most of the cycle.
+# gates and enable register
+# Each gate sits a few microns from the root on the side of its tap. The
+# four gates share one enable register, which sits among them, so the enable
+# path keeps most of the cycle.
 set gate_offset 3.0
+set enable_drivers {}
 foreach region $regions {
     set dx [expr {$tap_x($region) - $cluster_x}]
     set dy [expr {$tap_y($region) - $cluster_y}]
@@ -228,7 +230,16 @@ foreach region $regions {
     set gate_x($region) [expr {$cluster_x + $gate_offset * $dx / $length}]
     set gate_y($region) [expr {$cluster_y + $gate_offset * $dy / $length / 2}]
     place_in_cluster $gate($region) $gate_x($region) $gate_y($region)
-    place_in_cluster $enable_register($region) $gate_x($region) [expr {$gate_y($region) + 0.27}]
+    dict lappend enable_drivers [$enable_register($region) getName] $region
+}
+dict for {name fed} $enable_drivers {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach region $fed {
+        set sum_x [expr {$sum_x + $gate_x($region)}]
+        set sum_y [expr {$sum_y + $gate_y($region)}]
+    }
+    place_in_cluster [$block findInst $name] [expr {$sum_x / [llength $fed]}] [expr {$sum_y / [llength $fed] + 0.27}]
 }
 
 # always-on registers around the root
