@@ -16,40 +16,61 @@ close $handle
 # not need the guides, which it would otherwise read for every net. Over the
 # whole die it held 47 GB within two minutes (R23), so it runs in windows of
 # 40 um, each in about 25 s and 9 GB.
+# The checker cuts wires at the edge of its box, and a cut wire reads as a
+# line end there, so each window is checked with a margin of 2 um all round
+# and only markers whose centre lies inside the window itself count.
 foreach net [$block getNets] {
     $net clearGuides
 }
 set start [clock seconds]
 set die [$block getDieArea]
 set step 40000
-set reports {}
+set margin 2000
+set windows {}
 for {set x [$die xMin]} {$x < [$die xMax]} {incr x $step} {
     for {set y [$die yMin]} {$y < [$die yMax]} {incr y $step} {
-        set report $build_dir/6_3_route_check_${round}_[llength $reports].rpt
+        set window [list $x $y [expr {min($x + $step, [$die xMax])}] [expr {min($y + $step, [$die yMax])}]]
+        set report $build_dir/6_3_route_check_${round}_[llength $windows].rpt
         file delete $report
-        drt::check_drc -box [list $x $y [expr {min($x + $step, [$die xMax])}] [expr {min($y + $step, [$die yMax])}]] \
+        lassign $window left bottom right top
+        drt::check_drc -box [list [expr {max($left - $margin, [$die xMin])}] [expr {max($bottom - $margin, [$die yMin])}] \
+                                 [expr {min($right + $margin, [$die xMax])}] [expr {min($top + $margin, [$die yMax])}]] \
             -output_file $report
         if {![file exists $report]} {
             utl::error FLW 421 "the router's check wrote no report for the window at ($x, $y)"
         }
-        lappend reports $report
+        lappend windows [list $report $window]
     }
 }
 set minutes [expr {([clock seconds] - $start) / 60.0}]
 
 # Only markers on a routed net count. The full route leaves markers between
-# untouched nets that the sign-off command passes (42 in one window of R21's
-# signed-off database), and those are reported but not judged here. A marker
-# on the edge of two windows is counted in both.
+# untouched nets, and those are reported but not judged here.
 # Net names keep the report's backslashes, as in flow/eco_route_nets.tcl.
+set dbu [$block getDbUnitsPerMicron]
 set violations 0
 set untouched 0
 set named {}
-foreach report $reports {
+foreach entry $windows {
+    lassign $entry report window
+    lassign $window left bottom right top
     set handle [open $report]
     set text [read $handle]
     close $handle
-    foreach marker [regexp -all -inline {violation type:[^\n]*\n[^\n]*srcs:[^\n]*} $text] {
+    set markers [regexp -all -inline {violation type:[^\n]*\n[^\n]*srcs:[^\n]*\n[^\n]*bbox[^\n]*} $text]
+    if {[llength $markers] != [regexp -all {violation type:} $text]} {
+        utl::error FLW 425 "cannot read every marker in $report"
+    }
+    foreach marker $markers {
+        if {![regexp {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\)} $marker \
+                  -> x1 y1 x2 y2]} {
+            utl::error FLW 424 "cannot read the box of a marker in $report"
+        }
+        set centre_x [expr {round(($x1 + $x2) / 2.0 * $dbu)}]
+        set centre_y [expr {round(($y1 + $y2) / 2.0 * $dbu)}]
+        if {$centre_x < $left || $centre_x >= $right || $centre_y < $bottom || $centre_y >= $top} {
+            continue
+        }
         regexp {srcs:([^\n]*)} $marker -> sources
         set nets {}
         foreach source [regexp -all -inline {\S+} $sources] {
@@ -79,7 +100,7 @@ foreach report $reports {
     }
 }
 puts [format "eco route: check of round %d, %d windows, %d violations on routed nets, %d between untouched nets, %.1f min" \
-    $round [llength $reports] $violations $untouched $minutes]
+    $round [llength $windows] $violations $untouched $minutes]
 
 if {$violations} {
     if {![llength $named]} {
