@@ -1,6 +1,8 @@
 # Idle-to-full standard-cell power ratio of lugano_mig from the workload run
 
-set corners tt
+# The specification's targets stand at SS, 0.63 V, 100 C, where leakage is a
+# larger share of the idle power than at TT.
+set corners ss
 source flow/setup.tcl
 set database [expr {[info exists ::env(POWER_DB)] ? $::env(POWER_DB) : "$build_dir/6_final.odb"}]
 set work_dir [expr {[info exists ::env(POWER_WORK)] ? $::env(POWER_WORK) : "$build_dir/idle_power"}]
@@ -97,7 +99,7 @@ set windows [list \
      $accepts(full) M2S accepts in $cycles(full) cycles"]
 puts [join $windows \n]
 
-# Design at the typical corner
+# Design at the slow corner
 if {![file exists $database]} {
     give_up "no database $database"
 }
@@ -145,7 +147,7 @@ if {[llength $macro_cells] == 0} {
 
 # Power of each window
 set failures {}
-set scene [sta::find_scene tt]
+set scene [sta::find_scene ss]
 foreach window {full idle} {
     read_vcd -scope lugano_mig_tb/dut $work_dir/$window.vcd
 
@@ -188,7 +190,7 @@ if {$cell_power(full) <= 0.0} {
 }
 set ratio [expr {100.0 * $cell_power(idle) / $cell_power(full)}]
 set setting [list \
-    "power at the typical corner (TT cell libraries), clocks [expr {$tree ? {propagated} : {ideal}}]" \
+    "power at the slow corner (SS cell libraries, 0.63 V, 100 C), clocks [expr {$tree ? {propagated} : {ideal}}]" \
     "parasitics $parasitics" \
     "The SRAMs have typical views only, so their power is an estimate. The ratio counts standard cells alone."]
 puts [join $setting \n]

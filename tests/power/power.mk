@@ -2,10 +2,10 @@
 # The netlist of POWER_DB runs the workload test once to pass the bench and
 # find the idle window, then once more for each window with a dump. The model
 # is compiled without C++ optimization, as for scan_sim.
-# The power is taken at TT with the parasitics that the views extract from
-# POWER_DB. An empty POWER_SPEF= falls back to placement estimates.
+# The power is taken at SS, the corner of the targets, with the parasitics
+# that the views extract from POWER_DB for it. An empty POWER_SPEF= falls back to placement estimates.
 POWER_DB    ?= $(FINAL_DB)
-POWER_SPEF  ?= $(BUILD)/views/$(DESIGN)_tt.spef
+POWER_SPEF  ?= $(BUILD)/views/$(DESIGN)_ss.spef
 POWER_WORK  := $(BUILD)/idle_power
 POWER_SIM   := $(POWER_WORK)/obj/workload
 POWER_BENCH := tb/reference_model.sv tb/near_tier_model.sv tb/far_tier_model.sv tb/lugano_mig_tb.sv
