@@ -6,8 +6,9 @@ The plan was reviewed before design work started, by working concrete cases
 through it and recomputing its budgets. Each row is a fault with its failing
 case, the fix as it stands in *Lugano-MIG specification*, the test or run that
 covers it, and the result of that test or run. Rows R1 to R12 come from the
-first review, S1 to S6 from a second review of the plan, and I1 to I3 from the
-layout runs.
+first review, S1 to S6 from a second review of the plan, I1 to I3 from the
+layout runs, and G1 and G2 from simulations of traffic at the end of the
+regional gates' hold time.
 
 .. list-table::
    :header-rows: 1
@@ -214,6 +215,34 @@ layout runs.
      - run stalls (near_req_ready low for 110 cycles after a lone write and
        a lone read)
      - passes
+   * - G1
+     - With one enable per region, the host gate can close while the
+       directory region stays clocked. A message accepted on the last edge
+       that the host gate passes sits in stage I while the host gate blocks
+       the next edge, D0 takes it on that edge, and takes it again when the
+       host gate opens. The message gets two responses and two near or far
+       requests, and a doubled MemWr frees its write buffer entry twice, so a
+       later write can carry another write's bytes.
+     - high
+     - The four gates share one enable, so every transfer between two
+       regions falls on an edge that both regions see.
+     - run stalls (a MemWr and a MemRd, each to an unmapped and to a resident
+       line, accepted on the last edge before the gates close)
+     - passes. With one enable per region each of the four messages is
+       answered twice.
+   * - G2
+     - With one enable per region, a hit write that waits in D4 behind a full
+       near port for 15 cycles or more outlasts the host region's hold. The
+       write buffer free that D4 sends when it hands the write over falls on
+       an edge that the host gate blocks, and the entry is never freed.
+       Repeated stalls shut M2S for good.
+     - high
+     - As G1.
+     - run stalls (a hit write held in D4 for 2 to 49 cycles, and after each
+       round the number of MemWr that M2S takes while both memory ports
+       stall)
+     - passes, 18 MemWr after every round. With one enable per region the
+       number falls from 18 to 0.
    * - I1
      - In shift, scan_clk reaches the far root mux at the east edge through
        about 200 um of wire and repair buffers, so the far registers clock 81

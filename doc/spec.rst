@@ -1123,8 +1123,10 @@ model does not check.
 The self-checking testbench is written from this specification and
 *Lugano-MIG interface*. It has twelve runs. Eleven are listed in *Design
 review* with the faults they cover, and the twelfth is the random run with seed
-7 and resets described under `Known weaknesses`_. All of them pass on the
-current RTL. The workload run prints these figures, counted in RTL simulation
+7 and resets described under `Known weaknesses`_. The stalls run also sends
+messages on the last edge before the regional gates close and holds a hit
+write in D4 for 2 to 49 cycles (*Design review*, G1 and G2). All of them pass
+on the current RTL. The workload run prints these figures, counted in RTL simulation
 with behavioural SRAM models.
 
 .. list-table::
@@ -1238,3 +1240,17 @@ Known weaknesses
   allows this, because the near port keeps order for one address.
 * The stream may run with 23 lines in flight instead of 24 while the tracker
   reserved for lookups sits among lines 0 to 23 (see `Lookup`_).
+* The testbench runs far_clk at 800 MHz only. The far_clk range of
+  *Lugano-MIG interface* rests on runs of the same bench at 500 and 400 MHz
+  outside the listed runs. At 400 MHz the landing run's wait of 90 core cycles
+  for a streamed line's near write had to be raised, since the slower stream
+  takes longer, and every other check passed unchanged.
+* The shortest reset of *Integration notes* (two cycles of the domain's clock)
+  is not a listed run. The bench's reset pulses last at least four cycles. Runs
+  with two-cycle pulses passed outside the listed runs, and a core reset of half
+  a cycle failed them.
+* A core reset clears the far half of the request FIFO through a reset
+  synchronizer that asserts at once, while the far port keeps running, so the
+  FIFO's valid can fall close to a far_clk edge. The far port's capture of a
+  request on that edge is then not sure to be whole. This is found by reading
+  the RTL only and has not been simulated with timing.

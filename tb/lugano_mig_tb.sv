@@ -306,6 +306,29 @@ module lugano_mig_tb;
     if (core_rst_n && near_req_valid && near_req_ready && near_req_write && near_req_tag == 0)
       mover_write_cycle[near_req_addr] = core_cycle;
 
+  // handshakes per host tag and per far line
+  int responses_of [logic [15:0]];
+  int near_requests_of [logic [15:0]];
+  int far_writes_of [logic [33:0]];
+  longint accepted_at [logic [15:0]];
+  longint ready_last_cycle = -1;
+
+  always @(posedge core_clk)
+    if (core_rst_n) begin
+      if (m2s_valid && m2s_ready)
+        accepted_at[m2s_tag] = core_cycle;
+      if (s2m_valid && s2m_ready)
+        responses_of[s2m_tag] = responses_of.exists(s2m_tag) ? responses_of[s2m_tag] + 1 : 1;
+      if (near_req_valid && near_req_ready && near_req_tag != 0)
+        near_requests_of[near_req_tag] = near_requests_of.exists(near_req_tag) ? near_requests_of[near_req_tag] + 1 : 1;
+      if (m2s_ready)
+        ready_last_cycle = core_cycle;
+    end
+
+  always @(posedge far_clk)
+    if (far_rst_n && far_req_valid && far_req_ready && far_req_write && far_req_last)
+      far_writes_of[far_req_addr] = far_writes_of.exists(far_req_addr) ? far_writes_of[far_req_addr] + 1 : 1;
+
   // page move figure
   bit move_measure = 0;
   logic [27:0] move_page = '0;
@@ -1991,6 +2014,14 @@ module lugano_mig_tb;
         m2s_gap_percent = 0;
       end
       wait_idle();
+
+      // regional gates at the end of a stall, each case after a core reset
+      pulse_core_reset(6);
+      gating_last_edge();
+      pulse_core_reset(6);
+      gating_hit_stall();
+      if (m2s_queue.size() == 0)
+        wait_idle();
       finish_run();
     endtask
 
@@ -2378,6 +2409,274 @@ module lugano_mig_tb;
       wait_idle();
       finish_run();
     endtask
+
+    // ---------------------------------------------------------------------------
+    // regional gates against transfers between regions
+
+    typedef enum {TO_NEAR, TO_FAR, PARKED} route_t;
+
+    typedef struct {
+      logic [15:0] tag;
+      logic [2:0]  opcode;
+      logic [33:0] addr;
+      route_t      route;
+      int          far_before;
+    } sent_t;
+
+    sent_t sent [$];
+
+    function automatic int responses(logic [15:0] tag);
+      return responses_of.exists(tag) ? responses_of[tag] : 0;
+    endfunction
+
+    function automatic int near_requests(logic [15:0] tag);
+      return near_requests_of.exists(tag) ? near_requests_of[tag] : 0;
+    endfunction
+
+    function automatic int far_writes(logic [33:0] address);
+      return far_writes_of.exists(address) ? far_writes_of[address] : 0;
+    endfunction
+
+    // remember the message just queued and where it must go
+    function automatic void track(logic [15:0] tag);
+      message_t message = m2s_queue[m2s_queue.size() - 1];
+      logic [27:0] page = page_of(message.addr);
+      sent_t entry;
+      entry.tag = tag;
+      entry.opcode = message.opcode;
+      entry.addr = message.addr;
+      if (reference.resident(page))
+        entry.route = TO_NEAR;
+      else if (reference.frame_of.exists(page))
+        entry.route = PARKED;
+      else
+        entry.route = TO_FAR;
+      entry.far_before = message.opcode == MEM_WR ? far_writes(message.addr) : far_reads(message.addr);
+      sent.push_back(entry);
+    endfunction
+
+    // one response and one memory request for each tracked message
+    function automatic void check_once(string what);
+      foreach (sent[index]) begin
+        sent_t entry = sent[index];
+        string name = $sformatf("%s: %s tag %h to %h", what, entry.opcode == MEM_WR ? "MemWr" : "MemRd", entry.tag, entry.addr);
+        int far_now = entry.opcode == MEM_WR ? far_writes(entry.addr) : far_reads(entry.addr);
+        if (responses(entry.tag) != 1)
+          fail($sformatf("%s got %0d responses, expected 1", name, responses(entry.tag)));
+        if (entry.route == TO_NEAR && near_requests(entry.tag) != 1)
+          fail($sformatf("%s went to the near tier %0d times, expected once", name, near_requests(entry.tag)));
+        if (entry.route == TO_FAR && far_now - entry.far_before != 1)
+          fail($sformatf("%s gave %0d far %s, expected 1", name, far_now - entry.far_before,
+                         entry.opcode == MEM_WR ? "writes" : "reads"));
+      end
+    endfunction
+
+    // A message is accepted on the last edge that the host gate passes, while the directory region
+    // stays clocked for a line write that left the near port after the host's last work. The last
+    // edge is found from m2s_ready, which the host enable qualifies, in a first round without the
+    // message. Later rounds place one message of each kind there, with writes behind it.
+    task automatic gating_last_edge();
+      logic [27:0] resident = page_at(8'hF1, 40);
+      logic [27:0] unmapped = page_at(8'hF2, 40);
+      int offset = 0;
+      far_setup(4, 4, 100, 1);
+      near_setup(2, 6, 100);
+      promote_wait(resident, new_frame());
+      wait_idle();
+
+      for (int round = 0; round < 5; round++) begin
+        logic [27:0] page = page_at(8'hF3 + round, 40);
+        logic [33:0] held = {page, 6'd63};
+        logic [15:0] parked;
+        longint drained;
+        sent.delete();
+
+        // every line of the page landed but one, and a write parked on that one
+        far_tier.hold_line[held] = 1;
+        promote_wait(page, new_frame());
+        for (int waited = 0; waited < 3000 && !(far_tier.is_pending(held) && far_tier.outstanding() == 1); waited++)
+          @(posedge core_clk);
+        wait_cycles(80);
+        parked = write_random(held);
+        track(parked);
+        wait_cycles(30);
+
+        // the merged write's Cmp waits for s2m_ready and its line write for near_req_ready
+        s2m_hold = 1;
+        near_tier.stall = 1;
+        wait_cycles(4);
+        void'(far_tier.release_line(held, 0));
+        for (int waited = 0; waited < 500; waited++) begin
+          @(posedge core_clk);
+          if (s2m_valid && s2m_tag == parked && near_req_valid && near_req_write && near_req_tag == 0)
+            break;
+        end
+        if (!(s2m_valid && s2m_tag == parked && near_req_valid && near_req_write && near_req_tag == 0))
+          fail("last edge: the Cmp of the merged write and its line write were not both waiting");
+        wait_cycles(10);
+
+        // the Cmp leaves in cycle X, the line write after it
+        s2m_hold = 0;
+        wait_response(parked);
+        drained = response_cycle[parked];
+        near_tier.stall = 0;
+
+        if (round == 0) begin
+          wait_cycles(60);
+          offset = int'(ready_last_cycle - drained);
+          $display("INFO last edge: m2s_ready last high %0d cycles after the Cmp", offset);
+          if (offset < 2 || offset > 40)
+            fail($sformatf("last edge: m2s_ready last high %0d cycles after the Cmp, expected the host region to close within 40",
+                           offset));
+        end else begin
+          message_t message = blank_message();
+          logic [15:0] tag;
+          string kind;
+          message.at_cycle = drained + offset;
+          case (round)
+            1: begin
+              message.opcode = MEM_WR;
+              message.addr = {unmapped, 6'd6};
+            end
+            2: begin
+              message.opcode = MEM_RD;
+              message.addr = {resident, 6'd6};
+            end
+            3: begin
+              message.opcode = MEM_WR;
+              message.addr = {resident, 6'd7};
+            end
+            default: begin
+              message.opcode = MEM_RD;
+              message.addr = {unmapped, 6'd7};
+            end
+          endcase
+          if (message.opcode == MEM_WR) begin
+            message.data = rand_line();
+            message.byte_en = '1;
+          end
+          kind = message.opcode == MEM_WR ? "MemWr to" : "MemRd of";
+          if (page_of(message.addr) == resident)
+            kind = {kind, " a resident line"};
+          else
+            kind = {kind, " an unmapped line"};
+          tag = send(message);
+          track(tag);
+
+          // A doubled write frees its buffer entry twice, so the writes behind it are spread over
+          // the cycles of its far write and write-accepted event, then read back.
+          for (int index = 0; index < 12; index++)
+            track(write_line({index % 2 ? resident : unmapped, 6'(12 * round - 4 + index)}, rand_line(), '1, 3));
+          for (int index = 0; index < 12; index++)
+            track(read_line({index % 2 ? resident : unmapped, 6'(12 * round - 4 + index)}));
+          if (message.opcode == MEM_WR)
+            track(read_line(message.addr));
+          wait_quiet(3000);
+          wait_cycles(60);
+
+          if (!accepted_at.exists(tag) || accepted_at[tag] != drained + offset)
+            fail($sformatf("last edge: %s accepted %0d cycles after the Cmp, not on the last edge at %0d", kind,
+                           accepted_at.exists(tag) ? accepted_at[tag] - drained : -1, offset));
+          check_once($sformatf("last edge, %s", kind));
+        end
+        wait_idle();
+      end
+    endtask
+
+    // MemWr taken while both memory ports stall: eight far writes, then write hits
+    task automatic write_capacity(logic [27:0] resident, logic [27:0] unmapped, output int taken, output bit stuck);
+      longint count_start;
+      sent.delete();
+      far_tier.stall = 1;
+      near_tier.stall = 1;
+      wait_cycles(4);
+      count_start = accepted_count;
+      for (int line = 0; line < 8; line++)
+        track(write_random({unmapped, 6'(line)}));
+      for (int line = 0; line < 14; line++)
+        track(write_random({resident, 6'(32 + line)}));
+      wait_cycles(100);
+      taken = int'(accepted_count - count_start);
+      far_tier.stall = 0;
+      near_tier.stall = 0;
+      wait_quiet(2000);
+      stuck = m2s_queue.size() != 0;
+      wait_cycles(20);
+      if (!stuck)
+        check_once("write capacity");
+    endtask
+
+    // A hit write waits in D4 behind two near reads while near_req_ready is low, and the host
+    // region may close before the write leaves. The write buffer must not lose its entry.
+    task automatic gating_hit_stall();
+      logic [27:0] resident = page_at(8'hF9, 41);
+      logic [27:0] unmapped = page_at(8'hFA, 41);
+      int first, previous, taken;
+      bit stuck;
+      string counts = "";
+      string falls = "";
+      far_setup(4, 4, 100, 1);
+      near_setup(2, 6, 100);
+      promote_wait(resident, new_frame());
+      wait_idle();
+      write_capacity(resident, unmapped, first, stuck);
+      counts = $sformatf(" %0d", first);
+      previous = first;
+
+      for (int stall = 2; stall <= 49 && !stuck; stall++) begin
+        sent.delete();
+        wait_cycles(40);
+
+        // two reads fill the near request register and skid, the write waits in D4
+        near_tier.stall = 1;
+        wait_cycles(2);
+        track(read_line({resident, 6'd5}));
+        track(read_line({resident, 6'd6}));
+        track(write_random({resident, 6'd20}, 3));
+        for (int waited = 0; waited < 200 && m2s_queue.size() != 0; waited++)
+          @(posedge core_clk);
+        wait_cycles(stall);
+        near_tier.stall = 0;
+        wait_quiet(2000);
+        wait_cycles(20);
+        check_once($sformatf("hit stall of %0d cycles", stall));
+
+        write_capacity(resident, unmapped, taken, stuck);
+        counts = {counts, $sformatf(" %0d", taken)};
+        if (taken != previous && falls == "")
+          fail($sformatf("hit stall: the port took %0d MemWr with both memory ports stalled after a write waited %0d cycles in D4, %0d before",
+                         taken, stall, previous));
+        if (taken != previous)
+          falls = {falls, $sformatf(" %0d", stall)};
+        previous = taken;
+        if (stuck)
+          fail($sformatf("hit stall: m2s_ready stayed low after a write waited %0d cycles in D4, %0d MemWr never taken",
+                         stall, m2s_queue.size()));
+      end
+      $display("INFO hit stall: MemWr taken with both memory ports stalled, first and after each round:%s", counts);
+      if (falls != "")
+        fail($sformatf("hit stall: write buffer entries lost, the MemWr taken fell from %0d to %0d, after D4 waits of%s cycles",
+                       first, previous, falls));
+
+      // the idle block still takes messages
+      if (!stuck) begin
+        longint count_start;
+        sent.delete();
+        wait_idle();
+        wait_cycles(40);
+        count_start = accepted_count;
+        for (int line = 0; line < 32; line++)
+          track(write_random({resident, 6'(line)}));
+        wait_quiet(2000);
+        if (accepted_count - count_start != 32)
+          fail($sformatf("hit stall: the idle block took %0d of 32 MemWr", accepted_count - count_start));
+        else begin
+          wait_cycles(20);
+          check_once("idle block");
+        end
+      end
+    endtask
+
 
   endclass
 
