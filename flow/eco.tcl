@@ -171,21 +171,28 @@ if {$repair} {
     global_route -start_incremental
 
     # repair
+    # Each repair runs only for its own kind of miss, because every new cell
+    # adds nets to the ECO route.
     # The scan inputs are freed for the electrical repair, because case
     # analysis hides their nets and the shift mode needs their slew.
-    unset_case_analysis [get_ports scan_en]
-    unset_case_analysis [get_ports scan_mode]
-    repair_design -slew_margin 5 -cap_margin 5
-    set_case_analysis 0 [get_ports scan_en]
-    set_case_analysis 0 [get_ports scan_mode]
+    if {$electrical > 0} {
+        unset_case_analysis [get_ports scan_en]
+        unset_case_analysis [get_ports scan_mode]
+        repair_design -slew_margin 5 -cap_margin 5
+        set_case_analysis 0 [get_ports scan_en]
+        set_case_analysis 0 [get_ports scan_mode]
+    }
 
-    # Setup and hold keep margins, because the full route that follows
-    # (flow/eco_route.tcl) moved slack by up to 7 ps at sign-off.
-    repair_timing -setup -setup_margin 5
-    set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
-    unset_dont_use $delay_cells
-    repair_timing -hold -hold_margin 6
-    set_dont_use $delay_cells
+    # Setup and hold keep margins, because the ECO route moves slack by a few ps.
+    if {[slack_ps ss max] < 0.0} {
+        repair_timing -setup -setup_margin 5
+    }
+    if {[slack_ps ff min] < $hold_by_swaps} {
+        set delay_cells [get_lib_cells HB*xp67_ASAP7_75t_*]
+        unset_dont_use $delay_cells
+        repair_timing -hold -hold_margin 6
+        set_dont_use $delay_cells
+    }
 
     # slew once more
     # The electrical repair runs again with a wider margin, because the timing
@@ -195,7 +202,9 @@ if {$repair} {
     # took 90, and its far loads read 332.7 ps against 320.
     unset_case_analysis [get_ports scan_en]
     unset_case_analysis [get_ports scan_mode]
-    repair_design -slew_margin 20 -cap_margin 5
+    if {$electrical > 0 || [electrical_misses] > 0} {
+        repair_design -slew_margin 20 -cap_margin 5
+    }
 
     # drivers of the last slew misses
     # The driver of a net still over the slew limit takes the next drive
