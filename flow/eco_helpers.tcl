@@ -113,3 +113,73 @@ proc wire_codes {wire} {
     }
     return $codes
 }
+
+# shapes of a wire
+# Segments come from odb's own path iterator. Vias and the router's patches
+# are read from the wire's opcodes, because the iterator leaves out the
+# patches. A segment or patch is {layer x1 y1 x2 y2}, a via {via x y}.
+proc wire_shapes {net} {
+    set tech [ord::get_db_tech]
+    set wire [$net getWire]
+    set shapes {}
+
+    set iterator [odb::new_dbWirePathItr]
+    set path [odb::new_dbWirePath]
+    set path_shape [odb::new_dbWirePathShape]
+    odb::dbWirePathItr_begin $iterator $wire
+    while {[odb::dbWirePathItr_getNextPath $iterator $path]} {
+        while {[odb::dbWirePathItr_getNextShape $iterator $path_shape]} {
+            set shape [odb::dbWirePathShape_shape_get $path_shape]
+            if {![$shape isVia]} {
+                lappend shapes [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            }
+        }
+    }
+    odb::delete_dbWirePathItr $iterator
+    odb::delete_dbWirePath $path
+    odb::delete_dbWirePathShape $path_shape
+
+    set layer NULL
+    set x 0
+    set y 0
+    set length [$wire length]
+    for {set index 0} {$index < $length} {incr index} {
+        set opcode [$wire getOpcode $index]
+        set data [$wire getData $index]
+        switch [expr {$opcode & 0x1f}] {
+            0 {
+                set layer [odb::dbTechLayer_getTechLayer $tech $data]
+            }
+            4 {
+                set x $data
+            }
+            5 {
+                set y $data
+            }
+            8 {
+                set via [odb::dbTechVia_getTechVia $tech $data]
+                lappend shapes [list $via $x $y]
+                set layer [expr {$opcode & 0x80 ? [$via getTopLayer] : [$via getBottomLayer]}]
+            }
+            14 {
+                set x1 [expr {$x + $data}]
+                set y1 [expr {$y + [$wire getData [expr {$index + 1}]]}]
+                set x2 [expr {$x + [$wire getData [expr {$index + 2}]]}]
+                set y2 [expr {$y + [$wire getData [expr {$index + 3}]]}]
+                lappend shapes [list $layer [expr {min($x1, $x2)}] [expr {min($y1, $y2)}] \
+                                    [expr {max($x1, $x2)}] [expr {max($y1, $y2)}]]
+                incr index 3
+            }
+            3 - 11 - 12 {}
+            16 {
+                if {$data != 0} {
+                    utl::error FLW 404 "net [$net getName] has a coloured via, which the ECO route does not hold"
+                }
+            }
+            default {
+                utl::error FLW 405 "net [$net getName] has wire opcode [expr {$opcode & 0x1f}], which the ECO route does not hold"
+            }
+        }
+    }
+    return $shapes
+}

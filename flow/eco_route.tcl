@@ -78,76 +78,6 @@ if {[file exists $build_dir/6_3_route_named.txt]} {
     close $handle
 }
 
-# shapes of a wire
-# Segments come from odb's own path iterator. Vias and the router's patches
-# are read from the wire's opcodes, because the iterator leaves out the
-# patches. A segment or patch is {layer x1 y1 x2 y2}, a via {via x y}.
-proc wire_shapes {net} {
-    global tech
-    set wire [$net getWire]
-    set shapes {}
-
-    set iterator [odb::new_dbWirePathItr]
-    set path [odb::new_dbWirePath]
-    set path_shape [odb::new_dbWirePathShape]
-    odb::dbWirePathItr_begin $iterator $wire
-    while {[odb::dbWirePathItr_getNextPath $iterator $path]} {
-        while {[odb::dbWirePathItr_getNextShape $iterator $path_shape]} {
-            set shape [odb::dbWirePathShape_shape_get $path_shape]
-            if {![$shape isVia]} {
-                lappend shapes [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-            }
-        }
-    }
-    odb::delete_dbWirePathItr $iterator
-    odb::delete_dbWirePath $path
-    odb::delete_dbWirePathShape $path_shape
-
-    set layer NULL
-    set x 0
-    set y 0
-    set length [$wire length]
-    for {set index 0} {$index < $length} {incr index} {
-        set opcode [$wire getOpcode $index]
-        set data [$wire getData $index]
-        switch [expr {$opcode & 0x1f}] {
-            0 {
-                set layer [odb::dbTechLayer_getTechLayer $tech $data]
-            }
-            4 {
-                set x $data
-            }
-            5 {
-                set y $data
-            }
-            8 {
-                set via [odb::dbTechVia_getTechVia $tech $data]
-                lappend shapes [list $via $x $y]
-                set layer [expr {$opcode & 0x80 ? [$via getTopLayer] : [$via getBottomLayer]}]
-            }
-            14 {
-                set x1 [expr {$x + $data}]
-                set y1 [expr {$y + [$wire getData [expr {$index + 1}]]}]
-                set x2 [expr {$x + [$wire getData [expr {$index + 2}]]}]
-                set y2 [expr {$y + [$wire getData [expr {$index + 3}]]}]
-                lappend shapes [list $layer [expr {min($x1, $x2)}] [expr {min($y1, $y2)}] \
-                                    [expr {max($x1, $x2)}] [expr {max($y1, $y2)}]]
-                incr index 3
-            }
-            3 - 11 - 12 {}
-            16 {
-                if {$data != 0} {
-                    utl::error FLW 404 "net [$net getName] has a coloured via, which the ECO route does not hold"
-                }
-            }
-            default {
-                utl::error FLW 405 "net [$net getName] has wire opcode [expr {$opcode & 0x1f}], which the ECO route does not hold"
-            }
-        }
-    }
-    return $shapes
-}
-
 # wires over new or changed cells
 # A held wire on M1 or M2, or a V1 via, inside a new or changed cell would
 # short to the cell's own shapes or block its pins, and the router does not
@@ -241,31 +171,18 @@ foreach name [lsort [array names route_net]] {
 }
 close $handle
 
-# held wires as special shapes
-# The router rips up every regular wire in the windows that it works on, so
-# the wires of every other net become special shapes, which it keeps as they
-# are.
-set held 0
-set count 0
-foreach name [array names held_shapes] {
-    set net [$block findNet $name]
-    set swire [odb::dbSWire_create $net ROUTED]
-    foreach shape $held_shapes($name) {
-        odb::dbSBox_create $swire {*}$shape NONE
-        incr count
-    }
-    odb::dbWire_destroy [$net getWire]
-    $net clearGuides
-    $net setSpecial
-    incr held
-}
+# held wires
+# The held nets keep their regular wires and get no guides, so the router
+# leaves them in place. It checks corner spacing and end-of-line keep-out
+# only against regular wires, not against special shapes, which is how R22
+# left markers at held line ends.
 foreach name [array names route_net] {
     set wire [$route_net($name) getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
 }
-puts "eco route: [array size route_net] nets to route, $held nets held as $count special shapes"
+puts "eco route: [array size route_net] nets to route, [array size held_shapes] nets held"
 
 # The router crashed at its end, while it wrote access points back, on a
 # database read from odb with held wires. Read from DEF, it did not.

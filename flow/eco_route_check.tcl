@@ -10,9 +10,8 @@ set handle [open $build_dir/6_3_route_nets.txt]
 set route_nets [split [string trim [read $handle]] \n]
 close $handle
 
-# In R22 the router left corner spacing violations between its new wires
-# and held special shapes, which it did not report, so the merged database,
-# where every wire is regular again, is checked once more. The checker does
+# The router's own count can miss a marker against a held wire, so the
+# merged database is checked once more. The checker does
 # not need the guides, which it would otherwise read for every net. Over the
 # whole die it held 47 GB within two minutes (R23), so it runs in windows of
 # 40 um, each in about 25 s and 9 GB.

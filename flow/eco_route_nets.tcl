@@ -8,18 +8,41 @@ read_def $build_dir/6_3_route_held.def
 read_guides $build_dir/6_3_route.guide
 set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
+source flow/eco_helpers.tcl
 
 set round $::env(ECO_ROUTE_ROUND)
 set last_round $::env(ECO_ROUTE_ROUNDS)
 set handle [open $build_dir/6_3_route_nets.txt]
 set route_nets [split [string trim [read $handle]] \n]
 close $handle
+foreach name $route_nets {
+    set routed($name) 1
+}
 
 if {![llength $route_nets]} {
     set handle [open $build_dir/6_3_route_wires.tcl w]
     puts $handle "# No net changed in the ECO, written by flow/eco_route_nets.tcl"
     close $handle
     exit 0
+}
+
+# held nets
+# Their non-default rules are dropped in this session only. The router
+# cannot reroute a net without guides, and with its rule it reported the
+# net's own pin vias against the wider spacing and ran all sixteen passes.
+# Their shapes are kept to see whether the router changed them. The wires
+# are compared by shape because the router writes them back without the
+# rule.
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [info exists routed([$net getName])]} {
+        continue
+    }
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+    }
+    if {[$net getWire] ne "NULL"} {
+        set held_wire([$net getName]) [lsort [wire_shapes $net]]
+    }
 }
 
 # route
@@ -44,33 +67,60 @@ if {[catch {detailed_route -output_drc $drc_file -droute_end_iter 16 -verbose 1}
 }
 set minutes [expr {([clock seconds] - $start) / 60.0}]
 
+# A held net can still get a patch from the router. The merge keeps the held
+# wire as it was, and the check after the merge judges the result.
+set changed_held {}
+foreach name [array names held_wire] {
+    set net [$block findNet $name]
+    if {[$net getWire] eq "NULL" || [lsort [wire_shapes $net]] ne $held_wire($name)} {
+        lappend changed_held $name
+    }
+}
+if {[llength $changed_held]} {
+    puts "eco route: held wires changed in the route and kept as they were: [join $changed_held { }]"
+}
+
 # nets that the router names
-# The report escapes brackets in net names, so the sources are split at
-# spaces rather than read as a Tcl list, which would drop the backslashes.
+# Only markers on a routed net count, as in the check after the merge. The
+# report escapes brackets in net names, so the sources are split at spaces
+# rather than read as a Tcl list, which would drop the backslashes.
 set violations 0
+set between_held 0
 set named {}
 set marker_boxes {}
 if {[file exists $drc_file]} {
     set handle [open $drc_file]
-    foreach line [split [read $handle] \n] {
-        if {[string match "violation type:*" $line]} {
-            incr violations
+    set text [read $handle]
+    close $handle
+    foreach marker [regexp -all -inline {violation type:[^\n]*\n[^\n]*srcs:[^\n]*\n[^\n]*bbox[^\n]*} $text] {
+        regexp {srcs:([^\n]*)} $marker -> sources
+        set nets {}
+        foreach source [regexp -all -inline {\S+} $sources] {
+            if {[regexp {^net:(.+)$} $source -> name]} {
+                lappend nets $name
+            }
         }
-        if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
+        set on_routed 0
+        foreach name $nets {
+            if {[info exists routed($name)]} {
+                set on_routed 1
+            }
+        }
+        if {!$on_routed} {
+            incr between_held
+            continue
+        }
+        incr violations
+        if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $marker -> x1 y1 x2 y2]} {
             lappend marker_boxes [list $x1 $y1 $x2 $y2]
         }
-        if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-            foreach source [regexp -all -inline {\S+} $sources] {
-                if {[regexp {^net:(.+)$} $source -> name]} {
-                    set net [$block findNet $name]
-                    if {$net ne "NULL" && [$net isSpecial] && [$net getSigType] ni {POWER GROUND} && $name ni $named} {
-                        lappend named $name
-                    }
-                }
+        foreach name $nets {
+            set net [$block findNet $name]
+            if {![info exists routed($name)] && $net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $name ni $named} {
+                lappend named $name
             }
         }
     }
-    close $handle
 }
 
 # held wires beside markers between routed nets
@@ -86,20 +136,22 @@ if {$violations && ![llength $named]} {
                              [expr {round(($x2 + 0.5) * $dbu)}] [expr {round(($y2 + 0.5) * $dbu)}]]
     }
     foreach net [$block getNets] {
-        if {![$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        if {[info exists routed([$net getName])] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
             continue
         }
         set near 0
-        foreach swire [$net getSWires] {
-            foreach sbox [$swire getWires] {
-                foreach window $windows {
-                    lassign $window left bottom right top
-                    if {[$sbox xMin] < $right && [$sbox xMax] > $left && [$sbox yMin] < $top && [$sbox yMax] > $bottom} {
-                        set near 1
-                        break
-                    }
-                }
-                if {$near} {
+        foreach shape [wire_shapes $net] {
+            if {[llength $shape] == 3} {
+                lassign $shape via x1 y1
+                set x2 $x1
+                set y2 $y1
+            } else {
+                lassign $shape layer x1 y1 x2 y2
+            }
+            foreach window $windows {
+                lassign $window left bottom right top
+                if {$x1 <= $right && $x2 >= $left && $y1 <= $top && $y2 >= $bottom} {
+                    set near 1
                     break
                 }
             }
@@ -119,12 +171,12 @@ foreach pin $access_pins {
         utl::error FLW 406 "pin $pin without an access point is on no net"
     }
     set name [[$iterm getNet] getName]
-    if {[[$iterm getNet] isSpecial] && $name ni $named} {
+    if {![info exists routed($name)] && $name ni $named} {
         lappend named $name
     }
 }
-puts [format "eco route: round %d, %d nets, %d violations, %d pins without access, %.1f min" $round \
-    [llength $route_nets] $violations [llength $access_pins] $minutes]
+puts [format "eco route: round %d, %d nets, %d violations, %d between held nets, %d pins without access, %.1f min" \
+    $round [llength $route_nets] $violations $between_held [llength $access_pins] $minutes]
 
 if {$violations || [llength $access_pins]} {
     if {![llength $named]} {
