@@ -200,8 +200,10 @@ Power
 
 ``make idle_power`` simulates the netlist of the database that FINAL names
 under Verilator with the testbench's workload run and reads two windows of 600
-core cycles in OpenROAD at TT, with the parasitics extracted for the views.
-On R21's final database:
+core cycles in OpenROAD at SS (0.63 V, 100 C), the corner of the
+specification's targets, with the SS parasitics extracted for the views. The
+design with the shared gate enable has no final database yet, so its figure
+at SS is still to be measured. Release 1.0's final database (R21), read at TT, gave:
 
 .. list-table::
    :header-rows: 1
@@ -222,8 +224,9 @@ On R21's final database:
      - 1.508
      - 10.026
 
-Idle standard-cell power is therefore 4.62% of full load, against the
-specification's 15%. The SRAM figures come from their typical views only.
+That is 4.62% of full load at TT, against the specification's 15%, which
+stands at SS. Leakage is a larger share of the idle power at SS. The SRAM
+figures come from their typical views only.
 
 Views
 =====

@@ -1177,8 +1177,8 @@ would take the new data of its neighbour.
 * make scan_final flushes a pattern through all 32 chains in shift mode.
 * make idle_power runs the workload test under Verilator, dumps the idle
   window that the testbench prints and a full-load window of the same length
-  64 cycles into the hit burst, and reads both at the typical corner in
-  OpenROAD. Standard-cell power is the total less the eleven SRAMs, and the
+  64 cycles into the hit burst, and reads both in OpenROAD at SS (0.63 V,
+  100 C), the corner of the targets. Standard-cell power is the total less the eleven SRAMs, and the
   check fails if a regional gate toggles in the idle window.
 
 Mutants
