@@ -6,8 +6,8 @@ firmware promotes a hot page from the far tier (DDR4) to the near tier (DDR5),
 the engine remaps the page at once, fetches lines that the host reads before
 they are copied on demand, and streams the rest of the page in the background.
 It is one flat block in ASAP7 at 1.0 GHz with 11 SRAMs, a planned core_clk
-trunk with four regional clock gates, a far_clk domain at 800 MHz and a scan
-shift mode.
+trunk with four regional clock gates on one shared enable, a far_clk domain of
+up to 800 MHz and a scan shift mode.
 
 ![Final database, cells coloured by unit (run R21)](runs/r21_final.png)
 
@@ -20,24 +20,21 @@ cells red. The dark grey blocks are the SRAMs: the four directory banks in the
 north-west, the arrival bitmap and the two park entry SRAMs in the centre
 column, and the four landing buffer SRAMs in the east.
 
-**Status: release 1.0 is signed off on run R21; the flow of this commit is
-not.** The sign-off command gave SIGNOFF PASS on the final database of R21
-(flow of commit 6adf8f1, sign-off run at 9250e4b), and every one of the
-project's own checks passed on it (runs/r21_final.rst). That build was made
-from an empty build folder, but in two sessions, and its ECO routed every
-net again (2 h 31 min) to add 48 buffers, so one make signoff from a clean
-checkout took about 7 h 20 min.
+**Status: the design of this commit is not signed off.** Release 1.0 is signed
+off on run R21 (runs/r21_final.rst), but its RTL has the two regional gating
+faults G1 and G2 of *Design review*, which this commit's RTL mends with one
+enable for the four gates. The mended RTL was built once from an empty build
+folder as run R24 (runs/r24_shared_enable.rst), which reached the detailed
+route, where this machine takes about twice R20's time (its first two passes
+took 3 h 12 min). Its ECO, final database and sign-off run have not been made,
+so the figures below are release 1.0's unless a row names R24.
 
-The ECO now routes only the nets that it changed and holds every other wire
-(runs/r22_eco_route.rst). On R20's filled database this route took 18 min 52 s
-at a 19.5 GB peak (R22), but the sign-off command failed R22's final database
-on 2 shorts, 15 corner spacing markers and 2 slew misses that the held wires
-caused. The flow was changed for all three causes. Its next run (R23,
-runs/r23_eco_route.rst) routed 748 nets in two rounds to zero router
-violations, but the router's check of the merged database, which the ECO
-now runs in 40 um windows, found 354 markers on routed nets against held
-wires, so the route does not converge yet and the flow of this commit has
-no final database. The sign-off command was not run on R23.
+The ECO routes only the nets that it changed. In R22 and R23 the untouched
+nets were held as special shapes, and the router left corner spacing and
+end-of-line markers against them that it did not report (354 on routed nets
+in R23). The stage now holds them on their own regular wires without guides,
+which the router checks against. This has been tried on a small design
+outside the project, not yet on this one.
 
 ## Release 1.0
 
@@ -52,28 +49,33 @@ checkout, has not been made.
 
 The RTL was frozen at commit 99d884b, when the four-state simulation's
 findings were fixed. Later changes to rtl/ need a reason from a report, a
-review or a failing test, and are recorded in runs/. None was made.
+review or a failing test, and are recorded in runs/. One was made since: at
+commit c783f85 the four regional gates share one enable, because with an
+enable per region a transfer between two regions could fall on an edge that
+only one of them saw (*Design review*, G1 and G2). The testbench's stalls run
+fails on the RTL before that commit and passes after it (runs/r24_shared_enable.rst).
+Release 1.0 carries both faults.
 
 ## Targets and results
 
-Every figure is from R21's final database (6_final.odb), built with the flow
-of commit 6adf8f1 and judged at commit 9250e4b, unless the row says
-otherwise. Timing figures that pass through an SRAM rest on the kit's
+Every figure is from R21's final database (6_final.odb) of release 1.0, built
+with the flow of commit 6adf8f1 and judged at commit 9250e4b, unless the row
+says otherwise. R21's RTL has one enable per region. Timing figures that pass through an SRAM rest on the kit's
 typical-only SRAM views and are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Hits on arrived lines (1,024 requests, reads and writes alternating) | 1,024 core cycles | 1,024 | bench workload, R21 sign-off run |
-| Page move | 128 far cycles | 128 | bench workload, R21 sign-off run |
-| Lookup, M2S to near request | 8 core cycles | 7 | bench workload, R21 sign-off run |
-| Wakeup, landing to first S2M beat | 12 core cycles | 8 | bench workload, R21 sign-off run |
+| Hits on arrived lines (1,024 requests, reads and writes alternating) | 1,024 core cycles | 1,024 | bench workload on this commit's RTL (function checks at c7f9da6); the same in R21 |
+| Page move | 128 far cycles | 128 | bench workload on this commit's RTL (function checks at c7f9da6); the same in R21 |
+| Lookup, M2S to near request | 8 core cycles | 7 | bench workload on this commit's RTL (function checks at c7f9da6); the same in R21 |
+| Wakeup, landing to first S2M beat | 12 core cycles | 8 | bench workload on this commit's RTL (function checks at c7f9da6); the same in R21 |
 | Starting utilization | 53% in a 1.4:1 rectangle | 53.35% at the floorplan, core 221.51 x 158.22 um (1.400); 60.67% on the final database | R21, make design_figures |
 | Cells (the specification's ceiling) | 100,000 | 77,237 synthesized (72,379 without buffers and ties); 97,395 placed | R21, sign-off command |
 | Setup at SS, both modes, extracted, 5% OCV | 0 ps | func +2.1 ps, shift +6,990 ps | R21, sign-off command |
 | Hold at FF, both modes | 0 ps | +2.3 ps in func and in shift | R21, sign-off command |
 | Insertion delay and skew per clock | 350 ps, 80 ps | core_clk 343.6 ps and 76.1 ps; far_clk 266.3 ps and 40.3 ps | R21, make clock_report |
 | Regional gate arrival from the core_clk port | 120 ps | 44.1 to 44.6 ps, 2 cells deep | R21, make clock_report |
-| Idle to full standard-cell power | 15% | 4.62% (1.508 of 32.658 mW), TT, extracted | R21, make idle_power |
+| Idle to full standard-cell power, at SS | 15% | not yet measured at SS on a routed database; 9.82% (1.617 of 16.473 mW) on R24's placed database without a clock tree, with placement parasitics, as a check of the script; release 1.0 read 4.62% at TT | R24, make idle_power |
 | core_clk flops behind a gate | at least 90% | 99.88% (23,513 of 23,541) | R21, make design_figures |
 | SLVT share of cells | at most 32% | 6.02% (5,860 of 97,395) | R21, make design_figures |
 | Static IR drop per rail | 3% | VDD 1.90%, VSS 1.81% | R21, sign-off command |
@@ -81,7 +83,7 @@ typical-only SRAM views and are estimates.
 | Route, DRC, LVS | clean | 0 router violations, DRC and LVS pass | R21, sign-off command |
 | Scan shift through every chain | all 32 chains shift | pass, 32 chains in 1,586 shifts | R21, make scan_final |
 | No control output unknown after reset | none | pass, 420 core cycles | R21, make four_state |
-| Testbench, coverage, mutants | pass, 90% lines and branches, 85% of all mutants and 70% of control mutants | 12 runs pass, 98.9% lines and 98.8% branches, 28 of 30 and 19 of 20 | R21, sign-off command |
+| Testbench, coverage, mutants | pass, 90% lines and branches, 85% of all mutants and 70% of control mutants | 12 runs pass, 98.9% lines and 98.8% branches, 28 of 30 and 19 of 20 | this commit's RTL, sign-off command's function checks at c7f9da6; the same in R21 |
 
 The sign-off command's own figures stand in runs/signoff.csv, renewed by R21's
 run.
@@ -105,8 +107,8 @@ rumur (Debian package `rumur`) and a C compiler.
 | `make place` | repair and legalization, 3_place.odb |
 | `make cts` | planned clock trees (4_1_tree.odb), then scan chains ordered by leaf clock net, timing repair in func and hold repair in shift, 4_cts.odb |
 | `make global_route` | global route and repair on its parasitics, 5_1_grt.odb |
-| `make route` | detailed route, 5_2_route.odb. At 12 threads it converges in about 2 h 32 min with a 39 GB peak (R20), so it must run alone, and it cannot resume from a routed database (R15) |
-| `make final` | fill (5_3_fill.odb), its extraction in a session of its own, and the ECO on those parasitics: threshold-voltage swaps for setup and slew and, only where they leave a miss, a buffering repair (6_1_eco.odb); the same in the shift mode for hold (6_2_eco.odb); a route of the changed nets alone, with every other wire held, in rounds that add any held net that the router or its checker names, then fill (6_3_route.odb); a new extraction; core_clk balance by threshold-voltage swaps of clock cells (6_4_clock.odb); and hold swaps of clock cells, later above a launching register or earlier above a capturing one, in the functional mode, the shift mode and the functional mode again (6_5_swap.odb, 6_6_swap.odb, 6_final.odb) |
+| `make route` | detailed route, 5_2_route.odb. At 12 threads it converges in about 2 h 32 min with a 39 GB peak (R20), and takes about twice as long on R24's slower machine, so it must run alone, and it cannot resume from a routed database (R15) |
+| `make final` | fill (5_3_fill.odb), its extraction in a session of its own, and the ECO on those parasitics: threshold-voltage swaps for setup and slew and, only where they leave a miss, a repair of that kind of miss alone (6_1_eco.odb); the same in the shift mode for hold (6_2_eco.odb); a route of the changed nets alone, with every other net held on its own regular wires without guides, in rounds that add any held net that the router or its checker names, then fill (6_3_route.odb); a new extraction; core_clk balance by threshold-voltage swaps of clock cells (6_4_clock.odb); and hold swaps of clock cells, later above a launching register or earlier above a capturing one, in the functional mode, the shift mode and the functional mode again (6_5_swap.odb, 6_6_swap.odb, 6_final.odb) |
 | `make gds` | GDS of the final database, streamed with KLayout |
 | `make views` | hand-off netlist, LEF abstract, SPEF and Liberty at SS, TT and FF, constraints by mode |
 | `make check_lef` | the LEF abstract's size, pins and sides against the GDS |
