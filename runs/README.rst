@@ -243,11 +243,11 @@ RTL, and a run that changes it says why in its record.
      - not read
    * - R24 one enable for the four regional gates, make signoff from an empty build folder
      - c783f85, with the later flow commits named in its record
-     - detailed route, passes 0 and 1 (31,526 and 3,220 violations in 3 h 12 min at 12 threads); not finished when recorded
+     - detailed route to 0 violations in 20 passes (5 h 16 min at 12 threads, 39.6 GB); stopped with the session during the fill
      - +2.3 at global route (own estimate)
      - 0 at global route
      - -13.2 (func, FF) at global route, two endpoints
      - 0
-     - 3,220 after the router's pass 1
+     - 0 from the router, 0 antenna violations
      - 21,338 with SRAM at global route (61% of the core)
      - 77,333 synthesized

@@ -102,7 +102,7 @@ scripts it found.
    * - global route with two repair rounds
      - 32 min 34 s
    * - detailed route
-     - passes 0 and 1 in 3 h 12 min; not finished when this record was written
+     - 5 h 16 min 2 s, 20 passes, 0 violations
 
 This machine is about half as fast as R20's: the router's first pass took
 68 min 59 s for 31,526 violations, against 33 min 54 s for 31,416 in R20.
@@ -144,9 +144,28 @@ The detailed route ran at 12 threads, as in R20:
      - 3,220
      - 1 h 59 min 23 s
      - 39.6
+   * - 2
+     - 2,002
+     - 1,885
+     - 1 h 10 min 58 s
+     - 39.6
+   * - 3
+     - 49
+     - 51
+     - 34 min 8 s
+     - 39.6
+   * - 4 and later
+     - 6, 6, 0
+     - 6, 3, 3, then 1 until pass 18, 0 after pass 19
+     - about 22 min
+     - 39.6
 
-R20's route needed five more passes, 1 h 2 min there, so R24's should end
-about 2 h 10 min after its pass 2 began.
+The route converged to zero violations in 5 h 16 min 2 s, with 995,905 um
+of wire (R20: 986,749) and no antenna violation::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 57:07:22, elapsed time = 05:16:02, memory = 34288.15 (MB), peak = 39577.50 (MB)
+    [INFO ANT-0002] Found 0 net violations.
 
 Changes to the ECO before it runs
 ---------------------------------
@@ -185,10 +204,11 @@ figure is a check of the script, not the design's figure.
 What failed or went unchecked
 -----------------------------
 
-- R24's detailed route had not finished when this record was written, and its
-  fill, ECO, final database, views, GDS and sign-off run have not been made.
-  Setup and hold after routing, the clock figures, the idle power at SS and
-  every layout check of the mended RTL are therefore not known.
+- R24 stopped with the end of the session, after its detailed route and
+  during its fill. The fill, the ECO, the final database, views, GDS and the
+  sign-off run have not been made, so setup and hold after routing, the
+  clock figures, the idle power at SS and every layout check of the mended
+  RTL are not known.
 - The ECO's repairs by kind of miss and the ECO route with held regular wires
   have not run on this design. The route's method rests on the probe on a
   small design outside the project, where one marker on a rerouted net was
