@@ -243,7 +243,7 @@ RTL, and a run that changes it says why in its record.
      - not read
    * - R24 one enable for the four regional gates, make signoff from an empty build folder
      - c783f85, with the later flow commits named in its record
-     - detailed route to 0 violations in 20 passes (5 h 16 min at 12 threads, 39.6 GB); stopped with the session during the fill
+     - detailed route to 0 violations in 20 passes (5 h 16 min at 12 threads, 39.6 GB); fill and extraction; stopped with the session at the start of the ECO
      - +2.3 at global route (own estimate)
      - 0 at global route
      - -13.2 (func, FF) at global route, two endpoints

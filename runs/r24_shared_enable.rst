@@ -204,9 +204,9 @@ figure is a check of the script, not the design's figure.
 What failed or went unchecked
 -----------------------------
 
-- R24 stopped with the end of the session, after its detailed route and
-  during its fill. The fill, the ECO, the final database, views, GDS and the
-  sign-off run have not been made, so setup and hold after routing, the
+- R24 stopped with the end of the session at the start of its ECO, after the
+  fill and its extraction (5_3_fill.odb and .spef). The ECO, the final
+  database, views, GDS and the sign-off run have not been made, so setup and hold after routing, the
   clock figures, the idle power at SS and every layout check of the mended
   RTL are not known.
 - The ECO's repairs by kind of miss and the ECO route with held regular wires

@@ -26,9 +26,9 @@ faults G1 and G2 of *Design review*, which this commit's RTL mends with one
 enable for the four gates. The mended RTL was built once from an empty build
 folder as run R24 (runs/r24_shared_enable.rst), which routed to zero
 violations in 5 h 16 min (about twice R20's time on this machine) and stopped
-with the session during its fill. Its ECO, final database and sign-off run
-have not been made, so the figures below are release 1.0's unless a row names
-R24.
+with the session at the start of its ECO, after the fill and its extraction.
+Its ECO, final database and sign-off run have not been made, so the figures
+below are release 1.0's unless a row names R24.
 
 The ECO routes only the nets that it changed. In R22 and R23 the untouched
 nets were held as special shapes, and the router left corner spacing and
