@@ -162,7 +162,7 @@ $(BUILD)/6_final.odb: $(BUILD)/eco.inputs
 	for round in $$(seq $(ECO_ROUTE_ROUNDS)); do \
 	    export ECO_ROUTE_ROUND=$$round ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS); \
 	    $(OPENROAD) -log $(BUILD)/6_3_route_hold_$$round.log flow/eco_route.tcl || exit 1; \
-	    ECO_ROUTE_LOG=$(BUILD)/6_3_route_$$round.log openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) \
+	    openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) \
 	        -log $(BUILD)/6_3_route_$$round.log flow/eco_route_nets.tcl; \
 	    status=$$?; \
 	    test $$status -eq 3 && continue; \

@@ -52,15 +52,21 @@ foreach net [$block getNets] {
 set start [clock seconds]
 set drc_file $build_dir/6_3_route_drc_$round.rpt
 file delete $drc_file
+# The router stops at a pin without an access point (DRT-1231), on a held
+# net as well. Its messages are kept in a string, since the log file was not
+# yet written out when the error came back (R24), and the pin's net is routed
+# in the next round.
 set access_pins {}
-if {[catch {detailed_route -output_drc $drc_file -droute_end_iter 16 -verbose 1} message]} {
-    set log [open $::env(ECO_ROUTE_LOG)]
-    foreach line [split [read $log] \n] {
+utl::teeStringBegin
+set failed [catch {detailed_route -output_drc $drc_file -droute_end_iter 16 -verbose 1} message]
+set route_output [utl::teeStringEnd]
+if {$failed} {
+    foreach line [split $route_output \n] {
         if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
-            lappend access_pins [string map {\\ {}} $pin]
+            # The name keeps the report's backslashes, as findITerm wants it.
+            lappend access_pins $pin
         }
     }
-    close $log
     if {![llength $access_pins]} {
         error $message
     }
