@@ -35,8 +35,8 @@ proc encode_wire {net codes} {
                 }
                 set layer [odb::dbTechLayer_getTechLayer $tech $data]
                 # A net with a non-default rule gives it right after the path.
-                # It is the net's own rule for the layer, and the comparison
-                # after the merge checks its number.
+                # It is the net's own rule for the layer, which the comparison
+                # after the merge checks.
                 set next [lindex $codes [expr {$index + 2}]]
                 if {$next ne "" && ($next & 0x1f) == 3} {
                     set rule [[$net getNonDefaultRule] getLayerRule $layer]
@@ -112,13 +112,44 @@ foreach name $route_nets {
     }
     set codes [dict get $routed_wire $name]
     set wire [encode_wire $net $codes]
+    # The route session read the design from DEF, where the non-default
+    # rules' layer rules get other numbers than here (R24: 3 to 5 there for
+    # 5 to 7 here). A rule number is therefore compared as the layer it
+    # follows: each number of the route must stand for one layer only, and
+    # the merged wire must carry the net's own rule for that layer.
     set routed {}
+    set rule_layer [dict create]
+    set layer ""
     foreach {opcode data} $codes {
-        if {($opcode & 0x1f) != 12} {
-            lappend routed [expr {$opcode & 0x1f}] $data
+        set opcode [expr {$opcode & 0x1f}]
+        if {$opcode == 12} {
+            continue
         }
+        if {$opcode == 0} {
+            set layer $data
+        } elseif {$opcode == 3} {
+            if {[dict exists $rule_layer $data] && [dict get $rule_layer $data] != $layer} {
+                utl::error FLW 417 "net $name uses the route's rule $data on two layers"
+            }
+            dict set rule_layer $data $layer
+            set data [list rule $layer]
+        }
+        lappend routed $opcode $data
     }
-    if {[wire_codes $wire] ne $routed} {
+    set merged_codes {}
+    foreach {opcode data} [wire_codes $wire] {
+        if {$opcode == 0} {
+            set layer $data
+        } elseif {$opcode == 3} {
+            set rule [[$net getNonDefaultRule] getLayerRule [odb::dbTechLayer_getTechLayer $tech $layer]]
+            if {$rule eq "NULL" || [$rule getId] != $data} {
+                utl::error FLW 418 "net $name carries a rule that is not its own on layer $layer"
+            }
+            set data [list rule $layer]
+        }
+        lappend merged_codes $opcode $data
+    }
+    if {$merged_codes ne $routed} {
         utl::error FLW 414 "net $name differs from its route after the merge"
     }
     incr merged
