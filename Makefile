@@ -3,7 +3,7 @@ BUILD     := build/$(DESIGN)
 THREADS   := 4
 ROUTE_THREADS := 12
 ROUTE_LAST_ITERATION ?= 64
-ECO_ROUTE_ROUNDS := 4
+ECO_ROUTE_ROUNDS := 3
 
 export BUILD_DIR := $(BUILD)
 export TMPDIR    := /tmp

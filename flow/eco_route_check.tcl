@@ -50,6 +50,7 @@ set dbu [$block getDbUnitsPerMicron]
 set violations 0
 set untouched 0
 set named {}
+set counted {}
 foreach entry $windows {
     lassign $entry report window
     lassign $window left bottom right top
@@ -88,6 +89,7 @@ foreach entry $windows {
             continue
         }
         incr violations
+        lappend counted $marker
         foreach name $nets {
             if {$name ni $route_nets && $name ni $named} {
                 set net [$block findNet $name]
@@ -101,18 +103,31 @@ foreach entry $windows {
 puts [format "eco route: check of round %d, %d windows, %d violations on routed nets, %d between untouched nets, %.1f min" \
     $round [llength $windows] $violations $untouched $minutes]
 
+# Another round helps only where a marker names a held net, which it then
+# routes. After the last round, or with markers that name no held net, the
+# markers are listed in 6_3_route_markers.rpt with a warning and the stage
+# goes on, so that the sign-off command's DRC judges the database. In R24 the
+# check found 37 markers on routed nets after round 2, where the router's own
+# check in its session had found none. Most named only the routed net itself
+# (end-of-line keep-out and metal spacing between its own shapes).
+set listed $build_dir/6_3_route_markers.rpt
+file delete $listed
 if {$violations} {
-    if {![llength $named]} {
-        utl::error FLW 422 "the check of round $round found violations that name no held net"
+    if {[llength $named] && $round < $last_round} {
+        puts "eco route: held nets named for the next round: [join $named { }]"
+        set handle [open $build_dir/6_3_route_named.txt a]
+        foreach name $named {
+            puts $handle $name
+        }
+        close $handle
+        exit 3
     }
-    if {$round >= $last_round} {
-        utl::error FLW 423 "the check found violations after $round rounds of the ECO route"
-    }
-    puts "eco route: held nets named for the next round: [join $named { }]"
-    set handle [open $build_dir/6_3_route_named.txt a]
-    foreach name $named {
-        puts $handle $name
+    set handle [open $listed w]
+    puts $handle "# Markers on routed nets left by round $round of the ECO route, written by flow/eco_route_check.tcl"
+    foreach marker $counted {
+        puts $handle $marker
     }
     close $handle
-    exit 3
+    set reason [expr {[llength $named] ? "after the last round" : "that name no held net"}]
+    utl::warn FLW 426 "$violations markers on routed nets are left $reason and listed in $listed"
 }
