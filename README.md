@@ -109,7 +109,7 @@ rumur (Debian package `rumur`) and a C compiler.
 | `make cts` | planned clock trees (4_1_tree.odb), then scan chains ordered by leaf clock net, timing repair in func and hold repair in shift, 4_cts.odb |
 | `make global_route` | global route and repair on its parasitics, 5_1_grt.odb |
 | `make route` | detailed route, 5_2_route.odb. At 12 threads it converges in about 2 h 32 min with a 39 GB peak (R20), and takes about twice as long on R24's slower machine, so it must run alone, and it cannot resume from a routed database (R15) |
-| `make final` | fill (5_3_fill.odb), its extraction in a session of its own, and the ECO on those parasitics: threshold-voltage swaps for setup and slew and, only where they leave a miss, a repair of that kind of miss alone (6_1_eco.odb); the same in the shift mode for hold (6_2_eco.odb); a route of the changed nets alone, with every other net held on its own regular wires without guides, in rounds that add any held net that the router or its checker names, then fill (6_3_route.odb); a new extraction; core_clk balance by threshold-voltage swaps of clock cells (6_4_clock.odb); and hold swaps of clock cells, later above a launching register or earlier above a capturing one, in the functional mode, the shift mode and the functional mode again (6_5_swap.odb, 6_6_swap.odb, 6_final.odb) |
+| `make final` | fill (5_3_fill.odb), its extraction in a session of its own, and the ECO on those parasitics: threshold-voltage swaps for setup and slew and, only where they leave a miss, a repair of that kind of miss alone (6_1_eco.odb); the same in the shift mode for hold (6_2_eco.odb); a route of the changed nets alone, with every other net held on its own regular wires without guides, in up to three rounds that add any held net that the router or its checker names, then fill (6_3_route.odb); markers of the checker that name no held net, or that are left after the third round, are listed in 6_3_route_markers.rpt with a warning and left to the sign-off command's DRC; a new extraction; core_clk balance by threshold-voltage swaps of clock cells (6_4_clock.odb); and hold swaps of clock cells, later above a launching register or earlier above a capturing one, in the functional mode, the shift mode and the functional mode again (6_5_swap.odb, 6_6_swap.odb, 6_final.odb) |
 | `make gds` | GDS of the final database, streamed with KLayout |
 | `make views` | hand-off netlist, LEF abstract, SPEF and Liberty at SS, TT and FF, constraints by mode |
 | `make check_lef` | the LEF abstract's size, pins and sides against the GDS |
