@@ -39,6 +39,7 @@ foreach net [$block getNets] {
     }
     if {[$net getNonDefaultRule] ne "NULL"} {
         $net setNonDefaultRule NULL
+        set had_rule([$net getName]) 1
     }
     if {[$net getWire] ne "NULL"} {
         set held_wire([$net getName]) [lsort [wire_shapes $net]]
@@ -73,17 +74,37 @@ if {$failed} {
 }
 set minutes [expr {([clock seconds] - $start) / 60.0}]
 
-# A held net can still get a patch from the router. The merge keeps the held
-# wire as it was, and the check after the merge judges the result.
-set changed_held {}
-foreach name [array names held_wire] {
+# A held net can still get a patch from the router, which clears a marker
+# against a routed net. Such a wire is taken from the route like a routed
+# net's: in R24 the merge kept one as it was, and the sign-off command found
+# the corner spacing that the patch had cleared. A held net with a
+# non-default rule lost the rule in this session, so its wire is kept as it
+# was, and the check after the merge judges the result.
+set taken_held {}
+set kept_held {}
+foreach name [lsort [array names held_wire]] {
     set net [$block findNet $name]
-    if {[$net getWire] eq "NULL" || [lsort [wire_shapes $net]] ne $held_wire($name)} {
-        lappend changed_held $name
+    if {[$net getWire] ne "NULL" && [lsort [wire_shapes $net]] eq $held_wire($name)} {
+        continue
+    }
+    if {[$net getWire] eq "NULL" || [info exists had_rule($name)]} {
+        lappend kept_held $name
+    } else {
+        lappend taken_held $name
+        lappend route_nets $name
+        set routed($name) 1
     }
 }
-if {[llength $changed_held]} {
-    puts "eco route: held wires changed in the route and kept as they were: [join $changed_held { }]"
+if {[llength $taken_held]} {
+    puts "eco route: held wires changed in the route and taken from it: [join $taken_held { }]"
+    set handle [open $build_dir/6_3_route_nets.txt w]
+    foreach name [lsort $route_nets] {
+        puts $handle $name
+    }
+    close $handle
+}
+if {[llength $kept_held]} {
+    puts "eco route: held wires changed in the route and kept as they were: [join $kept_held { }]"
 }
 
 # nets that the router names
