@@ -201,9 +201,8 @@ Power
 ``make idle_power`` simulates the netlist of the database that FINAL names
 under Verilator with the testbench's workload run and reads two windows of 600
 core cycles in OpenROAD at SS (0.63 V, 100 C), the corner of the
-specification's targets, with the SS parasitics extracted for the views. The
-design with the shared gate enable has no final database yet, so its figure
-at SS is still to be measured. Release 1.0's final database (R21), read at TT, gave:
+specification's targets, with the SS parasitics extracted for the views.
+R24's final database gave:
 
 .. list-table::
    :header-rows: 1
@@ -216,17 +215,18 @@ at SS is still to be measured. Release 1.0's final database (R21), read at TT, g
    * - full load
      - 1,105 to 1,705
      - the hit burst from its 64th cycle, 600 M2S accepts in 600 cycles
-     - 32.658
+     - 30.426
      - 47.686
    * - idle
      - 3,610 to 4,210
      - none, after the mixed traffic has drained, every region gated
-     - 1.508
+     - 4.556
      - 10.026
 
-That is 4.62% of full load at TT, against the specification's 15%, which
-stands at SS. Leakage is a larger share of the idle power at SS. The SRAM
-figures come from their typical views only.
+That is 14.97% of full load at SS, against the specification's 15%. The
+margin is 0.03 points, so a change that adds cells or leakage can take the
+ratio over the limit. The split of the idle figure into leakage and switching
+was not read. The SRAM figures come from their typical views only.
 
 Views
 =====

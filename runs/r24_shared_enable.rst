@@ -198,8 +198,8 @@ Idle power at SS
 The idle power check now reads both windows at SS (0.63 V, 100 C), the corner
 of the specification's targets, where it read TT before. Run once on R24's
 placed database, with placement parasitics and ideal clocks, it gave 9.82%
-(1.617 of 16.473 mW), against 15%. That database has no clock tree, so the
-figure is a check of the script, not the design's figure.
+(1.617 of 16.473 mW), as a check of the script. The figure of the final
+database is under Sign-off.
 
 ECO
 ---
@@ -308,16 +308,73 @@ with a marker that has no sources or box, FLW-0424 on a box that cannot be
 read, the merge's FLW-0417 on a route with one rule number on two layers, and
 FLW-0418 on an encoder given another layer's rule.
 
+Sign-off
+--------
+
+The sign-off run and the project's checks ran with::
+
+    make signoff SIGNOFF="signoff run signoff/lugano_mig.toml --record"
+
+at commit f1d2a7e's flow, which made the GDS and the views first. The
+sign-off command failed on its routing check alone::
+
+    FAIL  routing      5 of 6 items passed, 3023 s
+            fail rules/Corner_Spacing/M3: 1 in .../routing/violations.txt: net10667 and net11798 at 131.679 66.900 um
+
+net10667 is a routed net of the ECO. net11798 was held, and the router
+changed its wire in round 3 (the route's log lists it among the held wires
+that were kept as they were). The merge put the held wire back, and with it
+the corner spacing that the router had cleared. It is the one marker
+between two nets among the 39 that the check of round 3 listed; the other
+38, each between shapes of one net, passed the sign-off command's DRC and
+routing checks. The ECO route now takes a held wire that the router changed,
+unless the net has a non-default rule (ea42cc7).
+
+Every other check of the sign-off command that had reported when this
+record was written passed: lock, size, design, structure, placement, bench
+(17 items), coverage, grid, crossings, equiv, lvs, gatesim (24 items),
+power, parasitics, electrical, slack (45 items), corners, macros, mutants,
+ir, rtl and drc (on 79 of the die's 391 windows, as the command draws them).
+
+The project's checks on the final database::
+
+    FAIL  core_clk_insertion       350.0 ps at most, limit 350
+    pass  core_clk_skew            76.6 ps across every register and SRAM clock pin, limit 80
+    pass  slot_gate_arrival        44.7 ps from the core_clk port ..., 2 cells deep, limit 120
+    pass  far_clk_insertion        258.4 ps at most, limit 350
+    pass  far_clk_skew             31.9 ps across every register and SRAM clock pin, limit 80
+    PASS  gated_flop_share    99.94%    at least 90% (23513 of 23526 core_clk registers behind a gate)
+    PASS  slvt_share          6.84%     at most 32% (6720 SLVT of 98229 cells)
+    idle window: total 14.582 mW, SRAMs 10.026 mW, standard cells 4.556 mW
+    full window: total 78.112 mW, SRAMs 47.686 mW, standard cells 30.426 mW
+    idle power: PASS (14.97%, limit 15%)
+    four state: PASS, no unknown control output in 420 core cycles after reset
+    scan shift: PASS, 32 chains in 1584 shifts
+    check_lef: the abstract agrees with the GDS
+
+The latest core_clk sink is u_write_buffer.entry_data[1][1459]_reg at
+350.038 ps (read with the clock balance's measure on the views' SS
+extraction), behind leaf buffer clkbuf_leaf_43__68556_, which drives it and
+one sink at 347.5 ps. Every cell above it is SLVT but the host region's two
+delay stages, and those serve all 12,085 host sinks down to the earliest at
+273.4 ps, so the balance found no swap that takes the latest sink down
+without a new earliest one, and stopped 3 ps short of its target of 347 ps.
+The idle ratio passes by 0.03 points.
+
 What failed or went unchecked
 -----------------------------
 
-- The ECO route leaves 39 markers of the router's checker on 10 routed nets,
-  listed by the stage and not cleared by it. Whether they are rule breaks is
-  left to the sign-off command's DRC.
+- SIGNOFF FAIL on one corner spacing on M3, from a held wire that the merge
+  put back after the router had changed it. The ECO route's fix (ea42cc7)
+  has not been recorded on this design.
+- The core_clk insertion misses its limit by 0.04 ps (350.038 ps against
+  350) in the project's clock report. No stage of the flow mends it yet.
+- The ECO route's 38 one-net markers of the router's checker stay in the
+  database; the sign-off command's DRC and routing checks passed them.
 - The ECO's route steps after each of the three mends ran by hand with the
   Makefile's commands on the databases already written, as told under ECO,
   so R24 is not one make signoff of a single commit. The stages up to the
   fill ran at the scripts of several commits, as listed under Build.
 - The ECO route's rounds were cut from four to three to fit the time of a
-  session; whether a fourth round would have changed the markers was not
-  tried (round 3 left 39 where round 2 left 37).
+  session. A fourth round would have routed net11798, which the check of
+  round 3 named; it was not run.

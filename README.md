@@ -23,19 +23,21 @@ column, and the four landing buffer SRAMs in the east.
 **Status: the design of this commit is not signed off.** Release 1.0 is signed
 off on run R21 (runs/r21_final.rst), but its RTL has the two regional gating
 faults G1 and G2 of *Design review*, which this commit's RTL mends with one
-enable for the four gates. The mended RTL was built once from an empty build
-folder as run R24 (runs/r24_shared_enable.rst), which routed to zero
-violations in 5 h 16 min (about twice R20's time on this machine) and stopped
-with the session at the start of its ECO, after the fill and its extraction.
-Its ECO, final database and sign-off run have not been made, so the figures
-below are release 1.0's unless a row names R24.
+enable for the four gates. The mended RTL was built as run R24
+(runs/r24_shared_enable.rst) from an empty build folder to a final database.
+R24's sign-off run failed on the routing check alone, with one corner spacing
+on M3 between a net that the ECO rerouted and a held net whose wire the
+router had patched and the ECO's merge had kept as it was. The project's
+clock report misses the core_clk insertion limit by 0.04 ps (350.038 ps
+against 350). The ECO route now takes such patched wires from the router;
+its rerun from the last route round has not been recorded. Rows that name
+R24 give its figures; the others are release 1.0's.
 
-The ECO routes only the nets that it changed. In R22 and R23 the untouched
-nets were held as special shapes, and the router left corner spacing and
-end-of-line markers against them that it did not report (354 on routed nets
-in R23). The stage now holds them on their own regular wires without guides,
-which the router checks against. This has been tried on a small design
-outside the project, not yet on this one.
+The ECO routes only the nets that it changed, and holds every other net on
+its own regular wires without guides, which the router checks against. In
+R24 this left 39 markers of the router's checker on routed nets, 38 of them
+between shapes of one net; the sign-off command's DRC and routing checks
+passed all of these but the one corner spacing above.
 
 ## Release 1.0
 
@@ -70,20 +72,20 @@ typical-only SRAM views and are estimates.
 | Page move | 128 far cycles | 128 | bench workload on this commit's RTL (function checks at c7f9da6); the same in R21 |
 | Lookup, M2S to near request | 8 core cycles | 7 | bench workload on this commit's RTL (function checks at c7f9da6); the same in R21 |
 | Wakeup, landing to first S2M beat | 12 core cycles | 8 | bench workload on this commit's RTL (function checks at c7f9da6); the same in R21 |
-| Starting utilization | 53% in a 1.4:1 rectangle | 53.35% at the floorplan, core 221.51 x 158.22 um (1.400); 60.67% on the final database | R21, make design_figures |
+| Starting utilization | 53% in a 1.4:1 rectangle | 53.37% at the floorplan, core 221.51 x 158.22 um (1.400); 61% on the final database | R24, make design_figures and the ECO's merge |
 | Cells (the specification's ceiling) | 100,000 | 77,237 synthesized (72,379 without buffers and ties); 97,395 placed | R21, sign-off command |
 | Setup at SS, both modes, extracted, 5% OCV | 0 ps | func +2.1 ps, shift +6,990 ps | R21, sign-off command |
 | Hold at FF, both modes | 0 ps | +2.3 ps in func and in shift | R21, sign-off command |
-| Insertion delay and skew per clock | 350 ps, 80 ps | core_clk 343.6 ps and 76.1 ps; far_clk 266.3 ps and 40.3 ps | R21, make clock_report |
-| Regional gate arrival from the core_clk port | 120 ps | 44.1 to 44.6 ps, 2 cells deep | R21, make clock_report |
-| Idle to full standard-cell power, at SS | 15% | not yet measured at SS on a routed database; 9.82% (1.617 of 16.473 mW) on R24's placed database without a clock tree, with placement parasitics, as a check of the script; release 1.0 read 4.62% at TT | R24, make idle_power |
-| core_clk flops behind a gate | at least 90% | 99.88% (23,513 of 23,541) | R21, make design_figures |
-| SLVT share of cells | at most 32% | 6.02% (5,860 of 97,395) | R21, make design_figures |
+| Insertion delay and skew per clock | 350 ps, 80 ps | **miss**: core_clk 350.0 ps as printed, 350.038 ps unrounded (0.04 ps over), and 76.6 ps; far_clk 258.4 ps and 31.9 ps | R24, make clock_report |
+| Regional gate arrival from the core_clk port | 120 ps | 44.5 to 44.7 ps, 2 cells deep | R24, make clock_report |
+| Idle to full standard-cell power, at SS | 15% | 14.97% (4.556 of 30.426 mW) at SS, 0.63 V, 100 C, with the final database's SS extraction | R24, make idle_power |
+| core_clk flops behind a gate | at least 90% | 99.94% (23,513 of 23,526) | R24, make design_figures |
+| SLVT share of cells | at most 32% | 6.84% (6,720 of 98,229) | R24, make design_figures |
 | Static IR drop per rail | 3% | VDD 1.90%, VSS 1.81% | R21, sign-off command |
 | Slew, capacitance, fanout | the kit's limits | 0 over; worst slew 313.4 ps of 320, worst load 21.43 fF of 23.04 | R21, sign-off command |
-| Route, DRC, LVS | clean | 0 router violations, DRC and LVS pass | R21, sign-off command |
-| Scan shift through every chain | all 32 chains shift | pass, 32 chains in 1,586 shifts | R21, make scan_final |
-| No control output unknown after reset | none | pass, 420 core cycles | R21, make four_state |
+| Route, DRC, LVS | clean | **miss**: the routing check fails on one corner spacing on M3; DRC and LVS pass; 0 router violations in each route | R24, sign-off command |
+| Scan shift through every chain | all 32 chains shift | pass, 32 chains in 1,584 shifts | R24, make scan_final |
+| No control output unknown after reset | none | pass, 420 core cycles | R24, make four_state |
 | Testbench, coverage, mutants | pass, 90% lines and branches, 85% of all mutants and 70% of control mutants | 12 runs pass, 98.9% lines and 98.8% branches, 28 of 30 and 19 of 20 | this commit's RTL, sign-off command's function checks at c7f9da6; the same in R21 |
 
 The sign-off command's own figures stand in runs/signoff.csv, renewed by R21's
