@@ -138,6 +138,64 @@ foreach side {late early late early} {
     }
 }
 
+# The late side takes only cells whose sinks are all late. Where the latest
+# sink is still above the insertion target, its nearest LVT cell is tried
+# even though it also serves early sinks (in R24 a delay stage of the host
+# region, above all 12,085 host sinks, with the latest at 350.0 ps), and the
+# early side then lifts the early sinks again. The trial is kept only if
+# the latest sink comes down, skew stays within its target or no worse than
+# before, and setup stays at its floor; otherwise every swap of the trial is
+# undone.
+proc undo_swaps {count} {
+    foreach entry [lreverse [lrange $::swaps $count end]] {
+        lassign $entry name old new
+        [$::block findInst $name] swapMaster [[ord::get_db] findMaster $old]
+    }
+    set ::swaps [lrange $::swaps 0 [expr {$count - 1}]]
+}
+
+for {set trial 0} {$trial < 2 && $latest > $insertion_target} {incr trial} {
+    set latest_before $latest
+    set skew_before [expr {$latest - $earliest}]
+    set count [llength $swaps]
+    set index [lindex [lsort -real -indices $times] end]
+    set chosen ""
+    foreach inst [lindex $paths $index] {
+        set master [other_vt $inst SL "eco clock"]
+        if {$master ne ""} {
+            set chosen $inst
+            break
+        }
+    }
+    if {$chosen eq ""} {
+        puts "eco clock: no LVT cell above the latest sink"
+        break
+    }
+    set old [$chosen getMaster]
+    $chosen swapMaster $master
+    lappend swaps [list [$chosen getName] [$old getName] [$master getName]]
+    measure "shared late trial $trial, [$chosen getName] to SLVT"
+    for {set round 0} {$round < 4} {incr round} {
+        set bound [expr {$latest - $skew_target}]
+        if {$earliest >= $bound} {
+            break
+        }
+        set swapped [swap_round early $bound 6.0]
+        measure "shared late trial $trial, early round $round, $swapped cells swapped"
+        if {!$swapped} {
+            break
+        }
+    }
+    set skew [expr {$latest - $earliest}]
+    if {$latest < $latest_before && ($skew <= $skew_target || $skew <= $skew_before) && [setup_slack] >= $setup_floor} {
+        puts "eco clock: shared late trial $trial kept"
+    } else {
+        undo_swaps $count
+        measure "shared late trial $trial undone"
+        break
+    }
+}
+
 puts "eco clock: [llength $swaps] cells swapped"
 set list [open $build_dir/6_4_clock_swaps.txt w]
 puts $list "# core_clk balance swaps on 6_3_route.odb, written by flow/eco_clock.tcl"
