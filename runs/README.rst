@@ -243,10 +243,10 @@ RTL, and a run that changes it says why in its record.
      - not read
    * - R24 one enable for the four regional gates, make signoff from an empty build folder
      - c783f85, with the later flow commits named in its record
-     - detailed route to 0 violations in 20 passes (5 h 16 min at 12 threads, 39.6 GB); fill, extraction, ECO with three route rounds (43 and 40 min), clock balance (32 swaps), GDS, views, sign-off run and own checks: SIGNOFF FAIL on one corner spacing from a held wire that the merge put back; core_clk insertion 0.04 ps over in the clock report; idle ratio 14.97% at SS
-     - +5.3 (own, final database at SS)
+     - detailed route to 0 violations in 20 passes (5 h 16 min at 12 threads, 39.6 GB); fill, extraction, ECO with three route rounds (43 and 40 min), clock balance (32 swaps), GDS, views, sign-off run and own checks: SIGNOFF FAIL, 26 passed, routing (one corner spacing from a held wire that the merge put back) and clocks (one clock pin's slew at TT, 94.1 ps of 60, behind a route detour) failed; core_clk insertion 0.04 ps over in the clock report; idle ratio 14.97% at SS
+     - +5.3 (signoff, routed and extracted)
      - 0
-     - +2.4 (func and shift, FF, own)
+     - +2.4 (signoff, FF)
      - 0
      - 0 from the router; 39 checker markers on routed nets listed; sign-off routing fails on 1, DRC and LVS pass
      - 21,356 with SRAM (61% of the core)

@@ -330,11 +330,32 @@ between two nets among the 39 that the check of round 3 listed; the other
 routing checks. The ECO route now takes a held wire that the router changed,
 unless the net has a non-default rule (ea42cc7).
 
-Every other check of the sign-off command that had reported when this
-record was written passed: lock, size, design, structure, placement, bench
+The clocks check failed on one pin as well::
+
+    FAIL  clocks       11 of 13 items passed, 5963 s
+            fail slew/func/TT: 94.107 ps (at most 60), u_write_buffer.entry_data[0][474]_reg/CLK; 1 of 24897 pins over
+            fail slew/shift/TT: 94.107 ps (at most 60), u_write_buffer.entry_data[0][474]_reg/CLK; 1 of 24897 pins over
+    SIGNOFF FAIL lugano_mig (not signed off): 26 passed; failed: routing, clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The pin's leaf net, clknet_leaf_46__68566_, was not touched by the ECO. Its
+buffer stands at (110.9, 52.9) um and its two registers at (87.0, 59.9) and
+(134.6, 45.4) um, about 31 um away each, but the full route took the branch
+to the second one down to the die's south edge at y = 1 to 6 um and back up
+on M5, a detour of about 100 um, so that register's clock arrives 24.7 ps
+after the other's (323.2 and 347.9 ps at SS). Whether the global route's
+guides already held the detour was not read. No stage of the flow finds or
+mends such a detour yet.
+
+The other 26 checks passed: lock, size, design, structure, placement, bench
 (17 items), coverage, grid, crossings, equiv, lvs, gatesim (24 items),
 power, parasitics, electrical, slack (45 items), corners, macros, mutants,
-ir, rtl and drc (on 79 of the die's 391 windows, as the command draws them).
+ir, rtl, drc (on 79 of the die's 391 windows, as the command draws them),
+exceptions, constrained, sdc and goals. The run took 1 h 39 min at 8 jobs,
+most of it in the timing audits at SS (about 1 h 14 min each). Its figures:
+setup +5.269 ps, hold +2.445 ps, 77,322 synthesized cells, 992,331 um of
+wire, 94.06 mW. They were written to runs/signoff.csv by --record and not
+committed, since the database is not signed off; the file keeps release
+1.0's figures.
 
 The project's checks on the final database::
 
@@ -367,8 +388,15 @@ What failed or went unchecked
 - SIGNOFF FAIL on one corner spacing on M3, from a held wire that the merge
   put back after the router had changed it. The ECO route's fix (ea42cc7)
   has not been recorded on this design.
+- SIGNOFF FAIL on one clock pin's slew at TT (94.1 ps against 60), at the end
+  of a leaf net with a 100 um detour from the full route. No stage mends it.
 - The core_clk insertion misses its limit by 0.04 ps (350.038 ps against
-  350) in the project's clock report. No stage of the flow mends it yet.
+  350) in the project's clock report. The clock balance's new trial of a
+  shared delay stage (6464fb7) took it to 349.1 ps on a copy of R24's routed
+  database (skew 76.8 ps, setup 5.3 -> 1.4 ps); not yet on a final database.
+- A rerun of round 3's route, merge and check, the clock balance and the
+  swaps with ea42cc7 and 6464fb7 was started on R24's databases at the end
+  of the session; it is not recorded here.
 - The ECO route's 38 one-net markers of the router's checker stay in the
   database; the sign-off command's DRC and routing checks passed them.
 - The ECO's route steps after each of the three mends ran by hand with the

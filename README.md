@@ -25,13 +25,18 @@ off on run R21 (runs/r21_final.rst), but its RTL has the two regional gating
 faults G1 and G2 of *Design review*, which this commit's RTL mends with one
 enable for the four gates. The mended RTL was built as run R24
 (runs/r24_shared_enable.rst) from an empty build folder to a final database.
-R24's sign-off run failed on the routing check alone, with one corner spacing
-on M3 between a net that the ECO rerouted and a held net whose wire the
-router had patched and the ECO's merge had kept as it was. The project's
-clock report misses the core_clk insertion limit by 0.04 ps (350.038 ps
-against 350). The ECO route now takes such patched wires from the router;
-its rerun from the last route round has not been recorded. Rows that name
-R24 give its figures; the others are release 1.0's.
+R24's sign-off run gave SIGNOFF FAIL with 26 checks passed and two failed:
+routing, on one corner spacing on M3 between a net that the ECO rerouted and
+a held net whose wire the router had patched and the ECO's merge had kept as
+it was; and clocks, on one clock pin whose slew at TT is 94.1 ps against 60
+(u_write_buffer.entry_data[0][474]_reg/CLK, at the end of a leaf net that the
+full route took on a detour of about 100 um to the die's south edge). The
+project's clock report misses the core_clk insertion limit by 0.04 ps
+(350.038 ps against 350). The ECO route now takes such patched wires from
+the router, and the clock balance can now lower a region's delay stage; a
+rerun of the last route round with both was started and has not been
+recorded. No stage of the flow mends the leaf net's detour yet. Rows that
+name R24 give its figures; the others are release 1.0's.
 
 The ECO routes only the nets that it changed, and holds every other net on
 its own regular wires without guides, which the router checks against. In
@@ -73,10 +78,10 @@ typical-only SRAM views and are estimates.
 | Lookup, M2S to near request | 8 core cycles | 7 | bench workload on this commit's RTL (function checks at c7f9da6); the same in R21 |
 | Wakeup, landing to first S2M beat | 12 core cycles | 8 | bench workload on this commit's RTL (function checks at c7f9da6); the same in R21 |
 | Starting utilization | 53% in a 1.4:1 rectangle | 53.37% at the floorplan, core 221.51 x 158.22 um (1.400); 61% on the final database | R24, make design_figures and the ECO's merge |
-| Cells (the specification's ceiling) | 100,000 | 77,237 synthesized (72,379 without buffers and ties); 97,395 placed | R21, sign-off command |
-| Setup at SS, both modes, extracted, 5% OCV | 0 ps | func +2.1 ps, shift +6,990 ps | R21, sign-off command |
-| Hold at FF, both modes | 0 ps | +2.3 ps in func and in shift | R21, sign-off command |
-| Insertion delay and skew per clock | 350 ps, 80 ps | **miss**: core_clk 350.0 ps as printed, 350.038 ps unrounded (0.04 ps over), and 76.6 ps; far_clk 258.4 ps and 31.9 ps | R24, make clock_report |
+| Cells (the specification's ceiling) | 100,000 | 77,322 synthesized; 98,229 on the final database | R24, sign-off command and make design_figures |
+| Setup at SS, both modes, extracted, 5% OCV | 0 ps | +5.3 ps, the worst of both modes (shift +6,696 ps by the flow) | R24, sign-off command |
+| Hold at FF, both modes | 0 ps | +2.4 ps, the worst of both modes | R24, sign-off command |
+| Insertion delay and skew per clock | 350 ps, 80 ps | **miss**: core_clk 350.0 ps as printed, 350.038 ps unrounded (0.04 ps over), and 76.6 ps; far_clk 258.4 ps and 31.9 ps; **miss** in the sign-off command's clock check: one clock pin's slew at TT is 94.1 ps against 60 | R24, make clock_report and sign-off command |
 | Regional gate arrival from the core_clk port | 120 ps | 44.5 to 44.7 ps, 2 cells deep | R24, make clock_report |
 | Idle to full standard-cell power, at SS | 15% | 14.97% (4.556 of 30.426 mW) at SS, 0.63 V, 100 C, with the final database's SS extraction | R24, make idle_power |
 | core_clk flops behind a gate | at least 90% | 99.94% (23,513 of 23,526) | R24, make design_figures |
