@@ -33,9 +33,8 @@ it was; and clocks, on one clock pin whose slew at TT is 94.1 ps against 60
 full route took on a detour of about 100 um to the die's south edge). The
 project's clock report misses the core_clk insertion limit by 0.04 ps
 (350.038 ps against 350). The ECO route now takes such patched wires from
-the router, and the clock balance can now lower a region's delay stage; a
-rerun of the last route round with both was started and has not been
-recorded. No stage of the flow mends the leaf net's detour yet. Rows that
+the router, and the clock balance can now lower a region's delay stage;
+neither change has been run to a final database yet. No stage of the flow mends the leaf net's detour yet. Rows that
 name R24 give its figures; the others are release 1.0's.
 
 The ECO routes only the nets that it changed, and holds every other net on
