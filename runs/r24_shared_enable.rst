@@ -382,6 +382,35 @@ delay stages, and those serve all 12,085 host sinks down to the earliest at
 without a new earliest one, and stopped 3 ps short of its target of 347 ps.
 The idle ratio passes by 0.03 points.
 
+Rerun of the last route round
+-----------------------------
+
+With the ECO route's take of changed held wires (ea42cc7) and the clock
+balance's trial of a shared delay stage (6464fb7), round 3's route session,
+merge and check, the extraction, the clock balance and the swaps were run
+again by hand with the Makefile's commands, on the same databases and the
+held DEF, guides and net list that round 3 had written::
+
+    eco route: held wires changed in the route and taken from it: _24979_ _35293_ _51559_ mn_data\[81\] net11798 net7055 net7675 u_host_egress.win_data\[79\]
+    eco route: round 3, 770 nets, 0 violations, 0 between held nets, 0 pins without access, 39.7 min
+    eco route: check of round 3, 30 windows, 38 violations on routed nets, 1255 between untouched nets, 10.1 min
+    eco clock: shared late trial 0, early round 1, 1 cells swapped, core_clk sinks at 272.3 to 349.1 ps, skew 76.8 ps, setup WNS 1.4 ps
+    eco swap func: before, setup WNS 1.4 ps at SS; hold WNS 2.4 ps, TNS 0.0 ps at FF
+    eco swap shift: before, setup WNS 6696.3 ps at SS; hold WNS 2.4 ps, TNS 0.0 ps at FF
+
+The route took the eight held wires that the router had changed, among them
+net11798's, and the one marker between two nets is gone: the 38 markers left
+are all between shapes of one routed net (29 end-of-line keep-outs, 6 metal
+spacings, 2 end-of-line spacings, 1 minimum width), of the kind that the
+sign-off command passed in R24's first final database. The clock balance
+took the host region's delay stage host_clock_delay15205 to SLVT and 9 early
+cells back to LVT, so the latest core_clk sink is at 349.1 ps, in the
+directory region, with 76.8 ps of skew, and setup at SS fell from +5.3 to
++1.4 ps. The leaf net with the route detour is unchanged, so the clock slew
+failure stands. This database has had no sign-off run; the GDS, views and
+the project's figures were started on it at the end of the session and are
+not recorded here.
+
 What failed or went unchecked
 -----------------------------
 
@@ -394,9 +423,8 @@ What failed or went unchecked
   350) in the project's clock report. The clock balance's new trial of a
   shared delay stage (6464fb7) took it to 349.1 ps on a copy of R24's routed
   database (skew 76.8 ps, setup 5.3 -> 1.4 ps); not yet on a final database.
-- A rerun of round 3's route, merge and check, the clock balance and the
-  swaps with ea42cc7 and 6464fb7 was started on R24's databases at the end
-  of the session; it is not recorded here.
+- The rerun's final database (setup +1.4 ps at SS by the flow) has had no
+  sign-off run and no project check.
 - The ECO route's 38 one-net markers of the router's checker stay in the
   database; the sign-off command's DRC and routing checks passed them.
 - The ECO's route steps after each of the three mends ran by hand with the
