@@ -407,9 +407,18 @@ took the host region's delay stage host_clock_delay15205 to SLVT and 9 early
 cells back to LVT, so the latest core_clk sink is at 349.1 ps, in the
 directory region, with 76.8 ps of skew, and setup at SS fell from +5.3 to
 +1.4 ps. The leaf net with the route detour is unchanged, so the clock slew
-failure stands. This database has had no sign-off run; the GDS, views and
-the project's figures were started on it at the end of the session and are
-not recorded here.
+failure stands. The GDS and views were made from it, and the project's
+clock report and design figures pass on it::
+
+    pass  core_clk_insertion       349.1 ps at most, limit 350
+    pass  core_clk_skew            76.8 ps across every register and SRAM clock pin, limit 80
+    pass  far_clk_insertion        258.4 ps at most, limit 350
+    pass  far_clk_skew             31.9 ps across every register and SRAM clock pin, limit 80
+    PASS  slvt_share          6.83%     at most 32% (6712 SLVT of 98229 cells)
+    PASS  gated_flop_share    99.94%    at least 90% (23513 of 23526 core_clk registers behind a gate)
+
+It has had no sign-off run, and its idle power, four-state, scan and LEF
+checks are not recorded here.
 
 What failed or went unchecked
 -----------------------------
@@ -419,12 +428,13 @@ What failed or went unchecked
   has not been recorded on this design.
 - SIGNOFF FAIL on one clock pin's slew at TT (94.1 ps against 60), at the end
   of a leaf net with a 100 um detour from the full route. No stage mends it.
-- The core_clk insertion misses its limit by 0.04 ps (350.038 ps against
-  350) in the project's clock report. The clock balance's new trial of a
-  shared delay stage (6464fb7) took it to 349.1 ps on a copy of R24's routed
-  database (skew 76.8 ps, setup 5.3 -> 1.4 ps); not yet on a final database.
+- The core_clk insertion missed its limit by 0.04 ps (350.038 ps against
+  350) on the first final database. The clock balance's trial of a shared
+  delay stage (6464fb7) took it to 349.1 ps on the rerun's final database,
+  where the clock report passes, at the price of setup (5.3 -> 1.4 ps).
 - The rerun's final database (setup +1.4 ps at SS by the flow) has had no
-  sign-off run and no project check.
+  sign-off run; of the project's checks only the clock report and the
+  design figures are recorded on it.
 - The ECO route's 38 one-net markers of the router's checker stay in the
   database; the sign-off command's DRC and routing checks passed them.
 - The ECO's route steps after each of the three mends ran by hand with the
