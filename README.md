@@ -33,8 +33,11 @@ it was; and clocks, on one clock pin whose slew at TT is 94.1 ps against 60
 full route took on a detour of about 100 um to the die's south edge). The
 project's clock report misses the core_clk insertion limit by 0.04 ps
 (350.038 ps against 350). The ECO route now takes such patched wires from
-the router, and the clock balance can now lower a region's delay stage;
-neither change has been run to a final database yet. No stage of the flow mends the leaf net's detour yet. Rows that
+the router, and the clock balance can now lower a region's delay stage.
+Both ran in a rerun of R24's last route round and its later steps: its
+final database has no marker between two nets left by the ECO route, and
+core_clk at 349.1 ps with 76.8 ps of skew in the clock report, but setup at
+SS of +1.4 ps by the flow, and it has had no sign-off run. No stage of the flow mends the leaf net's detour yet. Rows that
 name R24 give its figures; the others are release 1.0's.
 
 The ECO routes only the nets that it changed, and holds every other net on
@@ -80,7 +83,7 @@ typical-only SRAM views and are estimates.
 | Cells (the specification's ceiling) | 100,000 | 77,322 synthesized; 98,229 on the final database | R24, sign-off command and make design_figures |
 | Setup at SS, both modes, extracted, 5% OCV | 0 ps | +5.3 ps, the worst of both modes (shift +6,696 ps by the flow) | R24, sign-off command |
 | Hold at FF, both modes | 0 ps | +2.4 ps, the worst of both modes | R24, sign-off command |
-| Insertion delay and skew per clock | 350 ps, 80 ps | **miss**: core_clk 350.0 ps as printed, 350.038 ps unrounded (0.04 ps over), and 76.6 ps; far_clk 258.4 ps and 31.9 ps; **miss** in the sign-off command's clock check: one clock pin's slew at TT is 94.1 ps against 60 | R24, make clock_report and sign-off command |
+| Insertion delay and skew per clock | 350 ps, 80 ps | **miss** on the first final database: core_clk 350.0 ps as printed, 350.038 ps unrounded (0.04 ps over), and 76.6 ps (the rerun's final database, not signed off: 349.1 ps and 76.8 ps); far_clk 258.4 ps and 31.9 ps; **miss** in the sign-off command's clock check: one clock pin's slew at TT is 94.1 ps against 60 | R24, make clock_report and sign-off command |
 | Regional gate arrival from the core_clk port | 120 ps | 44.5 to 44.7 ps, 2 cells deep | R24, make clock_report |
 | Idle to full standard-cell power, at SS | 15% | 14.97% (4.556 of 30.426 mW) at SS, 0.63 V, 100 C, with the final database's SS extraction | R24, make idle_power |
 | core_clk flops behind a gate | at least 90% | 99.94% (23,513 of 23,526) | R24, make design_figures |
