@@ -417,8 +417,14 @@ clock report and design figures pass on it::
     PASS  slvt_share          6.83%     at most 32% (6712 SLVT of 98229 cells)
     PASS  gated_flop_share    99.94%    at least 90% (23513 of 23526 core_clk registers behind a gate)
 
-It has had no sign-off run, and its idle power, four-state, scan and LEF
-checks are not recorded here.
+The idle power check on it gave 14.96% (4.552 of 30.422 mW) at SS, against
+14.97% on the first final database::
+
+    FIGURE idle_power_ratio_pct 14.96
+    idle power: PASS
+
+It has had no sign-off run, and its four-state, scan and LEF checks were not
+run.
 
 What failed or went unchecked
 -----------------------------
@@ -433,8 +439,8 @@ What failed or went unchecked
   delay stage (6464fb7) took it to 349.1 ps on the rerun's final database,
   where the clock report passes, at the price of setup (5.3 -> 1.4 ps).
 - The rerun's final database (setup +1.4 ps at SS by the flow) has had no
-  sign-off run; of the project's checks only the clock report and the
-  design figures are recorded on it.
+  sign-off run; of the project's checks the clock report, the design
+  figures and the idle power are recorded on it.
 - The ECO route's 38 one-net markers of the router's checker stay in the
   database; the sign-off command's DRC and routing checks passed them.
 - The ECO's route steps after each of the three mends ran by hand with the
