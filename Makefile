@@ -79,7 +79,7 @@ $(eval $(call stage_inputs,global_route,$(BUILD)/4_cts.odb $(SETUP) $(SDC) flow/
 $(eval $(call stage_inputs,detail_route,$(BUILD)/5_1_grt.odb $(BUILD)/route.settings $(SETUP) flow/detail_route.tcl))
 $(eval $(call stage_inputs,finish,$(BUILD)/5_2_route.odb $(SETUP) flow/finish.tcl))
 $(eval $(call stage_inputs,extract,$(BUILD)/5_3_fill.odb $(SETUP) flow/extract.tcl))
-$(eval $(call stage_inputs,eco,$(BUILD)/5_3_fill.odb $(BUILD)/5_3_fill.spef $(SETUP) $(SDC) flow/eco.tcl flow/eco_shift.tcl flow/eco_route.tcl flow/eco_route_nets.tcl flow/eco_route_merge.tcl flow/eco_route_check.tcl flow/extract.tcl flow/eco_clock.tcl flow/eco_swap.tcl flow/eco_helpers.tcl flow/clock_helpers.tcl))
+$(eval $(call stage_inputs,eco,$(BUILD)/5_3_fill.odb $(BUILD)/5_3_fill.spef $(SETUP) $(SDC) flow/eco.tcl flow/eco_sinks.tcl flow/eco_shift.tcl flow/eco_route.tcl flow/eco_route_nets.tcl flow/eco_route_merge.tcl flow/eco_route_check.tcl flow/extract.tcl flow/eco_clock.tcl flow/eco_swap.tcl flow/eco_helpers.tcl flow/clock_helpers.tcl))
 
 # synthesis
 $(BUILD)/1_synth.v: $(BUILD)/synth.inputs
@@ -144,8 +144,9 @@ $(BUILD)/5_3_fill.odb: $(BUILD)/finish.inputs
 $(BUILD)/5_3_fill.spef: $(BUILD)/extract.inputs
 	EXTRACT_STAGE=5_3_fill $(OPENROAD) -log $(BUILD)/5_3_fill_extract.log flow/extract.tcl
 
-# The ECO repairs in the functional mode, then in the shift mode, each in a
-# session of its own. Its route holds every untouched wire and routes only
+# The ECO repairs in the functional mode, moves a register clock pin whose
+# slew is far over the limit to a nearer leaf buffer of its own tree, and
+# repairs in the shift mode, each in a session of its own. Its route holds every untouched wire and routes only
 # the changed nets, with the router's thread count. The routed nets are
 # merged into the database, which the router's checker reads again. A round
 # whose route or check leaves a violation against a held wire (exit status
@@ -157,6 +158,7 @@ $(BUILD)/5_3_fill.spef: $(BUILD)/extract.inputs
 # functional mode is read, and mended, once more at the end.
 $(BUILD)/6_final.odb: $(BUILD)/eco.inputs
 	$(OPENROAD) -log $(BUILD)/6_1_eco.log flow/eco.tcl
+	$(OPENROAD) -log $(BUILD)/6_1_sinks.log flow/eco_sinks.tcl
 	$(OPENROAD) -log $(BUILD)/6_2_eco_shift.log flow/eco_shift.tcl
 	rm -f $(BUILD)/6_3_route_named.txt
 	for round in $$(seq $(ECO_ROUTE_ROUNDS)); do \

@@ -1,7 +1,7 @@
 # ECO hold repair of lugano_mig in the scan shift mode
 
 source flow/setup.tcl
-read_db $build_dir/6_1_eco.odb
+read_db $build_dir/6_1_sinks.odb
 set_flow_rc
 set_dont_use $dont_use
 set_routing_layers -signal M2-M7 -clock M4-M7
