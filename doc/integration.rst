@@ -3,7 +3,7 @@ Integration notes
 =================
 
 Lugano-MIG is delivered as one hard block, lugano_mig, of 223.668 x 160.380 um
-in ASAP7 (run R21). It has 2,983 signal pins on M4 and M5 along the four edges,
+in ASAP7 (run R24). It has 2,983 signal pins on M4 and M5 along the four edges,
 and its supply pins are the VDD and VSS straps on M8 and M9. The block runs on
 core_clk at 1.0 GHz and far_clk at 800 MHz, with scan_clk for scan shift.
 Function and the behaviour at the ports are given in *Lugano-MIG
@@ -11,7 +11,7 @@ specification* and *Lugano-MIG interface*. These notes give what the chip
 needs in order to place, connect, supply and time the block.
 
 The block is signed off. The measured figures below come from the final
-database (6_final) of run R21, on which the sign-off command gave SIGNOFF
+database (6_final) of run R24, on which the sign-off command gave SIGNOFF
 PASS and every one of the project's checks passed. The SRAM views of the kit are typical only, so every
 figure that depends on an SRAM's timing or power is an estimate.
 
@@ -103,7 +103,7 @@ Clocks
 
 core_clk and far_clk are asynchronous, and the block synchronizes every
 crossing itself, so the chip must not time paths between them. The clock
-report (``make clock_report``) reads R21's final database with the views'
+report (``make clock_report``) reads R24's final database with the views'
 SS parasitics. Depth counts the cells from the clock pin to the register.
 
 .. list-table::
@@ -115,32 +115,33 @@ SS parasitics. Depth counts the cells from the clock pin to the register.
      - Min, mean, max (ps)
    * - core_clk, host path
      - 12,085
-     - 9 to 11
-     - 267.6, 309.1, 335.0
+     - 10 to 11
+     - 272.3, 309.9, 345.7
    * - core_clk, directory
      - 2,508 (4 SRAMs)
      - 10 to 11
-     - 268.5, 296.3, 339.1
+     - 273.4, 297.7, 349.1
    * - core_clk, slots and parking
      - 4,106 (6 SRAMs)
      - 11 to 12
-     - 267.4, 291.6, 336.4
+     - 273.5, 288.7, 307.1
    * - core_clk, mover and landing
      - 4,828 (4 SRAMs)
-     - 10 to 13
-     - 270.9, 306.4, 343.6
+     - 10 to 14
+     - 291.1, 308.9, 339.2
    * - core_clk, always-on cluster
-     - 28
+     - 13
      - 15
-     - 309.2, 311.2, 319.6
+     - 301.1, 304.4, 316.6
    * - far_clk
      - 1,375 (4 SRAMs)
      - 8 to 12
-     - 226.0, 248.1, 266.3
+     - 226.4, 245.1, 258.4
 
-core_clk therefore has 343.6 ps of insertion and 76.1 ps of skew, within the
-specification's 350 and 80 ps, and far_clk 266.3 ps and 40.3 ps. The four
-regional gates see core_clk 44.1 to 44.6 ps after the pin, two cells deep.
+core_clk therefore has 349.1 ps of insertion and 76.8 ps of skew, within the
+specification's 350 and 80 ps, and far_clk 258.4 ps and 31.9 ps. The four
+regional gates see core_clk 44.6 to 44.7 ps after the pin, two cells deep.
+The insertion limit is met by 0.9 ps.
 
 Resets
 ======
@@ -175,8 +176,8 @@ The block has 32 scan chains between scan_in[31:0] and scan_out[31:0]. In
 shift mode scan_mode and scan_en are both 1, scan_clk clocks every register,
 and every clock gate is held open. Both resets must stay released for the
 whole shift. After a shift, both resets must be asserted before functional
-use. The netlist of R21's final database shifted a pattern through all 32
-chains in 1,586 shifts. No capture mode (scan_mode 1, scan_en 0) is
+use. The netlist of R24's final database shifted a pattern through all 32
+chains in 1,584 shifts. No capture mode (scan_mode 1, scan_en 0) is
 constrained or signed off. Outside test the chip must tie scan_mode and
 scan_en low.
 
@@ -188,12 +189,12 @@ pitch of 21.6 um, and every strap is a pin. The block draws nothing else on
 M8 and M9, so the abstract leaves those layers open between the straps. The
 chip grid should connect at every strap that it crosses.
 
-The specification allows a static drop of 3% per rail. Within the block R21
-read 1.90% on VDD and 1.81% on VSS, with every M9 strap fed at the nominal
+The specification allows a static drop of 3% per rail. Within the block R24
+read 2.01% on VDD and 1.81% on VSS, with every M9 strap fed at the nominal
 supply, the cells at the typical corner with the workload's activity, and the
 SRAMs at the specification's 4, 3 and 2 mW. The chip's own drop from the
 supply to the straps adds to the block's, so the parent grid must stay within
-1.10% on VDD and 1.19% on VSS at the block.
+0.99% on VDD and 1.19% on VSS at the block.
 
 Power
 =====
@@ -215,16 +216,16 @@ R24's final database gave:
    * - full load
      - 1,105 to 1,705
      - the hit burst from its 64th cycle, 600 M2S accepts in 600 cycles
-     - 30.426
+     - 30.420
      - 47.686
    * - idle
      - 3,610 to 4,210
      - none, after the mixed traffic has drained, every region gated
-     - 4.556
+     - 4.551
      - 10.026
 
-That is 14.97% of full load at SS, against the specification's 15%. The
-margin is 0.03 points, so a change that adds cells or leakage can take the
+That is 14.96% of full load at SS, against the specification's 15%. The
+margin is 0.04 points, so a change that adds cells or leakage can take the
 ratio over the limit. The split of the idle figure into leakage and switching
 was not read. The SRAM figures come from their typical views only.
 
@@ -306,7 +307,7 @@ delay, so output hold must be checked on the netlist with its parasitics.
 Known limits
 ============
 
-No item of the sign-off is open. R21's final database has +2.1 ps of setup
+No item of the sign-off is open. R24's final database has +1.2 ps of setup
 at SS and +2.3 ps of hold at FF, so the block leaves little margin for a
 parent that times it at other conditions. What limits the use of the views:
 

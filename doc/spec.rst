@@ -1179,8 +1179,9 @@ would take the new data of its neighbour.
   window that the testbench prints and a full-load window of the same length
   64 cycles into the hit burst, and reads both in OpenROAD at SS (0.63 V,
   100 C), the corner of the targets. Standard-cell power is the total less the eleven SRAMs, and the
-  check fails if a regional gate toggles in the idle window. On R24's final
-  database it read 14.97% (4.556 of 30.426 mW) against the limit of 15%.
+  check fails if a regional gate toggles in the idle window. On R24's
+  signed-off final database it read 14.96% (4.551 of 30.420 mW) against the
+  limit of 15%.
 
 Mutants
 -------

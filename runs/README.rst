@@ -251,3 +251,13 @@ RTL, and a run that changes it says why in its record.
      - 0 from the router; 39 checker markers on routed nets listed; sign-off routing fails on 1, DRC and LVS pass
      - 21,356 with SRAM (61% of the core)
      - 98,229
+   * - R24, second rerun: a clock pin moved from a detoured leaf to a nearer leaf of its tree
+     - c22a5cc, the ECO from the shift repair on by hand with the Makefile's commands
+     - one register clock pin moved (106.4 ps at SS); ECO route in three rounds (9.0, 41.8 and 36.6 min), 25 one-net checker markers listed; clock balance, GDS, views, sign-off run and own checks: SIGNOFF PASS, 28 passed; clock pin slew at TT 54.4 ps of 60; core_clk 349.1 and 76.8 ps; idle ratio 14.96% at SS
+     - +1.2 (signoff, routed and extracted)
+     - 0
+     - +2.3 (signoff, FF)
+     - 0
+     - 0 from the router; 25 checker markers on routed nets listed; sign-off routing, DRC and LVS pass
+     - 21,356 with SRAM (61% of the core)
+     - 98,230

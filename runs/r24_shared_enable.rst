@@ -426,27 +426,129 @@ The idle power check on it gave 14.96% (4.552 of 30.422 mW) at SS, against
 It has had no sign-off run, and its four-state, scan and LEF checks were not
 run.
 
+Second rerun: a clock pin moved to a nearer leaf
+------------------------------------------------
+
+The leaf net of the failing clock pin, clknet_leaf_46__68566_, kept its
+detour in the global route's guides of 5_1_grt.odb: they run on M5 from
+y = 52 um down to 17 um, on M2 and M3 in steps to y = 0.6 um, east on M4
+and back up on M5 at x = 134.6 um. An incremental global route of that net
+alone, on a copy of the final database, gave the same guides again, so an
+ECO route of the net would have followed the same detour. The area between
+the buffer and the pin is where every write buffer entry has its own clock
+gate and leaf buffers; 46 leaf buffers of other trees stand within 10 um of
+the pin.
+
+A new stage, flow/eco_sinks.tcl (c22a5cc), runs between the functional
+and the shift repair. A register clock pin over 70 ps of slew at SS, on the
+filled database's extraction, moves to the nearest leaf buffer of its own
+tree (the same clock gate above buffers alone) that is nearer than its
+driver, and both nets get new guides from an incremental global route. On
+R24's 6_1_eco.odb it found the one pin::
+
+    eco sinks: 1 register clock pins over 70 ps at SS
+    eco sinks: u_write_buffer.entry_data\[0\]\[474\]_reg/CLK (106.4 ps) from clkbuf_leaf_46__68566_ (31.0 um) to clkbuf_leaf_47__68566_ (5.3 um)
+
+The new guides of both nets stay within their pins' bounding boxes (86.6 to
+111.2 um by 52.4 to 60.4 um, and 124.8 to 138.5 um by 39.9 to 45.6 um). In a
+probe of the first rerun's final database with SS and TT loaded, the
+register clock pins after this one read 66.9 ps and less at SS (50.9 ps and
+less at TT), so no other pin was moved.
+
+The shift repair, all three ECO route rounds, the extraction, the clock
+balance and the swaps then ran again by hand with the Makefile's commands
+(eco.tcl unchanged, so its 6_1_eco.odb stands), from 01:25 to 03:46::
+
+    after shift repair ff: shift setup WNS 6992.1 ps; hold WNS 6.1 ps, TNS 0.0 ps
+    eco route: round 1, 761 nets, 0 violations, 0 between held nets, 1 pins without access, 9.0 min
+    eco route: round 2, 770 nets, 0 violations, 0 between held nets, 0 pins without access, 41.8 min
+    eco route: check of round 2, 30 windows, 21 violations on routed nets, 1260 between untouched nets, 11.3 min
+    eco route: held nets named for the next round: net9976 _21417_ net12191
+    eco route: round 3, 771 nets, 0 violations, 0 between held nets, 0 pins without access, 36.6 min
+    eco route: check of round 3, 30 windows, 25 violations on routed nets, 1255 between untouched nets, 9.9 min
+    eco clock: shared late trial 0, early round 1, 1 cells swapped, core_clk sinks at 272.3 to 349.1 ps, skew 76.8 ps, setup WNS 1.2 ps
+    eco swap func: before, setup WNS 1.2 ps at SS; hold WNS 2.3 ps, TNS 0.0 ps at FF
+    eco swap shift: before, setup WNS 6696.1 ps at SS; hold WNS 2.3 ps, TNS 0.0 ps at FF
+
+Round 1 stopped at a pin without an access point on held net net11670,
+which round 2 routed. The 25 markers left after round 3
+(6_3_route_markers.rpt, FLW-0426) are 19 end-of-line keep-outs, 4 metal
+spacings and 2 end-of-line spacings, each between shapes of one routed net
+(five nets), none between two nets. The router changed six held wires in
+round 3, and the route took them.
+
+.. image:: r24_final_sinks.png
+   :width: 700
+
+The second rerun's final database (6_final.odb), cells coloured by unit as
+above.
+
+Sign-off of the second rerun
+----------------------------
+
+The sign-off run and the project's checks ran at commit c22a5cc with::
+
+    make signoff SIGNOFF="signoff run signoff/lugano_mig.toml --record"
+
+GDS and views were made first (about 16 min), and the sign-off command took
+1 h 32 min at 8 jobs::
+
+    PASS  routing      6 of 6 items passed, 2143 s
+    PASS  drc          3 of 3 items passed, 2075 s
+    PASS  clocks       13 of 13 items passed, 5511 s
+            (slew/func/TT: 54.372 ps (at most 60), u_write_buffer.entry_data[1][1459]_reg/CLK; 0 of 24897 pins over)
+    SIGNOFF PASS lugano_mig: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The clocks line in brackets is the check's item text from its report. Its
+figures, written to runs/signoff.csv by --record: setup +1.239 ps, hold
++2.338 ps, 77,322 synthesized cells, 992,212 um of wire, 94.06 mW; the
+committed runs/signoff.csv holds them. The
+static drop read 2.01% on VDD and 1.81% on VSS, the worst slew 306.4 ps of
+320 at SS and the worst load 13.18 fF of 23.04. Coverage 98.9% of lines
+and 98.8% of branches; mutants 28 of 30 and 19 of 20, with the three
+survivors that the specification's Mutants section lists.
+
+The project's checks, run beside it, all passed::
+
+    pass  core_clk_insertion       349.1 ps at most, limit 350
+    pass  core_clk_skew            76.8 ps across every register and SRAM clock pin, limit 80
+    pass  far_clk_insertion        258.4 ps at most, limit 350
+    pass  far_clk_skew             31.9 ps across every register and SRAM clock pin, limit 80
+    PASS  slvt_share          6.83%     at most 32% (6712 SLVT of 98230 cells)
+    PASS  gated_flop_share    99.94%    at least 90% (23513 of 23526 core_clk registers behind a gate)
+    idle window: total 14.577 mW, SRAMs 10.026 mW, standard cells 4.551 mW
+    full window: total 78.106 mW, SRAMs 47.686 mW, standard cells 30.420 mW
+    idle power: PASS (14.96%, limit 15%)
+    four state: PASS, no unknown control output in 420 core cycles after reset
+    scan shift: PASS, 32 chains in 1584 shifts
+    check_lef: the abstract agrees with the GDS
+
+The regional gates see core_clk 44.6 to 44.7 ps after the pin, two cells
+deep. Setup at SS is +1.2 ps and the idle ratio passes by 0.04 points, so
+the block is closed with little margin on both.
+
 What failed or went unchecked
 -----------------------------
 
-- SIGNOFF FAIL on one corner spacing on M3, from a held wire that the merge
-  put back after the router had changed it. The ECO route's fix (ea42cc7)
-  has not been recorded on this design.
-- SIGNOFF FAIL on one clock pin's slew at TT (94.1 ps against 60), at the end
-  of a leaf net with a 100 um detour from the full route. No stage mends it.
+- The first final database failed the sign-off on one corner spacing on M3
+  (a held wire that the merge put back after the router had changed it) and
+  on one clock pin's slew at TT (94.1 ps against 60, behind a route detour).
+  The ECO route's take of changed held wires (ea42cc7) and the move of the
+  clock pin (c22a5cc) mend them; the second rerun's final database passes.
 - The core_clk insertion missed its limit by 0.04 ps (350.038 ps against
   350) on the first final database. The clock balance's trial of a shared
-  delay stage (6464fb7) took it to 349.1 ps on the rerun's final database,
-  where the clock report passes, at the price of setup (5.3 -> 1.4 ps).
-- The rerun's final database (setup +1.4 ps at SS by the flow) has had no
-  sign-off run; of the project's checks the clock report, the design
-  figures and the idle power are recorded on it.
-- The ECO route's 38 one-net markers of the router's checker stay in the
+  delay stage (6464fb7) takes it to 349.1 ps, at the price of setup: +1.2 ps
+  at SS on the signed-off database.
+- The ECO route's 25 one-net markers of the router's checker stay in the
   database; the sign-off command's DRC and routing checks passed them.
-- The ECO's route steps after each of the three mends ran by hand with the
-  Makefile's commands on the databases already written, as told under ECO,
-  so R24 is not one make signoff of a single commit. The stages up to the
-  fill ran at the scripts of several commits, as listed under Build.
-- The ECO route's rounds were cut from four to three to fit the time of a
-  session. A fourth round would have routed net11798, which the check of
-  round 3 named; it was not run.
+- The ECO's steps after each mend were run by hand with the Makefile's
+  commands on the databases already written, as told under ECO and in both
+  reruns, so R24 is not one make signoff of a single commit. The stages up
+  to the fill ran at the scripts of several commits, as listed under Build.
+  A make of commit c22a5cc from the ECO on runs the same steps; it has not
+  been run.
+- The release run of the sign-off command (--release) has not been run on
+  this database.
+- The stage that moves clock pins acts only above 70 ps at SS. A pin between
+  about 47 and 70 ps at SS can still read over 60 ps at TT, and only the
+  sign-off command's clock check reads it.

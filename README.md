@@ -9,9 +9,9 @@ It is one flat block in ASAP7 at 1.0 GHz with 11 SRAMs, a planned core_clk
 trunk with four regional clock gates on one shared enable, a far_clk domain of
 up to 800 MHz and a scan shift mode.
 
-![Final database, cells coloured by unit (run R21)](runs/r21_final.png)
+![Final database, cells coloured by unit (run R24)](runs/r24_final_sinks.png)
 
-The picture shows the final database of run R21, cells coloured by unit: write
+The picture shows the final database of run R24, cells coloured by unit: write
 buffer blue, park queue green, mover purple, request FIFO orange, slot table
 brown, near port pink, host egress grey, far port teal, remap directory
 salmon, host ingress light blue, command unit light pink, event FIFO lime,
@@ -20,31 +20,24 @@ cells red. The dark grey blocks are the SRAMs: the four directory banks in the
 north-west, the arrival bitmap and the two park entry SRAMs in the centre
 column, and the four landing buffer SRAMs in the east.
 
-**Status: the design of this commit is not signed off.** Release 1.0 is signed
-off on run R21 (runs/r21_final.rst), but its RTL has the two regional gating
-faults G1 and G2 of *Design review*, which this commit's RTL mends with one
-enable for the four gates. The mended RTL was built as run R24
-(runs/r24_shared_enable.rst) from an empty build folder to a final database.
-R24's sign-off run gave SIGNOFF FAIL with 26 checks passed and two failed:
-routing, on one corner spacing on M3 between a net that the ECO rerouted and
-a held net whose wire the router had patched and the ECO's merge had kept as
-it was; and clocks, on one clock pin whose slew at TT is 94.1 ps against 60
-(u_write_buffer.entry_data[0][474]_reg/CLK, at the end of a leaf net that the
-full route took on a detour of about 100 um to the die's south edge). The
-project's clock report misses the core_clk insertion limit by 0.04 ps
-(350.038 ps against 350). The ECO route now takes such patched wires from
-the router, and the clock balance can now lower a region's delay stage.
-Both ran in a rerun of R24's last route round and its later steps: its
-final database has no marker between two nets left by the ECO route, and
-core_clk at 349.1 ps with 76.8 ps of skew in the clock report, but setup at
-SS of +1.4 ps by the flow, and it has had no sign-off run. No stage of the flow mends the leaf net's detour yet. Rows that
-name R24 give its figures; the others are release 1.0's.
+**Status: signed off on run R24 (SIGNOFF PASS).** The RTL of this commit
+mends the two regional gating faults G1 and G2 of *Design review* with one
+enable for the four gates, and was built as run R24
+(runs/r24_shared_enable.rst) from an empty build folder to a final
+database, on which the sign-off command gave SIGNOFF PASS with 28 checks
+passed at commit c22a5cc, and every one of the project's checks passed.
+R24's ECO steps after each flow mend were run by hand with the Makefile's
+commands on the databases already written, as its record tells; a make from
+a clean checkout has not been run end to end on this RTL. Release 1.0 (run
+R21) has both faults.
 
 The ECO routes only the nets that it changed, and holds every other net on
 its own regular wires without guides, which the router checks against. In
-R24 this left 39 markers of the router's checker on routed nets, 38 of them
+R24 this left 25 markers of the router's checker on routed nets, each
 between shapes of one net; the sign-off command's DRC and routing checks
-passed all of these but the one corner spacing above.
+passed them. A register clock pin whose leaf net the full route took on a
+detour is moved to a nearer leaf buffer of its own tree in the ECO (R24:
+one pin, 94.1 ps of slew at TT before, against the sign-off command's 60).
 
 ## Release 1.0
 
@@ -68,9 +61,8 @@ Release 1.0 carries both faults.
 
 ## Targets and results
 
-Every figure is from R21's final database (6_final.odb) of release 1.0, built
-with the flow of commit 6adf8f1 and judged at commit 9250e4b, unless the row
-says otherwise. R21's RTL has one enable per region. Timing figures that pass through an SRAM rest on the kit's
+Every figure is from R24's final database (6_final.odb), judged at commit
+c22a5cc, unless the row says otherwise. Timing figures that pass through an SRAM rest on the kit's
 typical-only SRAM views and are estimates.
 
 | Target | Limit | Measured | Source |
@@ -80,23 +72,23 @@ typical-only SRAM views and are estimates.
 | Lookup, M2S to near request | 8 core cycles | 7 | bench workload on this commit's RTL (function checks at c7f9da6); the same in R21 |
 | Wakeup, landing to first S2M beat | 12 core cycles | 8 | bench workload on this commit's RTL (function checks at c7f9da6); the same in R21 |
 | Starting utilization | 53% in a 1.4:1 rectangle | 53.37% at the floorplan, core 221.51 x 158.22 um (1.400); 61% on the final database | R24, make design_figures and the ECO's merge |
-| Cells (the specification's ceiling) | 100,000 | 77,322 synthesized; 98,229 on the final database | R24, sign-off command and make design_figures |
-| Setup at SS, both modes, extracted, 5% OCV | 0 ps | +5.3 ps, the worst of both modes (shift +6,696 ps by the flow) | R24, sign-off command |
-| Hold at FF, both modes | 0 ps | +2.4 ps, the worst of both modes | R24, sign-off command |
-| Insertion delay and skew per clock | 350 ps, 80 ps | **miss** on the first final database: core_clk 350.0 ps as printed, 350.038 ps unrounded (0.04 ps over), and 76.6 ps (the rerun's final database, not signed off: 349.1 ps and 76.8 ps); far_clk 258.4 ps and 31.9 ps; **miss** in the sign-off command's clock check: one clock pin's slew at TT is 94.1 ps against 60 | R24, make clock_report and sign-off command |
-| Regional gate arrival from the core_clk port | 120 ps | 44.5 to 44.7 ps, 2 cells deep | R24, make clock_report |
-| Idle to full standard-cell power, at SS | 15% | 14.97% (4.556 of 30.426 mW) at SS, 0.63 V, 100 C, with the final database's SS extraction | R24, make idle_power |
+| Cells (the specification's ceiling) | 100,000 | 77,322 synthesized; 98,230 on the final database | R24, sign-off command and make design_figures |
+| Setup at SS, both modes, extracted, 5% OCV | 0 ps | +1.2 ps, the worst of both modes (shift +6,696 ps by the flow) | R24, sign-off command |
+| Hold at FF, both modes | 0 ps | +2.3 ps, the worst of both modes | R24, sign-off command |
+| Insertion delay and skew per clock | 350 ps, 80 ps | core_clk 349.1 ps and 76.8 ps, far_clk 258.4 ps and 31.9 ps; the sign-off command's clock check passes, with the worst clock pin slew at TT 54.4 ps against 60 | R24, make clock_report and sign-off command |
+| Regional gate arrival from the core_clk port | 120 ps | 44.6 to 44.7 ps, 2 cells deep | R24, make clock_report |
+| Idle to full standard-cell power, at SS | 15% | 14.96% (4.551 of 30.420 mW) at SS, 0.63 V, 100 C, with the final database's SS extraction | R24, make idle_power |
 | core_clk flops behind a gate | at least 90% | 99.94% (23,513 of 23,526) | R24, make design_figures |
-| SLVT share of cells | at most 32% | 6.84% (6,720 of 98,229) | R24, make design_figures |
-| Static IR drop per rail | 3% | VDD 1.90%, VSS 1.81% | R21, sign-off command |
-| Slew, capacitance, fanout | the kit's limits | 0 over; worst slew 313.4 ps of 320, worst load 21.43 fF of 23.04 | R21, sign-off command |
-| Route, DRC, LVS | clean | **miss**: the routing check fails on one corner spacing on M3; DRC and LVS pass; 0 router violations in each route | R24, sign-off command |
+| SLVT share of cells | at most 32% | 6.83% (6,712 of 98,230) | R24, make design_figures |
+| Static IR drop per rail | 3% | VDD 2.01%, VSS 1.81% | R24, sign-off command |
+| Slew, capacitance, fanout | the kit's limits | 0 over; worst slew 306.4 ps of 320, worst load 13.18 fF of 23.04, at SS | R24, sign-off command |
+| Route, DRC, LVS | clean | pass: routing, DRC and LVS; 0 router violations in each route | R24, sign-off command |
 | Scan shift through every chain | all 32 chains shift | pass, 32 chains in 1,584 shifts | R24, make scan_final |
 | No control output unknown after reset | none | pass, 420 core cycles | R24, make four_state |
-| Testbench, coverage, mutants | pass, 90% lines and branches, 85% of all mutants and 70% of control mutants | 12 runs pass, 98.9% lines and 98.8% branches, 28 of 30 and 19 of 20 | this commit's RTL, sign-off command's function checks at c7f9da6; the same in R21 |
+| Testbench, coverage, mutants | pass, 90% lines and branches, 85% of all mutants and 70% of control mutants | 12 runs pass, 98.9% lines and 98.8% branches, 28 of 30 and 19 of 20 | R24, sign-off command; the same in the function checks at c7f9da6 |
 
-The sign-off command's own figures stand in runs/signoff.csv, renewed by R21's
-run.
+The sign-off command's own figures stand in runs/signoff.csv, renewed by R24's
+sign-off run.
 
 ## Tools
 
@@ -118,7 +110,7 @@ rumur (Debian package `rumur`) and a C compiler.
 | `make cts` | planned clock trees (4_1_tree.odb), then scan chains ordered by leaf clock net, timing repair in func and hold repair in shift, 4_cts.odb |
 | `make global_route` | global route and repair on its parasitics, 5_1_grt.odb |
 | `make route` | detailed route, 5_2_route.odb. At 12 threads it converges in about 2 h 32 min with a 39 GB peak (R20), and takes about twice as long on R24's slower machine, so it must run alone, and it cannot resume from a routed database (R15) |
-| `make final` | fill (5_3_fill.odb), its extraction in a session of its own, and the ECO on those parasitics: threshold-voltage swaps for setup and slew and, only where they leave a miss, a repair of that kind of miss alone (6_1_eco.odb); the same in the shift mode for hold (6_2_eco.odb); a route of the changed nets alone, with every other net held on its own regular wires without guides, in up to three rounds that add any held net that the router or its checker names, then fill (6_3_route.odb); markers of the checker that name no held net, or that are left after the third round, are listed in 6_3_route_markers.rpt with a warning and left to the sign-off command's DRC; a new extraction; core_clk balance by threshold-voltage swaps of clock cells (6_4_clock.odb); and hold swaps of clock cells, later above a launching register or earlier above a capturing one, in the functional mode, the shift mode and the functional mode again (6_5_swap.odb, 6_6_swap.odb, 6_final.odb) |
+| `make final` | fill (5_3_fill.odb), its extraction in a session of its own, and the ECO on those parasitics: threshold-voltage swaps for setup and slew and, only where they leave a miss, a repair of that kind of miss alone (6_1_eco.odb); a register clock pin over 70 ps of slew at SS moved to the nearest leaf buffer of its own tree that is nearer than its driver, with new global route guides for both nets (6_1_sinks.odb); the same repair in the shift mode for hold (6_2_eco.odb); a route of the changed nets alone, with every other net held on its own regular wires without guides, in up to three rounds that add any held net that the router or its checker names, then fill (6_3_route.odb); markers of the checker that name no held net, or that are left after the third round, are listed in 6_3_route_markers.rpt with a warning and left to the sign-off command's DRC; a new extraction; core_clk balance by threshold-voltage swaps of clock cells (6_4_clock.odb); and hold swaps of clock cells, later above a launching register or earlier above a capturing one, in the functional mode, the shift mode and the functional mode again (6_5_swap.odb, 6_6_swap.odb, 6_final.odb) |
 | `make gds` | GDS of the final database, streamed with KLayout |
 | `make views` | hand-off netlist, LEF abstract, SPEF and Liberty at SS, TT and FF, constraints by mode |
 | `make check_lef` | the LEF abstract's size, pins and sides against the GDS |
